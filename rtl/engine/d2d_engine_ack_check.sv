@@ -1,0 +1,67 @@
+module d2d_engine_ack_check (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        scan_en,
+  input  logic [3:0]  chiplet_id,
+  input  logic [1:0]  eng_index,
+
+  input  logic [63:0] r2e_ack,
+  input  logic        r2e_ack_valid,
+
+  output logic        event_valid,
+  output logic [2:0]  event_type,
+  output logic [2:0]  event_peer,
+  output logic [9:0]  event_seq,
+  output logic [9:0]  event_tag,
+  output logic        event_reset_flag,
+
+  output logic        crc_error,
+  output logic        bad_ack
+);
+  import d2d_engine_pkg::*;
+
+  logic        input_valid;
+  logic [63:0] input_ack;
+  logic        input_clk;
+  logic        crc_good;
+  logic [3:0]  source;
+  logic        header_good;
+
+  // input register
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= r2e_ack_valid;
+    end
+  end
+
+  d2d_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (r2e_ack_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_ack <= r2e_ack;
+  end
+
+  // check and decode
+  assign crc_good = crc16_of(input_ack[47:0]) == input_ack[63:48];
+  assign source = peer_lookup(chiplet_id, input_ack[7:4]);
+  assign header_good = (input_ack[3:0] == chiplet_id)
+                       && (input_ack[9:8] == eng_index)
+                       && (input_ack[11:10] == 2'd3)
+                       && source[3]
+                       && (input_ack[14:12] <= ACK_TYPE_SYNC_ACK);
+
+  assign crc_error = input_valid && !crc_good;
+  assign bad_ack = input_valid && crc_good && !header_good;
+  assign event_valid = input_valid && crc_good && header_good;
+  assign event_type = input_ack[14:12];
+  assign event_peer = source[2:0];
+  assign event_seq = input_ack[25:16];
+  assign event_tag = input_ack[35:26];
+  assign event_reset_flag = input_ack[15];
+endmodule

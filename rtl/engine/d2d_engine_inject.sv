@@ -1,0 +1,164 @@
+module d2d_engine_inject #(
+  parameter int NUM_INJ_QUEUES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_sync_n,
+  input  logic         scan_en,
+  input  logic [3:0]   chiplet_id,
+
+  input  logic [511:0] clu_in_tdata,
+  input  logic         clu_in_tvalid,
+  output logic         clu_in_tready,
+  output logic [7:0]   clu_in_room,
+
+  input  logic [7:0]   dest_eligible,
+  input  logic         pick_enable,
+  output logic         pick_valid,
+  output logic [2:0]   pick_dest,
+  output logic [463:0] pick_image,
+
+  output logic         cluster_drop
+);
+  import d2d_engine_pkg::*;
+
+  localparam int QUEUE_INDEX_WIDTH = $clog2(NUM_INJ_QUEUES);
+  localparam int ENTRY_WIDTH = 467;
+
+  logic                         running;
+  logic [3:0]                   beat_peer;
+  logic                         beat_good;
+  logic [QUEUE_INDEX_WIDTH-1:0] beat_queue;
+  logic                         accept;
+
+  logic                         input_valid;
+  logic                         input_good;
+  logic [QUEUE_INDEX_WIDTH-1:0] input_queue;
+  logic [ENTRY_WIDTH-1:0]       input_entry;
+  logic                         input_clk;
+  logic                         input_stall;
+  logic                         input_push;
+
+  logic [NUM_INJ_QUEUES-1:0]    queue_push;
+  logic [NUM_INJ_QUEUES-1:0]    queue_pop;
+  logic [NUM_INJ_QUEUES-1:0]    queue_not_empty;
+  logic [NUM_INJ_QUEUES-1:0]    queue_full;
+  logic [2:0]                   queue_count [NUM_INJ_QUEUES];
+  logic [ENTRY_WIDTH-1:0]       queue_head [NUM_INJ_QUEUES];
+  logic [NUM_INJ_QUEUES-1:0]    queue_eligible;
+  logic [NUM_INJ_QUEUES-1:0]    queue_grant;
+  logic [QUEUE_INDEX_WIDTH-1:0] grant_index;
+  logic [NUM_INJ_QUEUES-1:0]    queue_room;
+  logic [7:0]                   room;
+
+  // beat decode
+  assign beat_peer = peer_lookup(chiplet_id, clu_in_tdata[3:0]);
+  assign beat_good = beat_peer[3] && (clu_in_tdata[11:10] != 2'd3);
+  assign beat_queue = QUEUE_INDEX_WIDTH'(int'(beat_peer[2:0]) % NUM_INJ_QUEUES);
+  assign accept = clu_in_tvalid && clu_in_tready;
+
+  // input register
+  assign input_stall = input_valid && input_good && queue_full[input_queue];
+  assign input_push = input_valid && input_good && !queue_full[input_queue];
+  assign clu_in_tready = rst_sync_n && running && !input_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      running <= 1'b0;
+      input_valid <= 1'b0;
+      input_good <= 1'b0;
+      input_queue <= '0;
+    end else begin
+      running <= 1'b1;
+      if (accept) begin
+        input_valid <= 1'b1;
+        input_good <= beat_good;
+        input_queue <= beat_queue;
+      end else if (!input_stall) begin
+        input_valid <= 1'b0;
+      end
+    end
+  end
+
+  d2d_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_entry <= {clu_in_tdata[511:64], clu_in_tdata[31:22], clu_in_tdata[11:10], clu_in_tdata[3:0], beat_peer[2:0]};
+  end
+
+  assign cluster_drop = input_valid && !input_good;
+
+  // queues
+  for (genvar q = 0; q < NUM_INJ_QUEUES; q++) begin : g_queue
+    assign queue_push[q] = input_push && (input_queue == QUEUE_INDEX_WIDTH'(q));
+    assign queue_pop[q] = queue_grant[q];
+
+    d2d_engine_fifo #(
+      .WIDTH (ENTRY_WIDTH)
+    ) u_fifo (
+      .clk        (clk),
+      .rst_sync_n (rst_sync_n),
+      .scan_en    (scan_en),
+      .push       (queue_push[q]),
+      .push_data  (input_entry),
+      .pop        (queue_pop[q]),
+      .head_data  (queue_head[q]),
+      .count      (queue_count[q])
+    );
+
+    assign queue_full[q] = queue_count[q][2];
+    assign queue_not_empty[q] = queue_count[q] != 3'd0;
+
+    assign queue_eligible[q] = pick_enable && queue_not_empty[q] && dest_eligible[queue_head[q][2:0]];
+  end
+
+  // room counts the queue, the input register and the beat taken now, and ignores pops
+  always_comb begin
+    for (int q = 0; q < NUM_INJ_QUEUES; q++) begin
+      queue_room[q] = (queue_count[q]
+                       + 3'(input_valid && input_good && (input_queue == QUEUE_INDEX_WIDTH'(q)))
+                       + 3'(accept && beat_good && (beat_queue == QUEUE_INDEX_WIDTH'(q)))) <= 3'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      room <= '0;
+    end else begin
+      for (int d = 0; d < 8; d++) begin
+        room[d] <= queue_room[d % NUM_INJ_QUEUES];
+      end
+    end
+  end
+
+  // no beat is taken in the first cycle of a reset
+  assign clu_in_room = rst_sync_n ? room : 8'h00;
+
+  // pick
+  d2d_engine_round_robin #(
+    .WIDTH (NUM_INJ_QUEUES)
+  ) u_pick_arbiter (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .request     (queue_eligible),
+    .accept      (1'b1),
+    .grant       (queue_grant),
+    .grant_index (grant_index),
+    .any_request (pick_valid)
+  );
+
+  always_comb begin
+    pick_image = '0;
+    for (int q = 0; q < NUM_INJ_QUEUES; q++) begin
+      if (queue_grant[q]) begin
+        pick_image = pick_image | queue_head[q][ENTRY_WIDTH-1:3];
+      end
+    end
+  end
+
+  assign pick_dest = queue_head[grant_index][2:0];
+endmodule

@@ -1,0 +1,139 @@
+module d2d_engine_rx_check (
+  input  logic         clk,
+  input  logic         rst_sync_n,
+  input  logic [3:0]   chiplet_id,
+
+  input  logic         checked_valid,
+  input  logic         checked_good,
+  input  logic [511:0] checked_flit,
+  input  logic         fifo_full,
+  output logic         fifo_write,
+
+  input  logic         sync_valid,
+  input  logic [2:0]   sync_peer,
+  input  logic [9:0]   sync_tag,
+  input  logic         sync_reset_flag,
+
+  output logic [7:0][9:0] expected,
+
+  output logic         deliver_valid,
+  output logic [2:0]   deliver_peer,
+  output logic         nak_valid,
+  output logic         nak_not_ready,
+  output logic [2:0]   nak_peer,
+  output logic [9:0]   nak_number,
+  output logic         copy_ack_valid,
+  output logic [2:0]   copy_ack_peer,
+  output logic         sync_ack_valid,
+  output logic [2:0]   sync_ack_peer,
+  output logic [9:0]   sync_ack_tag,
+  output logic         sync_restart_valid,
+  output logic [2:0]   sync_restart_peer,
+
+  output logic         crc_error,
+  output logic         seq_drop,
+  output logic         fifo_drop
+);
+  import d2d_engine_pkg::*;
+
+  logic [7:0]      gap_nak_sent;
+  logic [7:0]      not_ready_sent;
+  logic [7:0]      copy_run;
+  logic [7:0][9:0] last_copy;
+  logic [7:0]      delivered_since;
+  logic [7:0]      tag_valid;
+  logic [7:0][9:0] tag;
+
+  logic [3:0] source;
+  logic [2:0] peer;
+  logic [9:0] seq;
+  logic [9:0] peer_expected;
+  logic [9:0] delta;
+  logic       good;
+  logic       in_order;
+  logic       gap;
+  logic       copy;
+  logic       copy_continues;
+  logic       sync_new;
+
+  // classify
+  assign source = peer_lookup(chiplet_id, checked_flit[7:4]);
+  assign peer = source[2:0];
+  assign seq = checked_flit[21:12];
+  assign peer_expected = expected[peer];
+  assign delta = seq - peer_expected;
+  assign good = checked_valid && checked_good && source[3];
+  assign in_order = good && (delta == 10'd0);
+  assign gap = good && (delta[9:5] == 5'd0) && (delta != 10'd0);
+  assign copy = good && (delta[9:5] == 5'h1F);
+  assign copy_continues = copy_run[peer] && (seq == last_copy[peer] + 10'd1);
+
+  // actions
+  assign fifo_write = in_order && !fifo_full;
+  assign fifo_drop = in_order && fifo_full;
+  assign crc_error = checked_valid && !checked_good;
+  assign seq_drop = checked_valid && checked_good && !in_order;
+
+  assign deliver_valid = fifo_write;
+  assign deliver_peer = peer;
+  assign nak_valid = (gap && !gap_nak_sent[peer]) || (fifo_drop && !not_ready_sent[peer]);
+  assign nak_not_ready = fifo_drop;
+  assign nak_peer = peer;
+  assign nak_number = peer_expected;
+  assign copy_ack_valid = copy && !copy_continues;
+  assign copy_ack_peer = peer;
+
+  // sync from a peer
+  assign sync_new = !tag_valid[sync_peer] || (tag[sync_peer] != sync_tag) || delivered_since[sync_peer];
+  assign sync_ack_valid = sync_valid;
+  assign sync_ack_peer = sync_peer;
+  assign sync_ack_tag = sync_tag;
+  assign sync_restart_valid = sync_valid && sync_new && sync_reset_flag;
+  assign sync_restart_peer = sync_peer;
+
+  // per source state
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      expected <= '0;
+      gap_nak_sent <= '0;
+      not_ready_sent <= '0;
+      copy_run <= '0;
+      last_copy <= '0;
+      delivered_since <= '0;
+      tag_valid <= '0;
+      tag <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (sync_valid && sync_new && (sync_peer == 3'(s))) begin
+          expected[s] <= (expected[s] + 10'(fifo_write && (peer == 3'(s)))) ^ 10'h200;
+          gap_nak_sent[s] <= 1'b0;
+          not_ready_sent[s] <= 1'b0;
+          copy_run[s] <= 1'b0;
+          delivered_since[s] <= 1'b0;
+          tag_valid[s] <= 1'b1;
+          tag[s] <= sync_tag;
+        end else if (peer == 3'(s)) begin
+          if (fifo_write) begin
+            expected[s] <= expected[s] + 10'd1;
+            gap_nak_sent[s] <= 1'b0;
+            not_ready_sent[s] <= 1'b0;
+            copy_run[s] <= 1'b0;
+            delivered_since[s] <= 1'b1;
+          end
+          if (gap) begin
+            gap_nak_sent[s] <= 1'b1;
+          end
+          // the nak not-ready also answers the gap that the dropped flit opens, so the back-off is not cut short
+          if (fifo_drop) begin
+            not_ready_sent[s] <= 1'b1;
+            gap_nak_sent[s] <= 1'b1;
+          end
+          if (copy) begin
+            copy_run[s] <= 1'b1;
+            last_copy[s] <= seq;
+          end
+        end
+      end
+    end
+  end
+endmodule

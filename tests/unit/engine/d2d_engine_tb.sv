@@ -1,0 +1,899 @@
+`timescale 1ps / 1ps
+
+module d2d_engine_tb #(
+  parameter int NUM_INJ_QUEUES = 8
+);
+  localparam int DELAY = 3;
+  localparam logic [1:0] ENGINE_INDEX = 2'd1;
+  localparam logic [3:0] ENGINE_ID [2] = '{4'd5, 4'd6};
+  localparam logic [511:0] IMAGE_MASK = {{448{1'b1}}, 32'h0, 32'hFFC0_0C0F};
+  localparam int STAT_CRC_ERRORS = 0;
+  localparam int STAT_ACK_CRC_ERRORS = 1;
+  localparam int STAT_SEQ_DROPS = 2;
+  localparam int STAT_REPLAYS = 3;
+  localparam int STAT_TIMEOUTS = 4;
+  localparam int STAT_LOST_FLITS = 5;
+  localparam int STAT_BAD_ACKS = 6;
+  localparam int STAT_FIFO_DROPS = 7;
+  localparam int STAT_CLUSTER_DROPS = 8;
+
+  typedef struct {
+    longint       due;
+    logic [511:0] flit;
+  } data_item_t;
+
+  typedef struct {
+    longint      due;
+    logic [63:0] ack;
+  } ack_item_t;
+
+  logic   clk = 1'b0;
+  longint cycle = 0;
+  int     passed = 0;
+  int     failed = 0;
+
+  always begin
+    #355 clk = 1'b1;
+    #354 clk = 1'b0;
+  end
+
+  // engine pins
+  logic         rst_n [2];
+  logic         ctl_phase;
+  logic [9:0]   epoch [2];
+  logic [11:0]  retx_time;
+  logic [11:0]  back_off;
+  logic [7:0]   ack_delay;
+  logic [4:0]   ack_count;
+  logic [15:0]  stat [2][9];
+  logic [511:0] clu_in_tdata [2];
+  logic         clu_in_tvalid [2];
+  logic         clu_in_tready [2];
+  logic [7:0]   clu_in_room [2];
+  logic [511:0] clu_out_tdata [2];
+  logic         clu_out_tvalid [2];
+  logic         clu_out_tready [2];
+  logic         clu_out_tlast [2];
+  logic [511:0] e2r_flit [2];
+  logic         e2r_valid [2];
+  logic         e2r_credit [2];
+  logic [511:0] r2e_flit [2];
+  logic         r2e_valid [2];
+  logic [63:0]  e2r_ack [2];
+  logic         e2r_ack_valid [2];
+  logic         e2r_ack_credit [2];
+  logic [63:0]  r2e_ack [2];
+  logic         r2e_ack_valid [2];
+  logic [255:0] ft_in [2];
+  logic [255:0] ft_out_i2r [2];
+  logic [255:0] ft_out_r2e [2];
+  logic [7:0]   scan_out [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    d2d_engine #(
+      .NUM_INJ_QUEUES (NUM_INJ_QUEUES)
+    ) u_dut (
+      .clk                 (clk),
+      .rst_sync_n          (rst_n[e]),
+      .ctl_phase           (ctl_phase),
+      .eng_index           (ENGINE_INDEX),
+      .chiplet_id          (ENGINE_ID[e]),
+      .cfg_ack_count       (ack_count),
+      .cfg_ack_delay       (ack_delay),
+      .cfg_retx_time       (retx_time),
+      .cfg_back_off        (back_off),
+      .sync_epoch          (epoch[e]),
+      .tick                (1'b1),
+      .stat_crc_errors     (stat[e][0]),
+      .stat_ack_crc_errors (stat[e][1]),
+      .stat_seq_drops      (stat[e][2]),
+      .stat_replays        (stat[e][3]),
+      .stat_timeouts       (stat[e][4]),
+      .stat_lost_flits     (stat[e][5]),
+      .stat_bad_acks       (stat[e][6]),
+      .stat_fifo_drops     (stat[e][7]),
+      .stat_cluster_drops  (stat[e][8]),
+      .clu_in_tdata        (clu_in_tdata[e]),
+      .clu_in_tvalid       (clu_in_tvalid[e]),
+      .clu_in_tready       (clu_in_tready[e]),
+      .clu_in_tlast        (1'b1),
+      .clu_in_room         (clu_in_room[e]),
+      .clu_out_tdata       (clu_out_tdata[e]),
+      .clu_out_tvalid      (clu_out_tvalid[e]),
+      .clu_out_tready      (clu_out_tready[e]),
+      .clu_out_tlast       (clu_out_tlast[e]),
+      .e2r_flit            (e2r_flit[e]),
+      .e2r_valid           (e2r_valid[e]),
+      .e2r_credit          (e2r_credit[e]),
+      .r2e_flit            (r2e_flit[e]),
+      .r2e_valid           (r2e_valid[e]),
+      .e2r_ack             (e2r_ack[e]),
+      .e2r_ack_valid       (e2r_ack_valid[e]),
+      .e2r_ack_credit      (e2r_ack_credit[e]),
+      .r2e_ack             (r2e_ack[e]),
+      .r2e_ack_valid       (r2e_ack_valid[e]),
+      .ft_i2r_in           (ft_in[e]),
+      .ft_i2r_out          (ft_out_i2r[e]),
+      .ft_r2e_in           (~ft_in[e]),
+      .ft_r2e_out          (ft_out_r2e[e]),
+      .scan_en             (1'b0),
+      .scan_mode           (1'b0),
+      .scan_in             (8'h00),
+      .scan_out            (scan_out[e])
+    );
+  end
+
+  // reference crcs, bit by bit
+  function automatic logic [31:0] reference_crc32(input logic [511:0] flit);
+    logic [31:0] crc;
+    logic        feedback;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 511; i >= 0; i--) begin
+      feedback = crc[31] ^ ((i >= 32 && i <= 63) ? 1'b0 : flit[i]);
+      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C1_1DB7 : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] reference_crc16(input logic [63:0] ack);
+    logic [15:0] crc;
+    logic        feedback;
+    crc = 16'hFFFF;
+    for (int i = 63; i >= 0; i--) begin
+      feedback = crc[15] ^ ((i >= 48) ? 1'b0 : ack[i]);
+      crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [63:0] make_ack(input logic [3:0] dest, input logic [3:0] source, input logic [2:0] kind,
+                                           input logic reset_flag, input logic [9:0] seq, input logic [9:0] tag);
+    logic [63:0] ack;
+    ack = {16'h0, 12'h0, tag, seq, reset_flag, kind, 2'd3, ENGINE_INDEX, source, dest};
+    ack[63:48] = reference_crc16(ack);
+    return ack;
+  endfunction
+
+  function automatic int peer_index(input logic [3:0] own, input logic [3:0] id);
+    int rank_own;
+    int rank_id;
+    rank_own = int'(own[3:2]) * 3 + int'(own[1:0]);
+    rank_id = int'(id[3:2]) * 3 + int'(id[1:0]);
+    return (rank_id > rank_own) ? rank_id - 1 : rank_id;
+  endfunction
+
+  task automatic check(input string name, input bit condition);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // cluster sources
+  logic [511:0] sent [2][16][$];
+  logic [3:0]   source_dests [2][$];
+  logic [511:0] source_raw [2][$];
+  int           source_pointer [2];
+  int           source_left [2];
+  bit           source_presenting [2];
+  bit           source_raw_presenting [2];
+  longint       source_accepted [2];
+  longint       source_last_accept_cycle [2];
+  int           serial = 0;
+  logic         room_broken [2];
+
+  always @(negedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!source_presenting[e]) begin
+        clu_in_tvalid[e] = 1'b0;
+        if (rst_n[e] && source_raw[e].size() != 0) begin
+          clu_in_tdata[e] = source_raw[e][0];
+          clu_in_tvalid[e] = 1'b1;
+          source_presenting[e] = 1'b1;
+          source_raw_presenting[e] = 1'b1;
+        end else if (rst_n[e] && source_left[e] > 0 && source_dests[e].size() != 0) begin
+          logic [3:0] dest;
+          dest = source_dests[e][source_pointer[e] % source_dests[e].size()];
+          if (clu_in_room[e][peer_index(ENGINE_ID[e], dest)]) begin
+            serial++;
+            clu_in_tdata[e] = {32'(serial), 8'(e), 8'(dest), {12{$urandom()}}, 16'($urandom()), $urandom(),
+                               10'($urandom()), 10'($urandom()), 2'($urandom() % 3), 6'($urandom()), dest};
+            clu_in_tvalid[e] = 1'b1;
+            source_presenting[e] = 1'b1;
+            source_raw_presenting[e] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // cluster sinks
+  bit     sink_stall [2];
+  bit     allow_skip;
+  longint delivered [2];
+  longint skipped [2];
+  int     delivery_errors = 0;
+
+  always @(negedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      clu_out_tready[e] = !sink_stall[e];
+    end
+  end
+
+  task automatic check_delivery(input int source, input logic [3:0] dest, input logic [511:0] flit);
+    int found;
+    found = -1;
+    if (reference_crc32(flit) != flit[63:32] || flit[7:4] != ENGINE_ID[source] || flit[9:8] != ENGINE_INDEX) begin
+      delivery_errors++;
+      $display("delivery error: bad header or crc %h", flit[63:0]);
+      return;
+    end
+    for (int i = 0; i < sent[source][dest].size(); i++) begin
+      if (((sent[source][dest][i] ^ flit) & IMAGE_MASK) == '0) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      delivery_errors++;
+      $display("delivery error: flit %0d from %0d to %0d not expected (copy or unknown)", flit[511:480], source, dest);
+    end else begin
+      if (found > 0 && !allow_skip) begin
+        delivery_errors++;
+        $display("delivery error: flit %0d from %0d to %0d skips %0d", flit[511:480], source, dest, found);
+      end
+      skipped[source] += found;
+      for (int i = 0; i <= found; i++) begin
+        void'(sent[source][dest].pop_front());
+      end
+      delivered[source]++;
+    end
+  endtask
+
+  // router model
+  data_item_t data_line [2][$];
+  ack_item_t  ack_line [2][$];
+  int         credit_pending [2];
+  int         ack_credit_pending [2];
+  longint     passed_to [2];
+  longint     corrupted_to [2];
+  longint     ack_corrupted_to [2];
+  int         stamp_errors = 0;
+  bit         sent_valid [2][16];
+  logic [9:0] first_seq [2][16];
+  logic [9:0] sent_max [2][16];
+  longint     first_send_cycle [2][16];
+  longint     last_send_cycle [2][16];
+  longint     acks_of_type [2][8];
+
+  bit         data_fault_active;
+  bit         data_fault_drop;
+  int         data_fault_source;
+  logic [9:0] data_fault_seq;
+  bit         ack_fault_active;
+  bit         ack_fault_drop;
+  int         ack_fault_source;
+  logic [2:0] ack_fault_type;
+  logic [9:0] ack_fault_seq;
+  bit         ack_fault_any;
+  int         ack_fault_left;
+
+  bit         responder_valid [2][16];
+  logic [9:0] responder_expected [2][16];
+  int         responder_pending [2][16];
+  longint     responder_last [2][16];
+  bit         responder_hold;
+
+  function automatic bit partner(input int e, input logic [3:0] dest);
+    return dest == ENGINE_ID[1-e];
+  endfunction
+
+  task automatic model_data(input int e, input logic [511:0] flit_in);
+    logic [511:0] flit;
+    logic [3:0]   dest;
+    logic [9:0]   seq;
+    flit = flit_in;
+    dest = flit[3:0];
+    seq = flit[21:12];
+    credit_pending[e]++;
+    if (reference_crc32(flit) != flit[63:32]) begin
+      stamp_errors++;
+    end
+    if (!sent_valid[e][dest] || (10'(seq - sent_max[e][dest]) != 10'd0 && 10'(seq - sent_max[e][dest]) < 10'd512)) begin
+      if (!sent_valid[e][dest]) begin
+        first_seq[e][dest] = seq;
+      end
+      sent_valid[e][dest] = 1'b1;
+      sent_max[e][dest] = seq;
+      if (first_send_cycle[e][dest] < 0) begin
+        first_send_cycle[e][dest] = cycle;
+      end
+      last_send_cycle[e][dest] = cycle;
+    end
+    if (data_fault_active && data_fault_source == e && partner(e, dest) && data_fault_seq == 10'(seq - first_seq[e][dest])) begin
+      data_fault_active = 1'b0;
+      if (data_fault_drop) begin
+        return;
+      end
+      flit[300] = !flit[300];
+      corrupted_to[1-e]++;
+    end
+    if (partner(e, dest)) begin
+      if (rst_n[1-e]) begin
+        data_line[1-e].push_back('{cycle + DELAY, flit});
+        passed_to[1-e]++;
+      end
+    end else if (reference_crc32(flit) == flit[63:32] && responder_valid[e][dest] && seq == responder_expected[e][dest]) begin
+      check_delivery(e, dest, flit);
+      responder_expected[e][dest]++;
+      responder_pending[e][dest]++;
+      responder_last[e][dest] = cycle;
+    end
+  endtask
+
+  task automatic model_ack(input int e, input logic [63:0] ack_in);
+    logic [63:0] ack;
+    logic [3:0]  dest;
+    ack = ack_in;
+    dest = ack[3:0];
+    ack_credit_pending[e]++;
+    if (reference_crc16(ack) != ack[63:48]) begin
+      stamp_errors++;
+    end
+    acks_of_type[e][ack[14:12]]++;
+    if (ack_fault_active && ack_fault_source == e && ack_fault_type == ack[14:12]
+        && (ack_fault_any ? partner(e, dest) : (ack_fault_seq == 10'(ack[25:16] - first_seq[1-e][ENGINE_ID[e]])))) begin
+      ack_fault_left--;
+      ack_fault_active = ack_fault_left > 0;
+      if (ack_fault_drop) begin
+        return;
+      end
+      ack[20] = !ack[20];
+      ack_corrupted_to[1-e]++;
+    end
+    if (partner(e, dest)) begin
+      if (rst_n[1-e]) begin
+        ack_line[1-e].push_back('{cycle + DELAY, ack});
+      end
+    end else if (ack[14:12] == 3'd3) begin
+      if (!responder_valid[e][dest]) begin
+        responder_valid[e][dest] = 1'b1;
+        responder_expected[e][dest] = 10'(100 + int'(dest));
+      end
+      ack_line[e].push_back('{cycle + DELAY, make_ack(ENGINE_ID[e], dest, 3'd4, 1'b0, responder_expected[e][dest], ack[35:26])});
+    end
+  endtask
+
+  longint r2e_cycle [2][$];
+  longint out_cycle [2][$];
+  longint ack_sample_cycle [2];
+  longint pick_first_cycle;
+  longint not_ready_seen;
+  longint back_off_gap_min;
+
+  always @(posedge clk) begin
+    cycle++;
+    ctl_phase <= !ctl_phase;
+
+    for (int e = 0; e < 2; e++) begin
+      if (rst_n[e] && clu_in_tvalid[e] && clu_in_tready[e]) begin
+        if (!source_raw_presenting[e]) begin
+          sent[e][clu_in_tdata[e][3:0]].push_back(clu_in_tdata[e]);
+          source_left[e]--;
+          source_pointer[e]++;
+        end else begin
+          void'(source_raw[e].pop_front());
+        end
+        source_accepted[e]++;
+        source_last_accept_cycle[e] = cycle;
+        source_presenting[e] = 1'b0;
+      end
+      if (rst_n[e] && clu_out_tvalid[e] && clu_out_tready[e]) begin
+        check_delivery(1 - e, clu_out_tdata[e][3:0], clu_out_tdata[e]);
+      end
+      if (rst_n[e] && e2r_valid[e]) begin
+        model_data(e, e2r_flit[e]);
+      end
+      if (rst_n[e] && e2r_ack_valid[e]) begin
+        model_ack(e, e2r_ack[e]);
+      end
+      if (r2e_valid[e]) begin
+        r2e_cycle[e].push_back(cycle);
+      end
+      if (r2e_ack_valid[e]) begin
+        ack_sample_cycle[e] = cycle;
+      end
+      if (rst_n[e] && clu_out_tvalid[e] && clu_out_tready[e]) begin
+        out_cycle[e].push_back(cycle);
+      end
+    end
+
+    // the first pick, and the gap that a nak not-ready leaves after the flits already in the pipeline
+    if (g_engine[0].u_dut.pick_valid && pick_first_cycle < 0) begin
+      pick_first_cycle = cycle;
+    end
+    if (r2e_ack_valid[0] && r2e_ack[0][14:12] == 3'd2) begin
+      not_ready_seen = cycle;
+    end
+    if (e2r_valid[0] && not_ready_seen > 0 && cycle - not_ready_seen > 5) begin
+      if (cycle - not_ready_seen < back_off_gap_min) begin
+        back_off_gap_min = cycle - not_ready_seen;
+      end
+      not_ready_seen = 0;
+    end
+
+    // responders ack every fourth flit, or eight cycles after the last one
+    for (int e = 0; e < 2; e++) begin
+      for (int d = 0; d < 16; d++) begin
+        if (!responder_hold && responder_pending[e][d] != 0 && (responder_pending[e][d] >= 4 || cycle - responder_last[e][d] >= 8)) begin
+          ack_line[e].push_back('{cycle + DELAY, make_ack(ENGINE_ID[e], 4'(d), 3'd0, 1'b0, responder_expected[e][d] - 10'd1, 10'd0)});
+          responder_pending[e][d] = 0;
+        end
+      end
+    end
+
+    for (int e = 0; e < 2; e++) begin
+      r2e_valid[e] <= 1'b0;
+      r2e_ack_valid[e] <= 1'b0;
+      e2r_credit[e] <= 1'b0;
+      e2r_ack_credit[e] <= 1'b0;
+      if (!rst_n[e]) begin
+        data_line[e].delete();
+        ack_line[e].delete();
+      end else begin
+        if (data_line[e].size() != 0 && data_line[e][0].due <= cycle) begin
+          r2e_flit[e] <= data_line[e][0].flit;
+          r2e_valid[e] <= 1'b1;
+          void'(data_line[e].pop_front());
+        end
+        if (ack_line[e].size() != 0 && ack_line[e][0].due <= cycle) begin
+          r2e_ack[e] <= ack_line[e][0].ack;
+          r2e_ack_valid[e] <= 1'b1;
+          void'(ack_line[e].pop_front());
+        end
+        if (credit_pending[e] > 0) begin
+          e2r_credit[e] <= 1'b1;
+          credit_pending[e]--;
+        end
+        if (ack_credit_pending[e] > 0) begin
+          e2r_ack_credit[e] <= 1'b1;
+          ack_credit_pending[e]--;
+        end
+      end
+    end
+  end
+
+
+  // phase control
+  task automatic clear_model();
+    for (int e = 0; e < 2; e++) begin
+      for (int d = 0; d < 16; d++) begin
+        sent[e][d].delete();
+        sent_valid[e][d] = 1'b0;
+        first_send_cycle[e][d] = -1;
+        last_send_cycle[e][d] = -1;
+        responder_valid[e][d] = 1'b0;
+        responder_pending[e][d] = 0;
+      end
+      for (int t = 0; t < 8; t++) begin
+        acks_of_type[e][t] = 0;
+      end
+      source_dests[e].delete();
+      source_raw[e].delete();
+      source_pointer[e] = 0;
+      source_left[e] = 0;
+      source_presenting[e] = 1'b0;
+      source_accepted[e] = 0;
+      sink_stall[e] = 1'b0;
+      delivered[e] = 0;
+      skipped[e] = 0;
+      passed_to[e] = 0;
+      corrupted_to[e] = 0;
+      ack_corrupted_to[e] = 0;
+      credit_pending[e] = 0;
+      ack_credit_pending[e] = 0;
+      r2e_cycle[e].delete();
+      out_cycle[e].delete();
+    end
+    data_fault_active = 1'b0;
+    ack_fault_active = 1'b0;
+    ack_fault_any = 1'b0;
+    responder_hold = 1'b0;
+    allow_skip = 1'b0;
+    delivery_errors = 0;
+    stamp_errors = 0;
+  endtask
+
+  task automatic reset_engine(input int e, input int length);
+    rst_n[e] = 1'b0;
+    source_presenting[e] = 1'b0;
+    repeat (length) @(posedge clk);
+    #1;
+    epoch[e] = epoch[e] + 10'd1;
+    rst_n[e] = 1'b1;
+    credit_pending[e] = 8;
+    ack_credit_pending[e] = 8;
+  endtask
+
+  task automatic start_phase(input string name);
+    $display("-- %s", name);
+    rst_n[0] = 1'b0;
+    rst_n[1] = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    clear_model();
+    epoch[0] = epoch[0] + 10'd1;
+    epoch[1] = epoch[1] + 10'd1;
+    rst_n[0] = 1'b1;
+    rst_n[1] = 1'b1;
+    for (int e = 0; e < 2; e++) begin
+      credit_pending[e] = 8;
+      ack_credit_pending[e] = 8;
+    end
+    repeat (60) @(posedge clk);
+  endtask
+
+  task automatic send(input int e, input logic [3:0] dest, input int count);
+    source_dests[e].delete();
+    source_dests[e].push_back(dest);
+    source_pointer[e] = 0;
+    source_left[e] = count;
+  endtask
+
+  function automatic int outstanding_to_deliver();
+    int total;
+    total = 0;
+    for (int e = 0; e < 2; e++) begin
+      for (int d = 0; d < 16; d++) begin
+        total += sent[e][d].size();
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while ((source_left[0] > 0 || source_left[1] > 0 || outstanding_to_deliver() != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+  endtask
+
+  task automatic check_clean(input string name);
+    check({name, ": every flit delivered once and in order"}, outstanding_to_deliver() == 0 && delivery_errors == 0);
+    check({name, ": stamped crc-32 and crc-16 correct"}, stamp_errors == 0);
+  endtask
+
+  // receive accounting: every flit that reached an engine was delivered or counted as a drop
+  task automatic check_receive_accounting(input string name, input int e);
+    check($sformatf("%s: engine %0d drops %0d + %0d + %0d = %0d arrived - %0d delivered", name, e,
+                    stat[e][STAT_CRC_ERRORS], stat[e][STAT_SEQ_DROPS], stat[e][STAT_FIFO_DROPS], passed_to[e], delivered[1-e]),
+          longint'(stat[e][STAT_CRC_ERRORS]) + longint'(stat[e][STAT_SEQ_DROPS]) + longint'(stat[e][STAT_FIFO_DROPS])
+          == passed_to[e] - delivered[1-e]);
+  endtask
+
+  task automatic check_counter(input string name, input int e, input int index, input int value);
+    check($sformatf("%s: engine %0d counter %0d is %0d (expected %0d)", name, e, index, stat[e][index], value),
+          int'(stat[e][index]) == value);
+  endtask
+
+  // phases
+  task automatic phase_full_rate_one();
+    longint start_count;
+    longint start_cycle;
+    start_phase("full rate to one destination");
+    send(0, ENGINE_ID[1], 3000);
+    send(1, ENGINE_ID[0], 3000);
+    repeat (500) @(posedge clk);
+    start_count = source_accepted[0];
+    start_cycle = cycle;
+    repeat (1000) @(posedge clk);
+    $display("FIGURE flits_per_kcycle_one_destination %0d", source_accepted[0] - start_count);
+    check("one destination: 1000 beats in 1000 cycles", source_accepted[0] - start_count == 1000 && cycle - start_cycle == 1000);
+    drain(5000);
+    check_clean("one destination");
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < 9; i++) begin
+        check_counter("one destination", e, i, 0);
+      end
+      check_receive_accounting("one destination", e);
+    end
+  endtask
+
+  task automatic phase_full_rate_several();
+    longint start_count;
+    start_phase("round robin to eight destinations");
+    source_dests[0].delete();
+    for (int d = 0; d < 11; d++) begin
+      if (d != 3 && d != 7 && d != int'(ENGINE_ID[0])) begin
+        source_dests[0].push_back(4'(d));
+      end
+    end
+    source_left[0] = 4000;
+    repeat (500) @(posedge clk);
+    start_count = source_accepted[0];
+    repeat (1000) @(posedge clk);
+    $display("FIGURE flits_per_kcycle_eight_destinations %0d", source_accepted[0] - start_count);
+    check("eight destinations: 1000 beats in 1000 cycles", source_accepted[0] - start_count == 1000);
+    drain(5000);
+    check_clean("eight destinations");
+    check_counter("eight destinations", 0, STAT_REPLAYS, 0);
+    check_counter("eight destinations", 0, STAT_BAD_ACKS, 0);
+  endtask
+
+  task automatic phase_latency();
+    longint accept_edge;
+    longint pick_edge;
+    longint ack_edge;
+    logic [9:0] held_seq;
+    int    beat_latency;
+    int    pick_depth;
+    int    receive_latency;
+    int    ack_latency;
+    start_phase("latencies");
+
+    // beat to e2r_valid, and pick to e2r_valid
+    pick_first_cycle = -1;
+    send(0, ENGINE_ID[1], 1);
+    while (first_send_cycle[0][ENGINE_ID[1]] < 0) begin
+      @(posedge clk);
+    end
+    accept_edge = source_last_accept_cycle[0];
+    pick_edge = pick_first_cycle;
+    beat_latency = int'(first_send_cycle[0][ENGINE_ID[1]] - accept_edge);
+    pick_depth = int'(first_send_cycle[0][ENGINE_ID[1]] - pick_edge);
+    drain(1000);
+    receive_latency = int'(out_cycle[1][0] - r2e_cycle[1][0]);
+    $display("FIGURE cycles_beat_to_e2r_valid %0d", beat_latency);
+    $display("FIGURE cycles_pick_to_e2r_valid %0d", pick_depth);
+    $display("FIGURE cycles_r2e_valid_to_clu_out_tvalid %0d", receive_latency);
+    check("latency: beat to e2r_valid is 5 cycles", beat_latency == 5);
+    check("latency: pick to e2r_valid is 3 cycles", pick_depth == 3);
+    check("latency: r2e_valid to clu_out_tvalid is 4 cycles", receive_latency == 4);
+
+    // window full, then one ack
+    responder_hold = 1'b1;
+    send(0, 4'd0, 40);
+    repeat (200) @(posedge clk);
+    held_seq = sent_max[0][0];
+    check("window: 32 flits outstanding, four more held by the room rule", source_left[0] == 4 && 10'(held_seq - 10'd100) == 10'd31);
+    ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], 4'd0, 3'd0, 1'b0, 10'd100, 10'd0)});
+    while (sent_max[0][0] == held_seq) begin
+      @(posedge clk);
+    end
+    ack_edge = ack_sample_cycle[0];
+    ack_latency = int'(last_send_cycle[0][0] - ack_edge);
+    $display("FIGURE cycles_r2e_ack_to_held_flit_e2r_valid %0d", ack_latency);
+    check("latency: ack at r2e_ack to the held flit at e2r_valid is 5 cycles", ack_latency == 5);
+    responder_hold = 1'b0;
+    drain(3000);
+  endtask
+
+  task automatic phase_crc_error();
+    start_phase("crc error, recovery by nak");
+    send(0, ENGINE_ID[1], 200);
+    data_fault_active = 1'b1;
+    data_fault_drop = 1'b0;
+    data_fault_source = 0;
+    data_fault_seq = 10'd40;
+    drain(5000);
+    check_clean("crc error and nak");
+    check_counter("crc error and nak", 1, STAT_CRC_ERRORS, 1);
+    check_counter("crc error and nak", 0, STAT_REPLAYS, 1);
+    check_counter("crc error and nak", 0, STAT_TIMEOUTS, 0);
+    check_counter("crc error and nak", 0, STAT_BAD_ACKS, 0);
+    check("crc error and nak: one nak sent", acks_of_type[1][1] == 1);
+    check_receive_accounting("crc error and nak", 1);
+
+    start_phase("crc error on the last flit, recovery by timeout");
+    send(0, ENGINE_ID[1], 20);
+    data_fault_active = 1'b1;
+    data_fault_drop = 1'b0;
+    data_fault_source = 0;
+    data_fault_seq = 10'd19;
+    drain(5000);
+    check_clean("crc error and timeout");
+    check_counter("crc error and timeout", 1, STAT_CRC_ERRORS, 1);
+    check_counter("crc error and timeout", 0, STAT_TIMEOUTS, 1);
+    check_counter("crc error and timeout", 0, STAT_REPLAYS, 1);
+    check_receive_accounting("crc error and timeout", 1);
+  endtask
+
+  task automatic phase_lost_acks();
+    start_phase("lost nak");
+    send(0, ENGINE_ID[1], 100);
+    data_fault_active = 1'b1;
+    data_fault_drop = 1'b1;
+    data_fault_source = 0;
+    data_fault_seq = 10'd30;
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b1;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd1;
+    ack_fault_seq = 10'd30;
+    ack_fault_left = 1;
+    drain(5000);
+    check_clean("lost nak");
+    check("lost nak: the nak was dropped", !ack_fault_active);
+    check_counter("lost nak", 0, STAT_TIMEOUTS, 1);
+    check_counter("lost nak", 0, STAT_REPLAYS, 1);
+    check_receive_accounting("lost nak", 1);
+
+    // the replay after the lost ack is a single copy, which must get its own ack
+    start_phase("lost final ack");
+    send(0, ENGINE_ID[1], 9);
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b1;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd0;
+    ack_fault_seq = 10'd8;
+    ack_fault_left = 1;
+    drain(5000);
+    repeat (600) @(posedge clk);
+    check_clean("lost ack");
+    check_counter("lost ack", 0, STAT_TIMEOUTS, 1);
+    check_counter("lost ack", 0, STAT_REPLAYS, 1);
+    check_counter("lost ack", 1, STAT_SEQ_DROPS, 1);
+    check("lost ack: the first copy got a fresh ack", acks_of_type[1][0] == 4);
+    check_receive_accounting("lost ack", 1);
+
+    start_phase("two lost acks, copy run rule");
+    send(0, ENGINE_ID[1], 10);
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b1;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd0;
+    ack_fault_seq = 10'd9;
+    ack_fault_left = 2;
+    drain(5000);
+    repeat (1200) @(posedge clk);
+    check_clean("copy run");
+    check("copy run: both acks were dropped", !ack_fault_active);
+    check_counter("copy run", 0, STAT_TIMEOUTS, 2);
+    check_counter("copy run", 0, STAT_REPLAYS, 2);
+    check_counter("copy run", 1, STAT_SEQ_DROPS, 4);
+    check("copy run: one ack for each run of copies", acks_of_type[1][0] == 5);
+    check_receive_accounting("copy run", 1);
+  endtask
+
+  task automatic phase_not_ready();
+    longint stall_end;
+    start_phase("nak not-ready and back-off");
+    send(0, ENGINE_ID[1], 600);
+    repeat (100) @(posedge clk);
+    sink_stall[1] = 1'b1;
+    repeat (400) @(posedge clk);
+    sink_stall[1] = 1'b0;
+    stall_end = cycle;
+    drain(8000);
+    check_clean("not ready");
+    check("not ready: nak not-ready sent", acks_of_type[1][2] >= 1);
+    check($sformatf("not ready: fifo drops %0d", stat[1][STAT_FIFO_DROPS]), stat[1][STAT_FIFO_DROPS] >= 1);
+    check("not ready: replays after back-off", stat[0][STAT_REPLAYS] >= 1);
+    check_receive_accounting("not ready", 1);
+  endtask
+
+  task automatic phase_back_off_gap();
+    not_ready_seen = 0;
+    back_off_gap_min = 1000000;
+    phase_not_ready();
+    $display("FIGURE cycles_not_ready_to_next_send_min %0d", back_off_gap_min);
+    check("not ready: no flit for BACK_OFF ticks (128 cycles)", back_off_gap_min >= 128 && back_off_gap_min < 1000000);
+  endtask
+
+  task automatic phase_reset_one();
+    longint delivered_before;
+    longint b_before;
+    start_phase("core reset of one engine in mid-traffic");
+    send(0, ENGINE_ID[1], 3000);
+    send(1, ENGINE_ID[0], 3000);
+    allow_skip = 1'b1;
+    repeat (700) @(posedge clk);
+    delivered_before = delivered[0];
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b1;
+    ack_fault_any = 1'b1;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd3;
+    ack_fault_left = 1;
+    reset_engine(1, 10);
+    b_before = source_accepted[1];
+    source_left[1] = 1000;
+    drain(20000);
+    check_clean("reset");
+    check("reset: traffic from 0 to 1 resumed", delivered[0] > delivered_before + 1000);
+    check("reset: the first sync to the partner was lost and sent again", !ack_fault_active && acks_of_type[1][3] == 17);
+    check("reset: traffic from 1 to 0 resumed", source_accepted[1] >= b_before + 1000);
+    // flits in the output fifo at the reset may have been acked already, so up to four undelivered ones are not counted
+    check($sformatf("reset: lost flits %0d cover the %0d undelivered flits, at most 32", stat[0][STAT_LOST_FLITS], skipped[0]),
+          int'(stat[0][STAT_LOST_FLITS]) + 4 >= skipped[0] && stat[0][STAT_LOST_FLITS] <= 32 && stat[0][STAT_LOST_FLITS] > 0);
+    check_counter("reset", 0, STAT_CRC_ERRORS, 0);
+    check_counter("reset", 1, STAT_CRC_ERRORS, 0);
+  endtask
+
+  logic in_reset_ready_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n[1] && (clu_in_tready[1] || clu_in_room[1] != 8'h00 || clu_out_tvalid[1])) begin
+      in_reset_ready_seen <= 1'b1;
+    end
+  end
+
+  task automatic phase_drops_and_bad_acks();
+    start_phase("cluster drops, ack crc error and bad acks");
+    source_raw[0].push_back({448'h0, 32'h0, 20'h0, 2'd0, 6'h0, ENGINE_ID[0]});
+    source_raw[0].push_back({448'h0, 32'h0, 20'h0, 2'd0, 6'h0, 4'd3});
+    source_raw[0].push_back({448'h0, 32'h0, 20'h0, 2'd3, 6'h0, ENGINE_ID[1]});
+    send(0, ENGINE_ID[1], 50);
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b0;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd0;
+    ack_fault_seq = 10'd3;
+    ack_fault_left = 1;
+    drain(3000);
+    ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], ENGINE_ID[1], 3'd0, 1'b0, 10'd200, 10'd0)});
+    ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], ENGINE_ID[1], 3'd6, 1'b0, 10'd0, 10'd0)});
+    ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], ENGINE_ID[1], 3'd4, 1'b0, 10'd0, 10'd77)});
+    repeat (50) @(posedge clk);
+    check_clean("drops");
+    check_counter("drops", 0, STAT_CLUSTER_DROPS, 3);
+    check_counter("drops", 0, STAT_ACK_CRC_ERRORS, 1);
+    check_counter("drops", 0, STAT_BAD_ACKS, 3);
+    check_counter("drops", 0, STAT_REPLAYS, 0);
+  endtask
+
+  initial begin
+    rst_n[0] = 1'b0;
+    rst_n[1] = 1'b0;
+    ctl_phase = 1'b0;
+    epoch[0] = 10'd0;
+    epoch[1] = 10'd0;
+    retx_time = 12'd128;
+    back_off = 12'd64;
+    ack_delay = 8'd16;
+    ack_count = 5'd4;
+    in_reset_ready_seen = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      clu_in_tvalid[e] = 1'b0;
+      clu_in_tdata[e] = '0;
+      clu_out_tready[e] = 1'b1;
+      r2e_valid[e] = 1'b0;
+      r2e_ack_valid[e] = 1'b0;
+      r2e_flit[e] = '0;
+      r2e_ack[e] = '0;
+      e2r_credit[e] = 1'b0;
+      e2r_ack_credit[e] = 1'b0;
+      ft_in[e] = {8{$urandom()}};
+    end
+    clear_model();
+
+    phase_full_rate_one();
+    phase_full_rate_several();
+    phase_latency();
+    phase_crc_error();
+    phase_lost_acks();
+    phase_back_off_gap();
+    phase_reset_one();
+    check("reset: no transfer accepted or sent during reset", !in_reset_ready_seen);
+    phase_drops_and_bad_acks();
+    check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
+    check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #2000000000;
+    $display("FAIL watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule
+

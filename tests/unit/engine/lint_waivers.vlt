@@ -1,0 +1,8 @@
+`verilator_config
+// bits that the interface declares ignored or overwritten
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine.sv" -match "*clu_in_tlast*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine_inject.sv" -match "*clu_in_tdata*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine_rx_check.sv" -match "*checked_flit*"
+// scan inputs are connected when the chains are stitched
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine.sv" -match "*scan_mode*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine.sv" -match "*scan_in*"
