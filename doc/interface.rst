@@ -290,7 +290,10 @@ Replay. A go-back-N replay of destination d sends, one per cycle, the flits from
 a start number up to ``next[d] - 1`` again, read from the SRAM exactly as first
 sent. The SRAM has one port, so a replay read and an injection write cannot share
 a cycle: while a replay runs, injection waits. Replays of several destinations
-are served one after another.
+are served one after another. A replay request (NAK, NAK not-ready after its
+back-off, or the retransmit timer) stops the injection pick at once, and the
+replay reads the SRAM only when the stamp and CRC stages are empty, at most two
+cycles later, so that every flit it reads has been written.
 
 Receive. Each data flit for this engine is checked for its CRC-32 first; a flit
 with a bad CRC is dropped and counted, and nothing is sent. A good flit from
@@ -349,18 +352,26 @@ Reset of one domain alone
 Core reset. ``rst_n`` resets every engine and the router, and the top's core
 stations. The control domain keeps its registers. After a core reset every engine
 sets ``base = next = 0`` and ``expected = 0`` for all peers, holds data to every
-destination, and sends SYNC with the reset flag set and tag ``SYNC_EPOCH`` to each
-destination. SYNC is sent again every RETX_TIME ticks until it is answered.
+destination, and sends SYNC with the reset flag set, tag ``SYNC_EPOCH`` and its
+``next`` (0) as sequence number to each destination. SYNC is sent again every
+RETX_TIME ticks until it is answered. Until it has taken a SYNC from source s,
+an engine that left a core reset drops every data flit from s and counts it in
+SEQ_DROPS.
 
-A receiver of SYNC(tag) from source s treats it as new when its last SYNC from s
-had another tag, or when a data flit from s was delivered since that SYNC. For a
-new SYNC it sets ``expected[s]`` to ``expected[s] + 512`` and records the tag. It
-answers every SYNC, new or repeated, with SYNC-ACK carrying the same tag and
-``expected[s]`` as sequence number. A new SYNC with the reset flag set also means
-that the sender's receive state was lost: unless the receiver is itself already
-waiting for a SYNC-ACK from s, it drops its window towards s (counting the dropped
-flits in LOST_FLITS) and sends SYNC to s with the reset flag clear and its own
-SYNC_EPOCH as tag. A SYNC with the reset flag clear causes no SYNC in return.
+A receiver of SYNC(tag) from source s treats it as new when it has taken no SYNC
+from s since its own core reset, or when its last SYNC from s had another tag.
+For a new SYNC it sets ``expected[s]`` to ``expected[s] + 512`` and records the
+tag, except that the first SYNC taken from s after its own core reset, when its
+reset flag is clear, sets ``expected[s]`` to the SYNC's sequence number plus 512.
+A new SYNC also clears the gap, copy-run and not-ready state and the pending ACK
+and NAK of source s. The receiver answers every SYNC, new or repeated, with
+SYNC-ACK carrying the same tag and ``expected[s]`` as sequence number. A new SYNC
+with the reset flag set also means that the sender's receive state was lost:
+unless the receiver is itself already waiting for a SYNC-ACK from s, it drops its
+window towards s (counting the dropped flits in LOST_FLITS, and setting
+``base = next``) and sends SYNC to s with the reset flag clear, its own
+SYNC_EPOCH as tag and its ``next`` as sequence number. A SYNC with the reset flag
+clear causes no SYNC in return.
 
 An engine that waits for a SYNC-ACK from d and receives one with its own tag sets
 ``base = next`` to the SYNC-ACK's sequence number and starts sending. A SYNC-ACK
@@ -370,6 +381,15 @@ Because the new start is 512 past the old expected number, data flits and acks
 from before the reset fall outside both windows and are dropped. The ack lanes
 keep order between one source and one destination, so an old SYNC never arrives
 after a newer one.
+
+Flit lifetime. The protocol is correct only if every flit that either engine of a
+pair sent before a core reset of either of them has been delivered or dropped when
+that reset ends. The block clears its own router, and the system keeps its part of
+the rule: a core reset lasts at least 4,096 core cycles, which is longer than a
+flit can stay in the mesh while every engine takes every flit offered to it, and
+an adapter drops the flits it holds for a port whose ``up`` is low. The protocol
+model (Protocol model, section "Rule changes") checks the protocol
+under this rule, not the rule itself.
 
 ``SYNC_EPOCH`` counts core resets. It is cleared only when both resets are
 asserted together (power-on), and advances by one at the end of every core reset.
