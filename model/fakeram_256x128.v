@@ -9,12 +9,15 @@ module fakeram_256x128 (
   reg [127:0] mem [0:255];
 
   // a write replaces the word, and the read returns the word from before it
+  // like the kit's model, the output is unknown after any cycle without ce_in
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 endmodule

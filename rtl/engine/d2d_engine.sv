@@ -56,6 +56,12 @@ module d2d_engine #(
   output logic [7:0]   scan_out
 );
   logic            tick_now;
+  logic [9:0]      epoch;
+  logic [11:0]     retx_limit;
+  logic [11:0]     back_off_limit;
+  logic [4:0]      ack_count_limit;
+  logic [7:0]      ack_delay_limit;
+  logic            credit_returned;
   logic [5:0]      credits;
   logic            credit_available;
 
@@ -74,6 +80,7 @@ module d2d_engine #(
   logic [7:0][9:0] window_base;
   logic [7:0][9:0] window_next;
   logic [7:0]      dest_eligible;
+  logic [7:0]      window_holds_flits;
   logic [7:0]      replay_hold;
   logic [7:0]      replay_request;
   logic [7:0]      wait_sync;
@@ -81,6 +88,7 @@ module d2d_engine #(
   logic [7:0]      sync_send;
   logic            window_bad_ack;
   logic [7:0]      timeout;
+  logic [7:0]      timeout_seen;
   logic [5:0]      lost_flits;
   logic [3:0]      timeout_count;
 
@@ -102,9 +110,11 @@ module d2d_engine #(
 
   logic            checked_valid;
   logic            checked_good;
+  logic [3:0]      checked_source;
   logic [511:0]    checked_flit;
   logic            fifo_write;
   logic            fifo_full;
+  logic            fifo_head_valid;
   logic [2:0]      fifo_count;
   logic [7:0][9:0] expected;
   logic            deliver_valid;
@@ -142,12 +152,28 @@ module d2d_engine #(
     end
   end
 
+  // the epoch only changes in a core reset, and a sync is never sent in the first cycle after one
+  always_ff @(posedge clk) begin
+    epoch <= sync_epoch;
+  end
+
+  // configuration, held in the core domain; a zero reads as one where the register says so
+  always_ff @(posedge clk) begin
+    retx_limit <= (cfg_retx_time == 12'd0) ? 12'd1 : cfg_retx_time;
+    back_off_limit <= cfg_back_off;
+    ack_count_limit <= (cfg_ack_count == 5'd0) ? 5'd1 : cfg_ack_count;
+    ack_delay_limit <= (cfg_ack_delay == 8'd0) ? 8'd1 : cfg_ack_delay;
+  end
+
   // data credits towards the router, taken at the pick and at each replay read
+  // a returned credit is registered first and counts one cycle later
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      credit_returned <= 1'b0;
       credits <= '0;
     end else begin
-      credits <= credits + 6'(e2r_credit) - 6'(pick_valid || read_valid);
+      credit_returned <= e2r_credit;
+      credits <= credits + 6'(credit_returned) - 6'(pick_valid || read_valid);
     end
   end
 
@@ -194,9 +220,9 @@ module d2d_engine #(
   d2d_engine_tx_window u_tx_window (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
-    .cfg_retx_time      (cfg_retx_time),
-    .cfg_back_off       (cfg_back_off),
-    .sync_epoch         (sync_epoch),
+    .retx_limit         (retx_limit),
+    .back_off_limit     (back_off_limit),
+    .sync_epoch         (epoch),
     .tick_now           (tick_now),
     .pick_valid         (pick_valid),
     .pick_dest          (pick_dest),
@@ -213,6 +239,7 @@ module d2d_engine #(
     .base               (window_base),
     .next               (window_next),
     .dest_eligible      (dest_eligible),
+    .holds_flits        (window_holds_flits),
     .replay_hold        (replay_hold),
     .replay_request     (replay_request),
     .wait_sync          (wait_sync),
@@ -230,6 +257,7 @@ module d2d_engine #(
     .hold             (replay_hold),
     .base             (window_base),
     .next             (window_next),
+    .holds_flits      (window_holds_flits),
     .credit_available (credit_available),
     .pipeline_empty   (!stage1_valid && !stamped_valid),
     .busy             (replay_busy),
@@ -302,19 +330,21 @@ module d2d_engine #(
     .clk           (clk),
     .rst_sync_n    (rst_sync_n),
     .scan_en       (scan_en),
+    .chiplet_id    (chiplet_id),
     .r2e_flit      (r2e_flit),
     .r2e_valid     (r2e_valid),
     .checked_valid (checked_valid),
     .checked_good  (checked_good),
+    .checked_source (checked_source),
     .checked_flit  (checked_flit)
   );
 
   d2d_engine_rx_check u_rx_check (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
-    .chiplet_id         (chiplet_id),
     .checked_valid      (checked_valid),
     .checked_good       (checked_good),
+    .checked_source     (checked_source),
     .checked_flit       (checked_flit),
     .fifo_full          (fifo_full),
     .fifo_write         (fifo_write),
@@ -349,13 +379,14 @@ module d2d_engine #(
     .scan_en    (scan_en),
     .push       (fifo_write),
     .push_data  (checked_flit),
-    .pop        (clu_out_tvalid && clu_out_tready),
+    .pop        (fifo_head_valid && clu_out_tready),
+    .head_valid (fifo_head_valid),
     .head_data  (clu_out_tdata),
     .count      (fifo_count)
   );
 
-  assign fifo_full = fifo_count[2];
-  assign clu_out_tvalid = rst_sync_n && (fifo_count != 3'd0);
+  assign fifo_full = fifo_count == 3'd4;
+  assign clu_out_tvalid = rst_sync_n && fifo_head_valid;
 
   assign clu_out_tlast = 1'b1;
 
@@ -384,9 +415,9 @@ module d2d_engine #(
     .scan_en         (scan_en),
     .chiplet_id      (chiplet_id),
     .eng_index       (eng_index),
-    .sync_epoch      (sync_epoch),
-    .cfg_ack_count   (cfg_ack_count),
-    .cfg_ack_delay   (cfg_ack_delay),
+    .sync_epoch      (epoch),
+    .count_limit     (ack_count_limit),
+    .delay_limit     (ack_delay_limit),
     .tick_now        (tick_now),
     .expected        (expected),
     .deliver_valid   (deliver_valid),
@@ -409,10 +440,19 @@ module d2d_engine #(
   );
 
   // counters
+  // timeouts are counted one cycle late, which keeps the timer compare out of the counter's path
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      timeout_seen <= '0;
+    end else begin
+      timeout_seen <= timeout;
+    end
+  end
+
   always_comb begin
     timeout_count = '0;
     for (int d = 0; d < 8; d++) begin
-      timeout_count = timeout_count + 4'(timeout[d]);
+      timeout_count = timeout_count + 4'(timeout_seen[d]);
     end
   end
 

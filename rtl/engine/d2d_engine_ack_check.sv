@@ -20,12 +20,28 @@ module d2d_engine_ack_check (
 );
   import d2d_engine_pkg::*;
 
-  logic        input_valid;
-  logic [63:0] input_ack;
-  logic        input_clk;
-  logic        crc_good;
+  logic [3:0]  id_peer [16];
   logic [3:0]  source;
   logic        header_good;
+  logic        input_valid;
+  logic [63:0] input_ack;
+  logic [2:0]  input_peer;
+  logic        input_header_good;
+  logic        input_clk;
+  logic        crc_good;
+
+  // header decode, before the input register
+  // the table depends on the static chiplet id alone, so the flit's own bits only select
+  for (genvar id = 0; id < 16; id++) begin : g_id
+    assign id_peer[id] = peer_lookup(chiplet_id, 4'(id));
+  end
+
+  assign source = id_peer[r2e_ack[7:4]];
+  assign header_good = (r2e_ack[3:0] == chiplet_id)
+                       && (r2e_ack[9:8] == eng_index)
+                       && (r2e_ack[11:10] == 2'd3)
+                       && source[3]
+                       && (r2e_ack[14:12] <= ACK_TYPE_SYNC_ACK);
 
   // input register
   always_ff @(posedge clk) begin
@@ -45,22 +61,18 @@ module d2d_engine_ack_check (
 
   always_ff @(posedge input_clk) begin
     input_ack <= r2e_ack;
+    input_peer <= source[2:0];
+    input_header_good <= header_good;
   end
 
-  // check and decode
+  // check
   assign crc_good = crc16_of(input_ack[47:0]) == input_ack[63:48];
-  assign source = peer_lookup(chiplet_id, input_ack[7:4]);
-  assign header_good = (input_ack[3:0] == chiplet_id)
-                       && (input_ack[9:8] == eng_index)
-                       && (input_ack[11:10] == 2'd3)
-                       && source[3]
-                       && (input_ack[14:12] <= ACK_TYPE_SYNC_ACK);
 
   assign crc_error = input_valid && !crc_good;
-  assign bad_ack = input_valid && crc_good && !header_good;
-  assign event_valid = input_valid && crc_good && header_good;
+  assign bad_ack = input_valid && crc_good && !input_header_good;
+  assign event_valid = input_valid && crc_good && input_header_good;
   assign event_type = input_ack[14:12];
-  assign event_peer = source[2:0];
+  assign event_peer = input_peer;
   assign event_seq = input_ack[25:16];
   assign event_tag = input_ack[35:26];
   assign event_reset_flag = input_ack[15];

@@ -5,8 +5,8 @@ module d2d_engine_ack_gen (
   input  logic [3:0]      chiplet_id,
   input  logic [1:0]      eng_index,
   input  logic [9:0]      sync_epoch,
-  input  logic [4:0]      cfg_ack_count,
-  input  logic [7:0]      cfg_ack_delay,
+  input  logic [4:0]      count_limit,
+  input  logic [7:0]      delay_limit,
   input  logic            tick_now,
 
   input  logic [7:0][9:0] expected,
@@ -42,26 +42,17 @@ module d2d_engine_ack_gen (
   logic [7:0]       sync_pending;
   logic [3:0]       credits;
 
-  logic [4:0]  count_limit;
-  logic [7:0]  delay_limit;
   logic [7:0]  request;
   logic [7:0]  grant;
-  logic [2:0]  peer;
   logic        any_request;
   logic        send;
-  logic        send_sync_ack;
-  logic        send_sync;
-  logic        send_nak;
-  logic        send_ack;
-  logic [2:0]  flit_type;
-  logic        flit_reset_flag;
-  logic [9:0]  flit_seq;
-  logic [9:0]  flit_tag;
-  logic [47:0] flit_fields;
+  logic [7:0]       kind_sync_ack;
+  logic [7:0]       kind_sync;
+  logic [7:0]       kind_nak;
+  logic [7:0]       kind_ack;
+  logic [7:0][63:0] peer_flit;
+  logic [63:0]      flit;
   logic        output_clk;
-
-  assign count_limit = (cfg_ack_count == 5'd0) ? 5'd1 : cfg_ack_count;
-  assign delay_limit = (cfg_ack_delay == 8'd0) ? 8'd1 : cfg_ack_delay;
 
   // schedule one ack-class flit per cycle
   assign request = ack_pending | nak_pending | sync_ack_pending | (sync_pending & wait_sync);
@@ -75,38 +66,57 @@ module d2d_engine_ack_gen (
     .request     (request),
     .accept      (send),
     .grant       (grant),
-    .grant_index (peer),
+    .grant_index (),
     .any_request (any_request)
   );
 
-  // the most urgent kind of the chosen peer
-  assign send_sync_ack = send && sync_ack_pending[peer];
-  assign send_sync = send && !sync_ack_pending[peer] && sync_pending[peer] && wait_sync[peer];
-  assign send_nak = send && !sync_ack_pending[peer] && !(sync_pending[peer] && wait_sync[peer]) && nak_pending[peer];
-  assign send_ack = send && !sync_ack_pending[peer] && !(sync_pending[peer] && wait_sync[peer]) && !nak_pending[peer];
+  // the flit of every peer, crc included, is formed beside the arbiter, which then only selects one
+  for (genvar p = 0; p < 8; p++) begin : g_flit
+    logic [2:0] flit_type;
+    logic       flit_reset_flag;
+    logic [9:0] flit_seq;
+    logic [9:0] flit_tag;
+    logic [47:0] fields;
 
-  always_comb begin
-    flit_reset_flag = 1'b0;
-    flit_tag = '0;
-    if (sync_ack_pending[peer]) begin
-      flit_type = ACK_TYPE_SYNC_ACK;
-      flit_seq = expected[peer];
-      flit_tag = sync_ack_pending_tag[peer];
-    end else if (sync_pending[peer] && wait_sync[peer]) begin
-      flit_type = ACK_TYPE_SYNC;
-      flit_seq = '0;
-      flit_tag = sync_epoch;
-      flit_reset_flag = sync_reset_flag[peer];
-    end else if (nak_pending[peer]) begin
-      flit_type = nak_pending_not_ready[peer] ? ACK_TYPE_NOT_READY : ACK_TYPE_NAK;
-      flit_seq = nak_pending_number[peer];
-    end else begin
-      flit_type = ACK_TYPE_ACK;
-      flit_seq = expected[peer] - 10'd1;
+    assign kind_sync_ack[p] = sync_ack_pending[p];
+    assign kind_sync[p] = !sync_ack_pending[p] && sync_pending[p] && wait_sync[p];
+    assign kind_nak[p] = !sync_ack_pending[p] && !(sync_pending[p] && wait_sync[p]) && nak_pending[p];
+    assign kind_ack[p] = !sync_ack_pending[p] && !(sync_pending[p] && wait_sync[p]) && !nak_pending[p];
+
+    always_comb begin
+      flit_reset_flag = 1'b0;
+      flit_tag = '0;
+      if (kind_sync_ack[p]) begin
+        flit_type = ACK_TYPE_SYNC_ACK;
+        flit_seq = expected[p];
+        flit_tag = sync_ack_pending_tag[p];
+      end else if (kind_sync[p]) begin
+        flit_type = ACK_TYPE_SYNC;
+        flit_seq = '0;
+        flit_tag = sync_epoch;
+        flit_reset_flag = sync_reset_flag[p];
+      end else if (kind_nak[p]) begin
+        flit_type = nak_pending_not_ready[p] ? ACK_TYPE_NOT_READY : ACK_TYPE_NAK;
+        flit_seq = nak_pending_number[p];
+      end else begin
+        flit_type = ACK_TYPE_ACK;
+        flit_seq = expected[p] - 10'd1;
+      end
     end
+
+    assign fields = {12'd0, flit_tag, flit_seq, flit_reset_flag, flit_type, 2'd3, eng_index, chiplet_id,
+                     peer_id(chiplet_id, 3'(p))};
+    assign peer_flit[p] = {crc16_of(fields), fields};
   end
 
-  assign flit_fields = {12'd0, flit_tag, flit_seq, flit_reset_flag, flit_type, 2'd3, eng_index, chiplet_id, peer_id(chiplet_id, peer)};
+  always_comb begin
+    flit = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (grant[p]) begin
+        flit = flit | peer_flit[p];
+      end
+    end
+  end
 
   // output register
   d2d_clock_gate u_output_gate (
@@ -117,7 +127,7 @@ module d2d_engine_ack_gen (
   );
 
   always_ff @(posedge output_clk) begin
-    e2r_ack <= {crc16_of(flit_fields), flit_fields};
+    e2r_ack <= flit;
   end
 
   always_ff @(posedge clk) begin
@@ -134,15 +144,18 @@ module d2d_engine_ack_gen (
   for (genvar p = 0; p < 8; p++) begin : g_peer
     logic       chosen;
     logic       deliver_here;
+    logic [4:0] unacked_kept;
     logic [4:0] unacked_next;
     logic       count_reached;
     logic       delay_reached;
 
     assign chosen = grant[p];
     assign deliver_here = deliver_valid && (deliver_peer == 3'(p));
-    assign unacked_next = ((chosen && send_ack) ? 5'd0 : unacked[p]) + 5'(deliver_here && (unacked[p] != 5'h1F));
-    assign count_reached = deliver_here && (unacked_next >= count_limit);
-    assign delay_reached = (unacked[p] != 5'd0) && (delay_timer[p] >= delay_limit) && !(chosen && send_ack);
+    // the delivery comes late, so the count that it would reach is compared first
+    assign unacked_kept = (chosen && send && kind_ack[p]) ? 5'd0 : unacked[p];
+    assign unacked_next = unacked_kept + 5'(deliver_here && (unacked[p] != 5'h1F));
+    assign count_reached = deliver_here && ((unacked_kept + 5'(unacked[p] != 5'h1F)) >= count_limit);
+    assign delay_reached = (unacked[p] != 5'd0) && (delay_timer[p] >= delay_limit) && !(chosen && send && kind_ack[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
@@ -160,11 +173,11 @@ module d2d_engine_ack_gen (
 
         if (count_reached || delay_reached || (copy_ack_valid && (copy_ack_peer == 3'(p)))) begin
           ack_pending[p] <= 1'b1;
-        end else if (chosen && send_ack) begin
+        end else if (chosen && send && kind_ack[p]) begin
           ack_pending[p] <= 1'b0;
         end
 
-        if ((chosen && send_ack) || (unacked[p] == 5'd0)) begin
+        if ((chosen && send && kind_ack[p]) || (unacked[p] == 5'd0)) begin
           delay_timer[p] <= '0;
         end else if (tick_now && (delay_timer[p] != 8'hFF)) begin
           delay_timer[p] <= delay_timer[p] + 8'd1;
@@ -174,20 +187,20 @@ module d2d_engine_ack_gen (
           nak_pending[p] <= 1'b1;
           nak_pending_not_ready[p] <= nak_not_ready;
           nak_pending_number[p] <= nak_number;
-        end else if (chosen && send_nak) begin
+        end else if (chosen && send && kind_nak[p]) begin
           nak_pending[p] <= 1'b0;
         end
 
         if (sync_ack_valid && (sync_ack_peer == 3'(p))) begin
           sync_ack_pending[p] <= 1'b1;
           sync_ack_pending_tag[p] <= sync_ack_tag;
-        end else if (chosen && send_sync_ack) begin
+        end else if (chosen && send && kind_sync_ack[p]) begin
           sync_ack_pending[p] <= 1'b0;
         end
 
         if (sync_send[p]) begin
           sync_pending[p] <= 1'b1;
-        end else if ((chosen && send_sync) || !wait_sync[p]) begin
+        end else if ((chosen && send && kind_sync[p]) || !wait_sync[p]) begin
           sync_pending[p] <= 1'b0;
         end
       end

@@ -24,12 +24,15 @@ module d2d_engine_inject #(
   localparam int QUEUE_INDEX_WIDTH = $clog2(NUM_INJ_QUEUES);
   localparam int ENTRY_WIDTH = 467;
 
-  logic                         running;
+  logic [3:0]                   id_peer [16];
+  logic [NUM_INJ_QUEUES-1:0]    id_queue [16];
   logic [3:0]                   beat_peer;
   logic                         beat_good;
+  logic [NUM_INJ_QUEUES-1:0]    beat_queue_select;
   logic [QUEUE_INDEX_WIDTH-1:0] beat_queue;
   logic                         accept;
 
+  logic                         ready;
   logic                         input_valid;
   logic                         input_good;
   logic [QUEUE_INDEX_WIDTH-1:0] input_queue;
@@ -37,11 +40,13 @@ module d2d_engine_inject #(
   logic                         input_clk;
   logic                         input_stall;
   logic                         input_push;
+  logic                         stall_next;
 
   logic [NUM_INJ_QUEUES-1:0]    queue_push;
   logic [NUM_INJ_QUEUES-1:0]    queue_pop;
-  logic [NUM_INJ_QUEUES-1:0]    queue_not_empty;
+  logic [NUM_INJ_QUEUES-1:0]    queue_valid;
   logic [NUM_INJ_QUEUES-1:0]    queue_full;
+  logic [NUM_INJ_QUEUES-1:0]    queue_full_next;
   logic [2:0]                   queue_count [NUM_INJ_QUEUES];
   logic [ENTRY_WIDTH-1:0]       queue_head [NUM_INJ_QUEUES];
   logic [NUM_INJ_QUEUES-1:0]    queue_eligible;
@@ -51,24 +56,39 @@ module d2d_engine_inject #(
   logic [7:0]                   room;
 
   // beat decode
-  assign beat_peer = peer_lookup(chiplet_id, clu_in_tdata[3:0]);
+  // the tables depend on the static chiplet id alone, so the beat's own bits only select
+  for (genvar id = 0; id < 16; id++) begin : g_id
+    assign id_peer[id] = peer_lookup(chiplet_id, 4'(id));
+
+    for (genvar q = 0; q < NUM_INJ_QUEUES; q++) begin : g_queue
+      assign id_queue[id][q] = id_peer[id][3] && ((int'(id_peer[id][2:0]) % NUM_INJ_QUEUES) == q);
+    end
+  end
+
+  assign beat_peer = id_peer[clu_in_tdata[3:0]];
   assign beat_good = beat_peer[3] && (clu_in_tdata[11:10] != 2'd3);
+  assign beat_queue_select = (clu_in_tdata[11:10] != 2'd3) ? id_queue[clu_in_tdata[3:0]] : '0;
   assign beat_queue = QUEUE_INDEX_WIDTH'(int'(beat_peer[2:0]) % NUM_INJ_QUEUES);
-  assign accept = clu_in_tvalid && clu_in_tready;
+  // the reset clears every register that the accept steers, so the accept leaves it out
+  assign accept = clu_in_tvalid && ready;
 
   // input register
   assign input_stall = input_valid && input_good && queue_full[input_queue];
   assign input_push = input_valid && input_good && !queue_full[input_queue];
-  assign clu_in_tready = rst_sync_n && running && !input_stall;
+
+  // ready is registered; it falls after a beat whose queue will be full, as input_stall does
+  assign stall_next = accept ? ((beat_queue_select & queue_full_next) != '0)
+                             : (input_stall && queue_full_next[input_queue]);
+  assign clu_in_tready = rst_sync_n && ready;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      running <= 1'b0;
+      ready <= 1'b0;
       input_valid <= 1'b0;
       input_good <= 1'b0;
       input_queue <= '0;
     end else begin
-      running <= 1'b1;
+      ready <= !stall_next;
       if (accept) begin
         input_valid <= 1'b1;
         input_good <= beat_good;
@@ -106,22 +126,23 @@ module d2d_engine_inject #(
       .push       (queue_push[q]),
       .push_data  (input_entry),
       .pop        (queue_pop[q]),
+      .head_valid (queue_valid[q]),
       .head_data  (queue_head[q]),
       .count      (queue_count[q])
     );
 
     assign queue_full[q] = queue_count[q][2];
-    assign queue_not_empty[q] = queue_count[q] != 3'd0;
+    assign queue_full_next[q] = !queue_pop[q] && (queue_full[q] || ((queue_count[q] == 3'd3) && queue_push[q]));
 
-    assign queue_eligible[q] = pick_enable && queue_not_empty[q] && dest_eligible[queue_head[q][2:0]];
+    assign queue_eligible[q] = pick_enable && queue_valid[q] && dest_eligible[queue_head[q][2:0]];
   end
 
   // room counts the queue, the input register and the beat taken now, and ignores pops
   always_comb begin
     for (int q = 0; q < NUM_INJ_QUEUES; q++) begin
-      queue_room[q] = (queue_count[q]
-                       + 3'(input_valid && input_good && (input_queue == QUEUE_INDEX_WIDTH'(q)))
-                       + 3'(accept && beat_good && (beat_queue == QUEUE_INDEX_WIDTH'(q)))) <= 3'd3;
+      logic [2:0] taken;
+      taken = queue_count[q] + 3'(input_valid && input_good && (input_queue == QUEUE_INDEX_WIDTH'(q)));
+      queue_room[q] = (accept && beat_queue_select[q]) ? (taken <= 3'd2) : (taken <= 3'd3);
     end
   end
 

@@ -6,6 +6,7 @@ module d2d_engine_replay (
   input  logic [7:0]      hold,
   input  logic [7:0][9:0] base,
   input  logic [7:0][9:0] next,
+  input  logic [7:0]      holds_flits,
   input  logic            credit_available,
   input  logic            pipeline_empty,
 
@@ -46,7 +47,7 @@ module d2d_engine_replay (
   assign start_new = !active && any_pending && pipeline_empty;
   assign begin_replay = restart || start_new;
   assign start_dest = restart ? dest : grant_index;
-  assign start_valid = begin_replay && (base[start_dest] != next[start_dest]);
+  assign start_valid = begin_replay && holds_flits[start_dest];
   assign started = restart ? (8'd1 << dest) : (start_new ? grant : 8'd0);
 
   assign read_valid = active && !restart && !hold[dest] && credit_available;

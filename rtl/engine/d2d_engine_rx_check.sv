@@ -1,10 +1,9 @@
 module d2d_engine_rx_check (
   input  logic         clk,
   input  logic         rst_sync_n,
-  input  logic [3:0]   chiplet_id,
-
   input  logic         checked_valid,
   input  logic         checked_good,
+  input  logic [3:0]   checked_source,
   input  logic [511:0] checked_flit,
   input  logic         fifo_full,
   output logic         fifo_write,
@@ -44,11 +43,13 @@ module d2d_engine_rx_check (
   logic [7:0]      tag_valid;
   logic [7:0][9:0] tag;
 
-  logic [3:0] source;
-  logic [2:0] peer;
-  logic [9:0] seq;
-  logic [9:0] peer_expected;
-  logic [9:0] delta;
+  logic [2:0]      peer;
+  logic [9:0]      seq;
+  logic [9:0]      peer_expected;
+  logic [7:0][9:0] source_delta;
+  logic [7:0]      source_in_order;
+  logic [7:0]      source_gap;
+  logic [7:0]      source_copy;
   logic       good;
   logic       in_order;
   logic       gap;
@@ -57,15 +58,22 @@ module d2d_engine_rx_check (
   logic       sync_new;
 
   // classify
-  assign source = peer_lookup(chiplet_id, checked_flit[7:4]);
-  assign peer = source[2:0];
+  // every source's class is formed before the peer selects one
+  assign peer = checked_source[2:0];
   assign seq = checked_flit[21:12];
   assign peer_expected = expected[peer];
-  assign delta = seq - peer_expected;
-  assign good = checked_valid && checked_good && source[3];
-  assign in_order = good && (delta == 10'd0);
-  assign gap = good && (delta[9:5] == 5'd0) && (delta != 10'd0);
-  assign copy = good && (delta[9:5] == 5'h1F);
+
+  for (genvar s = 0; s < 8; s++) begin : g_delta
+    assign source_delta[s] = seq - expected[s];
+    assign source_in_order[s] = seq == expected[s];
+    assign source_gap[s] = (source_delta[s][9:5] == 5'd0) && !source_in_order[s];
+    assign source_copy[s] = source_delta[s][9:5] == 5'h1F;
+  end
+
+  assign good = checked_valid && checked_good && checked_source[3];
+  assign in_order = good && source_in_order[peer];
+  assign gap = good && source_gap[peer];
+  assign copy = good && source_copy[peer];
   assign copy_continues = copy_run[peer] && (seq == last_copy[peer] + 10'd1);
 
   // actions

@@ -2,12 +2,14 @@ module d2d_engine_rx_crc (
   input  logic         clk,
   input  logic         rst_sync_n,
   input  logic         scan_en,
+  input  logic [3:0]   chiplet_id,
 
   input  logic [511:0] r2e_flit,
   input  logic         r2e_valid,
 
   output logic         checked_valid,
   output logic         checked_good,
+  output logic [3:0]   checked_source,
   output logic [511:0] checked_flit
 );
   import d2d_engine_pkg::*;
@@ -79,5 +81,6 @@ module d2d_engine_rx_crc (
   always_ff @(posedge checked_clk) begin
     checked_flit <= stage1_flit;
     checked_good <= stage1_crc == stage1_flit[63:32];
+    checked_source <= peer_lookup(chiplet_id, stage1_flit[7:4]);
   end
 endmodule

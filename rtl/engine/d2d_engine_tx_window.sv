@@ -1,8 +1,8 @@
 module d2d_engine_tx_window (
   input  logic            clk,
   input  logic            rst_sync_n,
-  input  logic [11:0]     cfg_retx_time,
-  input  logic [11:0]     cfg_back_off,
+  input  logic [11:0]     retx_limit,
+  input  logic [11:0]     back_off_limit,
   input  logic [9:0]      sync_epoch,
   input  logic            tick_now,
 
@@ -25,6 +25,7 @@ module d2d_engine_tx_window (
   output logic [7:0][9:0] base,
   output logic [7:0][9:0] next,
   output logic [7:0]      dest_eligible,
+  output logic [7:0]      holds_flits,
   output logic [7:0]      replay_hold,
   output logic [7:0]      replay_request,
   output logic [7:0]      wait_sync,
@@ -40,12 +41,10 @@ module d2d_engine_tx_window (
   logic [7:0][5:0]  outstanding;
   logic [7:0]       back_off;
   logic [7:0][11:0] timer;
-  logic [11:0]      retx_limit;
 
-  logic [9:0] event_base;
-  logic [5:0] event_outstanding;
-  logic [9:0] ack_distance;
-  logic [9:0] nak_distance;
+  logic [7:0] ack_in_window;
+  logic [7:0] nak_in_window;
+  logic [7:0] nak_at_next;
   logic       is_ack;
   logic       is_nak;
   logic       is_sync_ack;
@@ -55,18 +54,13 @@ module d2d_engine_tx_window (
   logic       restart_taken;
 
   assign pick_seq = next[pick_dest];
-  assign retx_limit = (cfg_retx_time == 12'd0) ? 12'd1 : cfg_retx_time;
 
-  // ack range check
-  assign event_base = base[event_peer];
-  assign event_outstanding = outstanding[event_peer];
-  assign ack_distance = event_seq + 10'd1 - event_base;
-  assign nak_distance = event_seq - event_base;
+  // ack range check, done for every destination and then selected by the peer
   assign is_ack = event_valid && (event_type == ACK_TYPE_ACK);
   assign is_nak = event_valid && ((event_type == ACK_TYPE_NAK) || (event_type == ACK_TYPE_NOT_READY));
   assign is_sync_ack = event_valid && (event_type == ACK_TYPE_SYNC_ACK);
-  assign ack_taken = is_ack && (ack_distance <= {4'd0, event_outstanding});
-  assign nak_taken = is_nak && (nak_distance <= {4'd0, event_outstanding});
+  assign ack_taken = is_ack && ack_in_window[event_peer];
+  assign nak_taken = is_nak && nak_in_window[event_peer];
   assign sync_ack_taken = is_sync_ack && wait_sync[event_peer] && (event_tag == sync_epoch);
   assign restart_taken = restart_valid && !wait_sync[restart_peer];
 
@@ -83,28 +77,59 @@ module d2d_engine_tx_window (
 
   // per destination state
   for (genvar d = 0; d < 8; d++) begin : g_dest
-    logic       pick_here;
-    logic       event_here;
-    logic       restart_here;
-    logic       active;
+    logic        pick_here;
+    logic        event_here;
+    logic        ack_here;
+    logic        nak_here;
+    logic        sync_ack_here;
+    logic        restart_here;
+    logic [9:0]  ack_distance;
+    logic [9:0]  nak_distance;
+    logic [5:0]  outstanding_settled;
+    logic [9:0]  next_step;
+    logic        active;
     logic [11:0] limit;
-    logic       expire;
-    logic       advance;
+    logic        expire;
+    logic        advance;
+
+    assign ack_distance = event_seq + 10'd1 - base[d];
+    assign nak_distance = event_seq - base[d];
+    assign ack_in_window[d] = ack_distance <= {4'd0, outstanding[d]};
+    assign nak_in_window[d] = nak_distance <= {4'd0, outstanding[d]};
+    assign nak_at_next[d] = nak_distance == {4'd0, outstanding[d]};
 
     assign pick_here = pick_valid && (pick_dest == 3'(d));
     assign event_here = event_peer == 3'(d);
+    assign ack_here = event_here && is_ack && ack_in_window[d];
+    assign nak_here = event_here && is_nak && nak_in_window[d];
+    assign sync_ack_here = event_here && sync_ack_taken;
     assign restart_here = restart_taken && (restart_peer == 3'(d));
     assign active = wait_sync[d] || back_off[d] || (outstanding[d] != 6'd0);
-    assign limit = back_off[d] ? cfg_back_off : retx_limit;
+    assign limit = back_off[d] ? back_off_limit : retx_limit;
     assign expire = active && (timer[d] >= limit);
-    assign advance = event_here && ((ack_taken && (ack_distance != 10'd0)) || nak_taken || sync_ack_taken);
+    assign advance = (ack_here && (ack_distance != 10'd0)) || nak_here || sync_ack_here;
 
+    assign holds_flits[d] = outstanding[d] != 6'd0;
     assign dest_eligible[d] = !outstanding[d][5] && !wait_sync[d] && !back_off[d];
     assign replay_hold[d] = wait_sync[d] || back_off[d];
     assign sync_send[d] = restart_here || (expire && wait_sync[d]);
     assign timeout[d] = expire && !wait_sync[d] && !back_off[d];
-    assign replay_request[d] = (event_here && nak_taken && (event_type == ACK_TYPE_NAK) && (nak_distance != {4'd0, event_outstanding}))
+    assign replay_request[d] = (nak_here && (event_type == ACK_TYPE_NAK) && !nak_at_next[d])
                                || (expire && !wait_sync[d] && (outstanding[d] != 6'd0));
+
+    // the count after an ack is taken from next, which holds next - base = outstanding
+    // the pick arrives late, so it only steps what the ack left
+    always_comb begin
+      if (ack_here) begin
+        outstanding_settled = next[d][5:0] - event_seq[5:0] - 6'd1;
+      end else if (nak_here) begin
+        outstanding_settled = next[d][5:0] - event_seq[5:0];
+      end else begin
+        outstanding_settled = outstanding[d];
+      end
+    end
+
+    assign next_step = next[d] + 10'd1;
 
     // window
     always_ff @(posedge clk) begin
@@ -115,33 +140,31 @@ module d2d_engine_tx_window (
         wait_sync[d] <= 1'b1;
         sync_reset_flag[d] <= 1'b1;
         back_off[d] <= 1'b0;
-      end else if (event_here && sync_ack_taken) begin
+      end else if (sync_ack_here) begin
         base[d] <= event_seq;
         next[d] <= event_seq;
         outstanding[d] <= '0;
         wait_sync[d] <= 1'b0;
         back_off[d] <= 1'b0;
       end else if (restart_here) begin
-        base[d] <= next[d] + 10'(pick_here);
-        next[d] <= next[d] + 10'(pick_here);
+        base[d] <= pick_here ? next_step : next[d];
+        next[d] <= pick_here ? next_step : next[d];
         outstanding[d] <= '0;
         wait_sync[d] <= 1'b1;
         sync_reset_flag[d] <= 1'b0;
         back_off[d] <= 1'b0;
       end else begin
-        next[d] <= next[d] + 10'(pick_here);
-        if (event_here && ack_taken) begin
+        if (pick_here) begin
+          next[d] <= next_step;
+        end
+        outstanding[d] <= pick_here ? outstanding_settled + 6'd1 : outstanding_settled;
+        if (ack_here) begin
           base[d] <= event_seq + 10'd1;
-          outstanding[d] <= outstanding[d] - ack_distance[5:0] + 6'(pick_here);
-        end else if (event_here && nak_taken) begin
+        end else if (nak_here) begin
           base[d] <= event_seq;
-          outstanding[d] <= outstanding[d] - nak_distance[5:0] + 6'(pick_here);
           back_off[d] <= event_type == ACK_TYPE_NOT_READY;
-        end else begin
-          outstanding[d] <= outstanding[d] + 6'(pick_here);
-          if (expire) begin
-            back_off[d] <= 1'b0;
-          end
+        end else if (expire) begin
+          back_off[d] <= 1'b0;
         end
       end
     end

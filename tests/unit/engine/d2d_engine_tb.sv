@@ -184,6 +184,7 @@ module d2d_engine_tb #(
   longint       source_last_accept_cycle [2];
   int           serial = 0;
   logic         room_broken [2];
+  bit           ignore_room;
 
   always @(negedge clk) begin
     for (int e = 0; e < 2; e++) begin
@@ -197,7 +198,7 @@ module d2d_engine_tb #(
         end else if (rst_n[e] && source_left[e] > 0 && source_dests[e].size() != 0) begin
           logic [3:0] dest;
           dest = source_dests[e][source_pointer[e] % source_dests[e].size()];
-          if (clu_in_room[e][peer_index(ENGINE_ID[e], dest)]) begin
+          if (clu_in_room[e][peer_index(ENGINE_ID[e], dest)] || ignore_room) begin
             serial++;
             clu_in_tdata[e] = {32'(serial), 8'(e), 8'(dest), {12{$urandom()}}, 16'($urandom()), $urandom(),
                                10'($urandom()), 10'($urandom()), 2'($urandom() % 3), 6'($urandom()), dest};
@@ -502,6 +503,7 @@ module d2d_engine_tb #(
     ack_fault_active = 1'b0;
     ack_fault_any = 1'b0;
     responder_hold = 1'b0;
+    ignore_room = 1'b0;
     allow_skip = 1'b0;
     delivery_errors = 0;
     stamp_errors = 0;
@@ -672,6 +674,24 @@ module d2d_engine_tb #(
     check("latency: ack at r2e_ack to the held flit at e2r_valid is 5 cycles", ack_latency == 5);
     responder_hold = 1'b0;
     drain(3000);
+  endtask
+
+  // beats presented without room: the one that finds its queue full waits in the input register
+  task automatic phase_room_broken();
+    longint taken;
+    start_phase("room rule broken");
+    ignore_room = 1'b1;
+    responder_hold = 1'b1;
+    send(0, 4'd0, 40);
+    repeat (200) @(posedge clk);
+    taken = source_accepted[0];
+    check("room broken: ready is low while a beat waits", !clu_in_tready[0] && clu_in_tvalid[0]);
+    check($sformatf("room broken: %0d beats taken, 32 sent, 4 queued and 1 held", taken), taken == 37);
+    responder_hold = 1'b0;
+    drain(3000);
+    check_clean("room broken");
+    check("room broken: every beat taken", source_accepted[0] == 40);
+    check_counter("room broken", 0, STAT_CLUSTER_DROPS, 0);
   endtask
 
   task automatic phase_crc_error();
@@ -876,6 +896,7 @@ module d2d_engine_tb #(
     phase_full_rate_one();
     phase_full_rate_several();
     phase_latency();
+    phase_room_broken();
     phase_crc_error();
     phase_lost_acks();
     phase_back_off_gap();

@@ -6,3 +6,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine_rx_check.sv" -match "*
 // scan inputs are connected when the chains are stitched
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine.sv" -match "*scan_mode*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine.sv" -match "*scan_in*"
+// the ack scheduler selects its flit by the one-hot grant
+lint_off -rule PINCONNECTEMPTY -file "*rtl/engine/d2d_engine_ack_gen.sv" -match "*grant_index*"
