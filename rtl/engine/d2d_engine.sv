@@ -55,6 +55,7 @@ module d2d_engine #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+  logic            local_reset_n;
   logic            tick_now;
   logic [9:0]      epoch;
   logic [11:0]     retx_limit;
@@ -88,6 +89,7 @@ module d2d_engine #(
   logic [7:0]      sync_send;
   logic            window_bad_ack;
   logic [7:0]      timeout;
+  logic [7:0]      timer_due;
   logic [7:0]      timeout_seen;
   logic [5:0]      lost_flits;
   logic [3:0]      timeout_count;
@@ -114,8 +116,9 @@ module d2d_engine #(
   logic [511:0]    checked_flit;
   logic            fifo_write;
   logic            fifo_full;
-  logic            fifo_head_valid;
   logic [2:0]      fifo_count;
+  logic [2:0]      fifo_count_next;
+  logic            fifo_pop;
   logic [7:0][9:0] expected;
   logic            deliver_valid;
   logic [2:0]      deliver_peer;
@@ -130,6 +133,7 @@ module d2d_engine #(
   logic [9:0]      sync_ack_tag;
   logic            sync_restart_valid;
   logic [2:0]      sync_restart_peer;
+  logic            sync_new_valid;
   logic            crc_error;
   logic            seq_drop;
   logic            fifo_drop;
@@ -140,12 +144,19 @@ module d2d_engine #(
   logic [9:0]      ack_event_seq;
   logic [9:0]      ack_event_tag;
   logic            ack_event_reset_flag;
+  logic            nak_arrived;
   logic            ack_crc_error;
   logic            ack_header_bad;
 
+  // local reset
+  // one flop from the port; the cluster port outputs are registered from the port's reset
+  always_ff @(posedge clk) begin
+    local_reset_n <= rst_sync_n;
+  end
+
   // timebase tick in a phase cycle
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!local_reset_n) begin
       tick_now <= 1'b0;
     end else begin
       tick_now <= ctl_phase && tick;
@@ -168,7 +179,7 @@ module d2d_engine #(
   // data credits towards the router, taken at the pick and at each replay read
   // a returned credit is registered first and counts one cycle later
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!local_reset_n) begin
       credit_returned <= 1'b0;
       credits <= '0;
     end else begin
@@ -177,15 +188,18 @@ module d2d_engine #(
     end
   end
 
+  // a replay request stops the pick in its own cycle, from registers: a nak in its check cycle
+  // and any timer expiry
   assign credit_available = credits != 6'd0;
-  assign pick_enable = credit_available && !replay_busy;
+  assign pick_enable = credit_available && !replay_busy && !nak_arrived && (timer_due == 8'd0);
 
   // injection
   d2d_engine_inject #(
     .NUM_INJ_QUEUES (NUM_INJ_QUEUES)
   ) u_inject (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (local_reset_n),
+    .port_reset_n  (rst_sync_n),
     .scan_en       (scan_en),
     .chiplet_id    (chiplet_id),
     .clu_in_tdata  (clu_in_tdata),
@@ -202,7 +216,7 @@ module d2d_engine #(
 
   d2d_engine_stamp u_stamp (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (local_reset_n),
     .scan_en       (scan_en),
     .chiplet_id    (chiplet_id),
     .eng_index     (eng_index),
@@ -219,7 +233,7 @@ module d2d_engine #(
   // window and replay
   d2d_engine_tx_window u_tx_window (
     .clk                (clk),
-    .rst_sync_n         (rst_sync_n),
+    .rst_sync_n         (local_reset_n),
     .retx_limit         (retx_limit),
     .back_off_limit     (back_off_limit),
     .sync_epoch         (epoch),
@@ -247,12 +261,13 @@ module d2d_engine #(
     .sync_send          (sync_send),
     .bad_ack            (window_bad_ack),
     .timeout            (timeout),
+    .timer_due          (timer_due),
     .lost_flits         (lost_flits)
   );
 
   d2d_engine_replay u_replay (
     .clk              (clk),
-    .rst_sync_n       (rst_sync_n),
+    .rst_sync_n       (local_reset_n),
     .request          (replay_request),
     .hold             (replay_hold),
     .base             (window_base),
@@ -283,7 +298,7 @@ module d2d_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!local_reset_n) begin
       read_data_valid <= 1'b0;
       read_register_valid <= 1'b0;
     end else begin
@@ -318,7 +333,7 @@ module d2d_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!local_reset_n) begin
       e2r_valid <= 1'b0;
     end else begin
       e2r_valid <= output_enable;
@@ -328,7 +343,7 @@ module d2d_engine #(
   // receive
   d2d_engine_rx_crc u_rx_crc (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (local_reset_n),
     .scan_en       (scan_en),
     .chiplet_id    (chiplet_id),
     .r2e_flit      (r2e_flit),
@@ -341,7 +356,7 @@ module d2d_engine #(
 
   d2d_engine_rx_check u_rx_check (
     .clk                (clk),
-    .rst_sync_n         (rst_sync_n),
+    .rst_sync_n         (local_reset_n),
     .checked_valid      (checked_valid),
     .checked_good       (checked_good),
     .checked_source     (checked_source),
@@ -350,6 +365,7 @@ module d2d_engine #(
     .fifo_write         (fifo_write),
     .sync_valid         (ack_event_valid && (ack_event_type == d2d_engine_pkg::ACK_TYPE_SYNC)),
     .sync_peer          (ack_event_peer),
+    .sync_seq           (ack_event_seq),
     .sync_tag           (ack_event_tag),
     .sync_reset_flag    (ack_event_reset_flag),
     .expected           (expected),
@@ -366,6 +382,7 @@ module d2d_engine #(
     .sync_ack_tag       (sync_ack_tag),
     .sync_restart_valid (sync_restart_valid),
     .sync_restart_peer  (sync_restart_peer),
+    .sync_new_valid     (sync_new_valid),
     .crc_error          (crc_error),
     .seq_drop           (seq_drop),
     .fifo_drop          (fifo_drop)
@@ -375,25 +392,31 @@ module d2d_engine #(
     .WIDTH (512)
   ) u_out_fifo (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .scan_en    (scan_en),
     .push       (fifo_write),
     .push_data  (checked_flit),
-    .pop        (fifo_head_valid && clu_out_tready),
-    .head_valid (fifo_head_valid),
+    .pop        (fifo_pop),
+    .head_valid (),
     .head_data  (clu_out_tdata),
     .count      (fifo_count)
   );
 
   assign fifo_full = fifo_count == 3'd4;
-  assign clu_out_tvalid = rst_sync_n && fifo_head_valid;
+  assign fifo_pop = clu_out_tvalid && clu_out_tready;
+  assign fifo_count_next = fifo_count + 3'(fifo_write) - 3'(fifo_pop);
+
+  // cluster output valid, registered beside the fifo's head and low from the port's reset on
+  always_ff @(posedge clk) begin
+    clu_out_tvalid <= rst_sync_n && (fifo_count_next != 3'd0);
+  end
 
   assign clu_out_tlast = 1'b1;
 
   // acks
   d2d_engine_ack_check u_ack_check (
     .clk              (clk),
-    .rst_sync_n       (rst_sync_n),
+    .rst_sync_n       (local_reset_n),
     .scan_en          (scan_en),
     .chiplet_id       (chiplet_id),
     .eng_index        (eng_index),
@@ -405,13 +428,14 @@ module d2d_engine #(
     .event_seq        (ack_event_seq),
     .event_tag        (ack_event_tag),
     .event_reset_flag (ack_event_reset_flag),
+    .nak_arrived      (nak_arrived),
     .crc_error        (ack_crc_error),
     .bad_ack          (ack_header_bad)
   );
 
   d2d_engine_ack_gen u_ack_gen (
     .clk             (clk),
-    .rst_sync_n      (rst_sync_n),
+    .rst_sync_n      (local_reset_n),
     .scan_en         (scan_en),
     .chiplet_id      (chiplet_id),
     .eng_index       (eng_index),
@@ -420,6 +444,7 @@ module d2d_engine #(
     .delay_limit     (ack_delay_limit),
     .tick_now        (tick_now),
     .expected        (expected),
+    .next            (window_next),
     .deliver_valid   (deliver_valid),
     .deliver_peer    (deliver_peer),
     .nak_valid       (nak_valid),
@@ -431,6 +456,7 @@ module d2d_engine #(
     .sync_ack_valid  (sync_ack_valid),
     .sync_ack_peer   (sync_ack_peer),
     .sync_ack_tag    (sync_ack_tag),
+    .sync_new_valid  (sync_new_valid),
     .sync_send       (sync_send),
     .sync_reset_flag (sync_reset_flag),
     .wait_sync       (wait_sync),
@@ -442,7 +468,7 @@ module d2d_engine #(
   // counters
   // timeouts are counted one cycle late, which keeps the timer compare out of the counter's path
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (!local_reset_n) begin
       timeout_seen <= '0;
     end else begin
       timeout_seen <= timeout;
@@ -458,28 +484,28 @@ module d2d_engine #(
 
   d2d_engine_counter u_crc_errors (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (crc_error),
     .value      (stat_crc_errors)
   );
 
   d2d_engine_counter u_ack_crc_errors (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (ack_crc_error),
     .value      (stat_ack_crc_errors)
   );
 
   d2d_engine_counter u_seq_drops (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (seq_drop),
     .value      (stat_seq_drops)
   );
 
   d2d_engine_counter u_replays (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (replay_start_valid),
     .value      (stat_replays)
   );
@@ -488,7 +514,7 @@ module d2d_engine #(
     .STEP_WIDTH (4)
   ) u_timeouts (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (timeout_count),
     .value      (stat_timeouts)
   );
@@ -497,7 +523,7 @@ module d2d_engine #(
     .STEP_WIDTH (6)
   ) u_lost_flits (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (lost_flits),
     .value      (stat_lost_flits)
   );
@@ -506,21 +532,21 @@ module d2d_engine #(
     .STEP_WIDTH (2)
   ) u_bad_acks (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (2'(ack_header_bad) + 2'(window_bad_ack)),
     .value      (stat_bad_acks)
   );
 
   d2d_engine_counter u_fifo_drops (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (fifo_drop),
     .value      (stat_fifo_drops)
   );
 
   d2d_engine_counter u_cluster_drops (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (local_reset_n),
     .step       (cluster_drop),
     .value      (stat_cluster_drops)
   );

@@ -14,6 +14,7 @@ module d2d_engine_ack_check (
   output logic [9:0]  event_seq,
   output logic [9:0]  event_tag,
   output logic        event_reset_flag,
+  output logic        nak_arrived,
 
   output logic        crc_error,
   output logic        bad_ack
@@ -27,6 +28,7 @@ module d2d_engine_ack_check (
   logic [63:0] input_ack;
   logic [2:0]  input_peer;
   logic        input_header_good;
+  logic        input_nak;
   logic        input_clk;
   logic        crc_good;
 
@@ -63,6 +65,7 @@ module d2d_engine_ack_check (
     input_ack <= r2e_ack;
     input_peer <= source[2:0];
     input_header_good <= header_good;
+    input_nak <= r2e_ack[14:12] == ACK_TYPE_NAK;
   end
 
   // check
@@ -76,4 +79,7 @@ module d2d_engine_ack_check (
   assign event_seq = input_ack[25:16];
   assign event_tag = input_ack[35:26];
   assign event_reset_flag = input_ack[15];
+
+  // a nak stops the injection pick in its check cycle, before its crc and range are known
+  assign nak_arrived = input_valid && input_header_good && input_nak;
 endmodule

@@ -10,6 +10,7 @@ module d2d_engine_ack_gen (
   input  logic            tick_now,
 
   input  logic [7:0][9:0] expected,
+  input  logic [7:0][9:0] next,
   input  logic            deliver_valid,
   input  logic [2:0]      deliver_peer,
   input  logic            nak_valid,
@@ -21,6 +22,7 @@ module d2d_engine_ack_gen (
   input  logic            sync_ack_valid,
   input  logic [2:0]      sync_ack_peer,
   input  logic [9:0]      sync_ack_tag,
+  input  logic            sync_new_valid,
   input  logic [7:0]      sync_send,
   input  logic [7:0]      sync_reset_flag,
   input  logic [7:0]      wait_sync,
@@ -92,7 +94,7 @@ module d2d_engine_ack_gen (
         flit_tag = sync_ack_pending_tag[p];
       end else if (kind_sync[p]) begin
         flit_type = ACK_TYPE_SYNC;
-        flit_seq = '0;
+        flit_seq = next[p];
         flit_tag = sync_epoch;
         flit_reset_flag = sync_reset_flag[p];
       end else if (kind_nak[p]) begin
@@ -141,8 +143,10 @@ module d2d_engine_ack_gen (
   end
 
   // pending state per peer; a new request in the cycle of a send stays pending
+  // a new sync from the peer clears its pending ack and nak, and a request in the same cycle
   for (genvar p = 0; p < 8; p++) begin : g_peer
     logic       chosen;
+    logic       sync_clear;
     logic       deliver_here;
     logic [4:0] unacked_kept;
     logic [4:0] unacked_next;
@@ -150,6 +154,7 @@ module d2d_engine_ack_gen (
     logic       delay_reached;
 
     assign chosen = grant[p];
+    assign sync_clear = sync_new_valid && (sync_ack_peer == 3'(p));
     assign deliver_here = deliver_valid && (deliver_peer == 3'(p));
     // the delivery comes late, so the count that it would reach is compared first
     assign unacked_kept = (chosen && send && kind_ack[p]) ? 5'd0 : unacked[p];
@@ -169,9 +174,11 @@ module d2d_engine_ack_gen (
         sync_ack_pending_tag[p] <= '0;
         sync_pending[p] <= 1'b1;
       end else begin
-        unacked[p] <= unacked_next;
+        unacked[p] <= sync_clear ? 5'd0 : unacked_next;
 
-        if (count_reached || delay_reached || (copy_ack_valid && (copy_ack_peer == 3'(p)))) begin
+        if (sync_clear) begin
+          ack_pending[p] <= 1'b0;
+        end else if (count_reached || delay_reached || (copy_ack_valid && (copy_ack_peer == 3'(p)))) begin
           ack_pending[p] <= 1'b1;
         end else if (chosen && send && kind_ack[p]) begin
           ack_pending[p] <= 1'b0;
@@ -183,7 +190,9 @@ module d2d_engine_ack_gen (
           delay_timer[p] <= delay_timer[p] + 8'd1;
         end
 
-        if (nak_valid && (nak_peer == 3'(p))) begin
+        if (sync_clear) begin
+          nak_pending[p] <= 1'b0;
+        end else if (nak_valid && (nak_peer == 3'(p))) begin
           nak_pending[p] <= 1'b1;
           nak_pending_not_ready[p] <= nak_not_ready;
           nak_pending_number[p] <= nak_number;

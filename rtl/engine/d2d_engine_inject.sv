@@ -3,6 +3,7 @@ module d2d_engine_inject #(
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         port_reset_n,
   input  logic         scan_en,
   input  logic [3:0]   chiplet_id,
 
@@ -69,7 +70,6 @@ module d2d_engine_inject #(
   assign beat_good = beat_peer[3] && (clu_in_tdata[11:10] != 2'd3);
   assign beat_queue_select = (clu_in_tdata[11:10] != 2'd3) ? id_queue[clu_in_tdata[3:0]] : '0;
   assign beat_queue = QUEUE_INDEX_WIDTH'(int'(beat_peer[2:0]) % NUM_INJ_QUEUES);
-  // the reset clears every register that the accept steers, so the accept leaves it out
   assign accept = clu_in_tvalid && ready;
 
   // input register
@@ -77,18 +77,21 @@ module d2d_engine_inject #(
   assign input_push = input_valid && input_good && !queue_full[input_queue];
 
   // ready is registered; it falls after a beat whose queue will be full, as input_stall does
+  // ready and room follow the port's reset, one cycle ahead of the local reset
   assign stall_next = accept ? ((beat_queue_select & queue_full_next) != '0)
                              : (input_stall && queue_full_next[input_queue]);
-  assign clu_in_tready = rst_sync_n && ready;
+  assign clu_in_tready = ready;
+
+  always_ff @(posedge clk) begin
+    ready <= port_reset_n && !stall_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      ready <= 1'b0;
       input_valid <= 1'b0;
       input_good <= 1'b0;
       input_queue <= '0;
     end else begin
-      ready <= !stall_next;
       if (accept) begin
         input_valid <= 1'b1;
         input_good <= beat_good;
@@ -147,17 +150,12 @@ module d2d_engine_inject #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      room <= '0;
-    end else begin
-      for (int d = 0; d < 8; d++) begin
-        room[d] <= queue_room[d % NUM_INJ_QUEUES];
-      end
+    for (int d = 0; d < 8; d++) begin
+      room[d] <= port_reset_n && queue_room[d % NUM_INJ_QUEUES];
     end
   end
 
-  // no beat is taken in the first cycle of a reset
-  assign clu_in_room = rst_sync_n ? room : 8'h00;
+  assign clu_in_room = room;
 
   // pick
   d2d_engine_round_robin #(

@@ -10,6 +10,7 @@ module d2d_engine_rx_check (
 
   input  logic         sync_valid,
   input  logic [2:0]   sync_peer,
+  input  logic [9:0]   sync_seq,
   input  logic [9:0]   sync_tag,
   input  logic         sync_reset_flag,
 
@@ -28,6 +29,7 @@ module d2d_engine_rx_check (
   output logic [9:0]   sync_ack_tag,
   output logic         sync_restart_valid,
   output logic [2:0]   sync_restart_peer,
+  output logic         sync_new_valid,
 
   output logic         crc_error,
   output logic         seq_drop,
@@ -39,7 +41,6 @@ module d2d_engine_rx_check (
   logic [7:0]      not_ready_sent;
   logic [7:0]      copy_run;
   logic [7:0][9:0] last_copy;
-  logic [7:0]      delivered_since;
   logic [7:0]      tag_valid;
   logic [7:0][9:0] tag;
 
@@ -70,7 +71,8 @@ module d2d_engine_rx_check (
     assign source_copy[s] = source_delta[s][9:5] == 5'h1F;
   end
 
-  assign good = checked_valid && checked_good && checked_source[3];
+  // until a sync from the source is taken, its data flits are dropped
+  assign good = checked_valid && checked_good && checked_source[3] && tag_valid[peer];
   assign in_order = good && source_in_order[peer];
   assign gap = good && source_gap[peer];
   assign copy = good && source_copy[peer];
@@ -92,12 +94,13 @@ module d2d_engine_rx_check (
   assign copy_ack_peer = peer;
 
   // sync from a peer
-  assign sync_new = !tag_valid[sync_peer] || (tag[sync_peer] != sync_tag) || delivered_since[sync_peer];
+  assign sync_new = !tag_valid[sync_peer] || (tag[sync_peer] != sync_tag);
   assign sync_ack_valid = sync_valid;
   assign sync_ack_peer = sync_peer;
   assign sync_ack_tag = sync_tag;
   assign sync_restart_valid = sync_valid && sync_new && sync_reset_flag;
   assign sync_restart_peer = sync_peer;
+  assign sync_new_valid = sync_valid && sync_new;
 
   // per source state
   always_ff @(posedge clk) begin
@@ -107,17 +110,20 @@ module d2d_engine_rx_check (
       not_ready_sent <= '0;
       copy_run <= '0;
       last_copy <= '0;
-      delivered_since <= '0;
       tag_valid <= '0;
       tag <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        if (sync_valid && sync_new && (sync_peer == 3'(s))) begin
-          expected[s] <= (expected[s] + 10'(fifo_write && (peer == 3'(s)))) ^ 10'h200;
+        // the first sync after the own reset without the reset flag starts from the sender's number
+        if (sync_new_valid && (sync_peer == 3'(s))) begin
+          if (!tag_valid[s] && !sync_reset_flag) begin
+            expected[s] <= sync_seq ^ 10'h200;
+          end else begin
+            expected[s] <= (expected[s] + 10'(fifo_write && (peer == 3'(s)))) ^ 10'h200;
+          end
           gap_nak_sent[s] <= 1'b0;
           not_ready_sent[s] <= 1'b0;
           copy_run[s] <= 1'b0;
-          delivered_since[s] <= 1'b0;
           tag_valid[s] <= 1'b1;
           tag[s] <= sync_tag;
         end else if (peer == 3'(s)) begin
@@ -126,7 +132,6 @@ module d2d_engine_rx_check (
             gap_nak_sent[s] <= 1'b0;
             not_ready_sent[s] <= 1'b0;
             copy_run[s] <= 1'b0;
-            delivered_since[s] <= 1'b1;
           end
           if (gap) begin
             gap_nak_sent[s] <= 1'b1;

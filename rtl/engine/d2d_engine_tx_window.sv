@@ -34,6 +34,7 @@ module d2d_engine_tx_window (
 
   output logic            bad_ack,
   output logic [7:0]      timeout,
+  output logic [7:0]      timer_due,
   output logic [5:0]      lost_flits
 );
   import d2d_engine_pkg::*;
@@ -41,6 +42,8 @@ module d2d_engine_tx_window (
   logic [7:0][5:0]  outstanding;
   logic [7:0]       back_off;
   logic [7:0][11:0] timer;
+  logic [7:0]       timer_restart;
+  logic [7:0]       timer_reached;
 
   logic [7:0] ack_in_window;
   logic [7:0] nak_in_window;
@@ -85,12 +88,16 @@ module d2d_engine_tx_window (
     logic        restart_here;
     logic [9:0]  ack_distance;
     logic [9:0]  nak_distance;
-    logic [5:0]  outstanding_settled;
+    logic [5:0]  acked_left;
+    logic [5:0]  naked_left;
+    logic [5:0]  kept_step;
     logic [9:0]  next_step;
     logic        active;
     logic [11:0] limit;
     logic        expire;
     logic        advance;
+    logic        timer_clear;
+    logic [12:0] timer_step;
 
     assign ack_distance = event_seq + 10'd1 - base[d];
     assign nak_distance = event_seq - base[d];
@@ -106,7 +113,8 @@ module d2d_engine_tx_window (
     assign restart_here = restart_taken && (restart_peer == 3'(d));
     assign active = wait_sync[d] || back_off[d] || (outstanding[d] != 6'd0);
     assign limit = back_off[d] ? back_off_limit : retx_limit;
-    assign expire = active && (timer[d] >= limit);
+    // the compare is registered; every event that clears the timer also holds it off
+    assign expire = timer_reached[d];
     assign advance = (ack_here && (ack_distance != 10'd0)) || nak_here || sync_ack_here;
 
     assign holds_flits[d] = outstanding[d] != 6'd0;
@@ -114,20 +122,15 @@ module d2d_engine_tx_window (
     assign replay_hold[d] = wait_sync[d] || back_off[d];
     assign sync_send[d] = restart_here || (expire && wait_sync[d]);
     assign timeout[d] = expire && !wait_sync[d] && !back_off[d];
+    assign timer_due[d] = timer_reached[d];
     assign replay_request[d] = (nak_here && (event_type == ACK_TYPE_NAK) && !nak_at_next[d])
                                || (expire && !wait_sync[d] && (outstanding[d] != 6'd0));
 
     // the count after an ack is taken from next, which holds next - base = outstanding
-    // the pick arrives late, so it only steps what the ack left
-    always_comb begin
-      if (ack_here) begin
-        outstanding_settled = next[d][5:0] - event_seq[5:0] - 6'd1;
-      end else if (nak_here) begin
-        outstanding_settled = next[d][5:0] - event_seq[5:0];
-      end else begin
-        outstanding_settled = outstanding[d];
-      end
-    end
+    // every count is formed with and without the pick, and the ack check and pick only select
+    assign acked_left = next[d][5:0] - event_seq[5:0] - 6'd1;
+    assign naked_left = next[d][5:0] - event_seq[5:0];
+    assign kept_step = outstanding[d] + 6'd1;
 
     assign next_step = next[d] + 10'd1;
 
@@ -157,7 +160,13 @@ module d2d_engine_tx_window (
         if (pick_here) begin
           next[d] <= next_step;
         end
-        outstanding[d] <= pick_here ? outstanding_settled + 6'd1 : outstanding_settled;
+        if (ack_here) begin
+          outstanding[d] <= pick_here ? naked_left : acked_left;
+        end else if (nak_here) begin
+          outstanding[d] <= pick_here ? naked_left + 6'd1 : naked_left;
+        end else begin
+          outstanding[d] <= pick_here ? kept_step : outstanding[d];
+        end
         if (ack_here) begin
           base[d] <= event_seq + 10'd1;
         end else if (nak_here) begin
@@ -170,14 +179,25 @@ module d2d_engine_tx_window (
     end
 
     // retransmit, sync and back-off timer
+    // the timer restarts one cycle after the event that clears it, which keeps the ack check
+    // out of its clock gate
+    assign timer_clear = !active || expire || advance || restart_here
+                         || (replay_start_valid && (replay_start_dest == 3'(d)));
+    assign timer_step = {1'b0, timer[d]} + 13'(tick_now);
+
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         timer[d] <= '0;
-      end else if (!active || expire || advance || restart_here
-                   || (replay_start_valid && (replay_start_dest == 3'(d)))) begin
-        timer[d] <= '0;
-      end else if (tick_now) begin
-        timer[d] <= timer[d] + 12'd1;
+        timer_restart[d] <= 1'b1;
+        timer_reached[d] <= 1'b0;
+      end else begin
+        timer_restart[d] <= timer_clear;
+        timer_reached[d] <= !timer_clear && !timer_restart[d] && (timer_step >= {1'b0, limit});
+        if (timer_restart[d]) begin
+          timer[d] <= '0;
+        end else if (tick_now) begin
+          timer[d] <= timer[d] + 12'd1;
+        end
       end
     end
   end

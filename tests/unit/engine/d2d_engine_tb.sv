@@ -287,6 +287,24 @@ module d2d_engine_tb #(
   int         responder_pending [2][16];
   longint     responder_last [2][16];
   bit         responder_hold;
+  bit         responder_tag_valid [2][16];
+  logic [9:0] responder_tag [2][16];
+  logic [9:0] responder_next [2][16];
+  int         responder_sync_ack_errors;
+  longint     responder_sync_acks [2];
+
+  logic [511:0] first_image [2][16][1024];
+  bit           first_image_valid [2][16][1024];
+  longint       replays_compared;
+  int           replay_mismatches;
+
+  bit           hold_data_armed;
+  bit           hold_data_taken;
+  logic [511:0] held_data;
+  bit           hold_ack_armed [2];
+  int           hold_ack_type [2];
+  int           hold_ack_skip [2];
+  ack_item_t    held_ack [2][$];
 
   function automatic bit partner(input int e, input logic [3:0] dest);
     return dest == ENGINE_ID[1-e];
@@ -303,16 +321,30 @@ module d2d_engine_tb #(
     if (reference_crc32(flit) != flit[63:32]) begin
       stamp_errors++;
     end
-    if (!sent_valid[e][dest] || (10'(seq - sent_max[e][dest]) != 10'd0 && 10'(seq - sent_max[e][dest]) < 10'd512)) begin
+    // a replay reaches at most 32 flits back; a sync may move the numbers on by 512 or more
+    if (!sent_valid[e][dest] || (10'(seq - sent_max[e][dest]) != 10'd0 && 10'(seq - sent_max[e][dest]) < 10'd992)) begin
       if (!sent_valid[e][dest]) begin
         first_seq[e][dest] = seq;
       end
+      first_image[e][dest][seq] = flit;
+      first_image_valid[e][dest][seq] = 1'b1;
       sent_valid[e][dest] = 1'b1;
       sent_max[e][dest] = seq;
       if (first_send_cycle[e][dest] < 0) begin
         first_send_cycle[e][dest] = cycle;
       end
       last_send_cycle[e][dest] = cycle;
+    end else if (first_image_valid[e][dest][seq]) begin
+      replays_compared++;
+      if (first_image[e][dest][seq] != flit) begin
+        replay_mismatches++;
+        $display("replay error: flit %0d to %0d differs from its first send", seq, dest);
+      end
+    end
+    if (hold_data_armed && e == 0 && partner(e, dest)) begin
+      hold_data_armed = 1'b0;
+      hold_data_taken = 1'b1;
+      held_data = flit;
     end
     if (data_fault_active && data_fault_source == e && partner(e, dest) && data_fault_seq == 10'(seq - first_seq[e][dest])) begin
       data_fault_active = 1'b0;
@@ -356,15 +388,41 @@ module d2d_engine_tb #(
       ack_corrupted_to[1-e]++;
     end
     if (partner(e, dest)) begin
+      if (hold_ack_armed[e] && int'(ack[14:12]) == hold_ack_type[e]) begin
+        if (hold_ack_skip[e] == 0) begin
+          hold_ack_armed[e] = 1'b0;
+          held_ack[e].push_back('{cycle, ack});
+          return;
+        end
+        hold_ack_skip[e]--;
+      end
       if (rst_n[1-e]) begin
         ack_line[1-e].push_back('{cycle + DELAY, ack});
       end
     end else if (ack[14:12] == 3'd3) begin
-      if (!responder_valid[e][dest]) begin
+      // the peer model takes a sync by the rules of the interface manual
+      if (!responder_tag_valid[e][dest] || responder_tag[e][dest] != ack[35:26]) begin
+        if (!responder_tag_valid[e][dest] && !ack[15]) begin
+          responder_expected[e][dest] = ack[25:16] + 10'd512;
+        end else begin
+          responder_expected[e][dest] = responder_expected[e][dest] + 10'd512;
+        end
+        responder_tag_valid[e][dest] = 1'b1;
+        responder_tag[e][dest] = ack[35:26];
         responder_valid[e][dest] = 1'b1;
-        responder_expected[e][dest] = 10'(100 + int'(dest));
+        responder_pending[e][dest] = 0;
+        if (ack[15]) begin
+          ack_line[e].push_back('{cycle + DELAY, make_ack(ENGINE_ID[e], dest, 3'd3, 1'b0, responder_next[e][dest], 10'd7)});
+        end
       end
       ack_line[e].push_back('{cycle + DELAY, make_ack(ENGINE_ID[e], dest, 3'd4, 1'b0, responder_expected[e][dest], ack[35:26])});
+    end else if (ack[14:12] == 3'd4) begin
+      // the engine's answer to the peer's own sync starts 512 past the peer's number
+      responder_sync_acks[e]++;
+      if (ack[35:26] != 10'd7 || ack[25:16] != responder_next[e][dest] + 10'd512) begin
+        responder_sync_ack_errors++;
+        $display("sync-ack error: engine %0d answered %0d with %0d", e, dest, ack[25:16]);
+      end
     end
   endtask
 
@@ -392,7 +450,7 @@ module d2d_engine_tb #(
         source_last_accept_cycle[e] = cycle;
         source_presenting[e] = 1'b0;
       end
-      if (rst_n[e] && clu_out_tvalid[e] && clu_out_tready[e]) begin
+      if (clu_out_tvalid[e] && clu_out_tready[e]) begin
         check_delivery(1 - e, clu_out_tdata[e][3:0], clu_out_tdata[e]);
       end
       if (rst_n[e] && e2r_valid[e]) begin
@@ -407,7 +465,7 @@ module d2d_engine_tb #(
       if (r2e_ack_valid[e]) begin
         ack_sample_cycle[e] = cycle;
       end
-      if (rst_n[e] && clu_out_tvalid[e] && clu_out_tready[e]) begin
+      if (clu_out_tvalid[e] && clu_out_tready[e]) begin
         out_cycle[e].push_back(cycle);
       end
     end
@@ -469,6 +527,8 @@ module d2d_engine_tb #(
 
 
   // phase control
+  int reset_ready_wait;
+
   task automatic clear_model();
     for (int e = 0; e < 2; e++) begin
       for (int d = 0; d < 16; d++) begin
@@ -478,6 +538,12 @@ module d2d_engine_tb #(
         last_send_cycle[e][d] = -1;
         responder_valid[e][d] = 1'b0;
         responder_pending[e][d] = 0;
+        responder_tag_valid[e][d] = 1'b0;
+        responder_expected[e][d] = '0;
+        responder_next[e][d] = 10'(300 + 37 * d);
+        for (int n = 0; n < 1024; n++) begin
+          first_image_valid[e][d][n] = 1'b0;
+        end
       end
       for (int t = 0; t < 8; t++) begin
         acks_of_type[e][t] = 0;
@@ -498,7 +564,15 @@ module d2d_engine_tb #(
       ack_credit_pending[e] = 0;
       r2e_cycle[e].delete();
       out_cycle[e].delete();
+      hold_ack_armed[e] = 1'b0;
+      held_ack[e].delete();
+      responder_sync_acks[e] = 0;
     end
+    hold_data_armed = 1'b0;
+    hold_data_taken = 1'b0;
+    replays_compared = 0;
+    replay_mismatches = 0;
+    responder_sync_ack_errors = 0;
     data_fault_active = 1'b0;
     ack_fault_active = 1'b0;
     ack_fault_any = 1'b0;
@@ -510,6 +584,7 @@ module d2d_engine_tb #(
   endtask
 
   task automatic reset_engine(input int e, input int length);
+    int ready_wait;
     rst_n[e] = 1'b0;
     source_presenting[e] = 1'b0;
     repeat (length) @(posedge clk);
@@ -518,6 +593,19 @@ module d2d_engine_tb #(
     rst_n[e] = 1'b1;
     credit_pending[e] = 8;
     ack_credit_pending[e] = 8;
+    for (int d = 0; d < 16; d++) begin
+      sent_valid[e][d] = 1'b0;
+      for (int n = 0; n < 1024; n++) begin
+        first_image_valid[e][d][n] = 1'b0;
+      end
+    end
+    ready_wait = 0;
+    @(negedge clk);
+    while (!clu_in_tready[e] && ready_wait < 10) begin
+      ready_wait++;
+      @(negedge clk);
+    end
+    reset_ready_wait = ready_wait;
   endtask
 
   task automatic start_phase(input string name);
@@ -569,6 +657,8 @@ module d2d_engine_tb #(
   task automatic check_clean(input string name);
     check({name, ": every flit delivered once and in order"}, outstanding_to_deliver() == 0 && delivery_errors == 0);
     check({name, ": stamped crc-32 and crc-16 correct"}, stamp_errors == 0);
+    check($sformatf("%s: %0d replayed flits equal their first send", name, replays_compared), replay_mismatches == 0);
+    check({name, ": sync-acks to the peer model start 512 past its number"}, responder_sync_ack_errors == 0);
   endtask
 
   // receive accounting: every flit that reached an engine was delivered or counted as a drop
@@ -663,8 +753,8 @@ module d2d_engine_tb #(
     send(0, 4'd0, 40);
     repeat (200) @(posedge clk);
     held_seq = sent_max[0][0];
-    check("window: 32 flits outstanding, four more held by the room rule", source_left[0] == 4 && 10'(held_seq - 10'd100) == 10'd31);
-    ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], 4'd0, 3'd0, 1'b0, 10'd100, 10'd0)});
+    check("window: 32 flits outstanding, four more held by the room rule", source_left[0] == 4 && 10'(held_seq - first_seq[0][0]) == 10'd31);
+    ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], 4'd0, 3'd0, 1'b0, first_seq[0][0], 10'd0)});
     while (sent_max[0][0] == held_seq) begin
       @(posedge clk);
     end
@@ -838,9 +928,15 @@ module d2d_engine_tb #(
 
   logic in_reset_ready_seen;
 
-  always @(posedge clk) begin
-    if (!rst_n[1] && (clu_in_tready[1] || clu_in_room[1] != 8'h00 || clu_out_tvalid[1])) begin
-      in_reset_ready_seen <= 1'b1;
+  logic local_reset_n [2];
+
+  // the engine registers its reset, so its logic is in reset one cycle behind the port
+  always @(negedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!local_reset_n[e] && (clu_in_tready[e] || clu_in_room[e] != 8'h00 || clu_out_tvalid[e])) begin
+        in_reset_ready_seen = 1'b1;
+      end
+      local_reset_n[e] = rst_n[e];
     end
   end
 
@@ -868,6 +964,153 @@ module d2d_engine_tb #(
     check_counter("drops", 0, STAT_REPLAYS, 0);
   endtask
 
+  // copies from before a receiver's reset are dropped until the sender's sync is taken
+  task automatic phase_receiver_reset_with_copies();
+    longint delivered_before;
+    start_phase("receiver reset with copies in flight");
+    retx_time = 12'd2;
+    allow_skip = 1'b1;
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b1;
+    ack_fault_any = 1'b1;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd0;
+    ack_fault_left = 1000;
+    send(0, ENGINE_ID[1], 4);
+    while (delivered[0] < 4) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    check("receiver reset: copies were sent before the reset", stat[0][STAT_REPLAYS] >= 2);
+    ack_fault_active = 1'b0;
+    reset_engine(1, 10);
+    check($sformatf("reset latency: in_tready high %0d cycle after rst_sync_n rises", reset_ready_wait), reset_ready_wait == 1);
+    delivered_before = delivered[0];
+    send(0, ENGINE_ID[1], 40);
+    drain(5000);
+    retx_time = 12'd128;
+    check_clean("receiver reset");
+    check($sformatf("receiver reset: %0d copies dropped before the sync", stat[1][STAT_SEQ_DROPS]), stat[1][STAT_SEQ_DROPS] >= 1);
+    check("receiver reset: traffic resumed", delivered[0] == delivered_before + 40);
+  endtask
+
+  // a copy held across the block's reset arrives after the peer's sync with the reset flag clear
+  task automatic phase_sync_overtakes_copy();
+    longint drops_before;
+    longint delivered_before;
+    start_phase("receiver reset, sync overtakes a held copy");
+    hold_data_armed = 1'b1;
+    send(0, ENGINE_ID[1], 20);
+    drain(3000);
+    check("sync overtakes copy: a copy of the first flit is held", hold_data_taken);
+    reset_engine(1, 10);
+    acks_of_type[1][4] = 0;
+    while (acks_of_type[1][4] == 0) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    drops_before = stat[1][STAT_SEQ_DROPS];
+    delivered_before = delivered[0];
+    data_line[1].push_back('{cycle, held_data});
+    passed_to[1]++;
+    repeat (20) @(posedge clk);
+    check("sync overtakes copy: the held copy is dropped and counted",
+          stat[1][STAT_SEQ_DROPS] == drops_before + 1 && delivered[0] == delivered_before);
+    send(0, ENGINE_ID[1], 20);
+    drain(3000);
+    check_clean("sync overtakes copy");
+    check("sync overtakes copy: traffic resumed", delivered[0] == delivered_before + 20);
+  endtask
+
+  // the block's repeated sync arrives after its first data flits of the new session
+  task automatic phase_sync_overtaken_by_data();
+    longint delivered_before;
+    start_phase("peer reset, repeated sync overtaken by data");
+    retx_time = 12'd16;
+    hold_ack_armed[1] = 1'b1;
+    hold_ack_type[1] = 4;
+    hold_ack_skip[1] = 0;
+    hold_ack_armed[0] = 1'b1;
+    hold_ack_type[0] = 3;
+    hold_ack_skip[0] = 1;
+    reset_engine(1, 10);
+    while (held_ack[0].size() == 0) begin
+      @(posedge clk);
+    end
+    delivered_before = delivered[0];
+    ack_line[0].push_back('{cycle, held_ack[1][0].ack});
+    send(0, ENGINE_ID[1], 200);
+    while (delivered[0] < delivered_before + 8) begin
+      @(posedge clk);
+    end
+    ack_line[1].push_back('{cycle, held_ack[0][0].ack});
+    drain(5000);
+    retx_time = 12'd128;
+    check_clean("sync overtaken by data");
+    check("sync overtaken by data: the repeated sync was held and released", held_ack[0].size() == 1 && held_ack[1].size() == 1);
+    check("sync overtaken by data: traffic did not stop", delivered[0] == delivered_before + 200);
+    check_counter("sync overtaken by data", 0, STAT_BAD_ACKS, 1);
+  endtask
+
+  // the timer at its minimum fires while flits are in the stamp stages
+  task automatic phase_timeout_while_stamping();
+    start_phase("timeout while stamping");
+    retx_time = 12'd0;
+    for (int i = 0; i < 30; i++) begin
+      send(0, ENGINE_ID[1], 1);
+      while (delivered[0] < i + 1) begin
+        @(posedge clk);
+      end
+      repeat (i % 4) @(posedge clk);
+    end
+    drain(3000);
+    retx_time = 12'd128;
+    check_clean("timeout while stamping");
+    check($sformatf("timeout while stamping: %0d timeouts, %0d replayed flits compared", stat[0][STAT_TIMEOUTS], replays_compared),
+          stat[0][STAT_TIMEOUTS] >= 30 && replays_compared >= 30);
+  endtask
+
+  // a nak for a flit that is still in the stamp stages, presented at several distances from the pick
+  longint nak_pick_cycle;
+  int     nak_in_stages;
+
+  always @(negedge clk) begin
+    if (g_engine[0].u_dut.pick_valid) begin
+      nak_pick_cycle = cycle;
+    end
+    if (g_engine[0].u_dut.ack_event_valid && g_engine[0].u_dut.ack_event_type == 3'd1
+        && (g_engine[0].u_dut.stage1_valid || g_engine[0].u_dut.stamped_valid)) begin
+      nak_in_stages++;
+    end
+  end
+
+  task automatic phase_nak_while_stamping();
+    longint replays_before;
+    int     replayed;
+    start_phase("nak while stamping");
+    nak_in_stages = 0;
+    replayed = 0;
+    responder_hold = 1'b1;
+    for (int offset = 0; offset < 5; offset++) begin
+      nak_pick_cycle = -1;
+      replays_before = stat[0][STAT_REPLAYS];
+      send(0, 4'd0, 1);
+      while (nak_pick_cycle < 0) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], 4'd0, 3'd1, 1'b0, sent_max[0][0] + 10'(sent_valid[0][0] ? 1 : 0) - 10'd1, 10'd0)});
+      repeat (40) @(posedge clk);
+      replayed += int'(stat[0][STAT_REPLAYS] - replays_before);
+      $display("nak at %0d cycles after the pick: %0d replays", offset, stat[0][STAT_REPLAYS] - replays_before);
+    end
+    responder_hold = 1'b0;
+    drain(3000);
+    check_clean("nak while stamping");
+    check($sformatf("nak while stamping: %0d naks checked while the flit was stamped", nak_in_stages), nak_in_stages >= 1);
+    check($sformatf("nak while stamping: %0d replays, each compared", replayed), replayed >= 3 && replays_compared >= replayed);
+  endtask
+
   initial begin
     rst_n[0] = 1'b0;
     rst_n[1] = 1'b0;
@@ -879,6 +1122,8 @@ module d2d_engine_tb #(
     ack_delay = 8'd16;
     ack_count = 5'd4;
     in_reset_ready_seen = 1'b0;
+    local_reset_n[0] = 1'b0;
+    local_reset_n[1] = 1'b0;
     for (int e = 0; e < 2; e++) begin
       clu_in_tvalid[e] = 1'b0;
       clu_in_tdata[e] = '0;
@@ -903,6 +1148,12 @@ module d2d_engine_tb #(
     phase_reset_one();
     check("reset: no transfer accepted or sent during reset", !in_reset_ready_seen);
     phase_drops_and_bad_acks();
+    phase_receiver_reset_with_copies();
+    phase_sync_overtakes_copy();
+    phase_sync_overtaken_by_data();
+    phase_timeout_while_stamping();
+    phase_nak_while_stamping();
+    check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
 
