@@ -425,7 +425,8 @@ least three cycles with ``ctl_rst_n`` high before power-on asserts the resets.
 ``clk_ctl`` is made by a flip-flop, so in a simulation without delays its edge
 comes after the core flip-flops have taken the same ``clk`` edge. A control
 register that samples a core-domain value (a status counter, ``LINK_UP``) then
-reads it one core cycle later than in silicon. Tests must allow one core cycle of
+reads the value that the core domain took on the same edge, one core cycle newer
+than in silicon. Tests must allow one core cycle of
 difference there. Values from the control domain into the core domain are not
 affected.
 
