@@ -1,0 +1,120 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+
+# clocks
+if {$mode eq "shift"} {
+    create_clock -name clk_shift -period 5000 [get_ports clk]
+    set core_clock clk_shift
+} else {
+    create_clock -name clk_core -period 709 [get_ports clk]
+    create_clock -name clk_ctl -period 1418 -waveform {0 709}
+    set core_clock clk_core
+}
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test mode
+set shifting [expr {$mode eq "shift"}]
+# scan_mode and scan_en are low in functional mode and high in shift mode
+set_case_analysis $shifting [get_ports scan_mode]
+set_case_analysis $shifting [get_ports scan_en]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAM has only a typical view, so it gets 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival $core_clock]
+
+# the virtual control clock follows the mean arrival of clk_core at the registers once
+# the tree is built; with several corners loaded, SIGNOFF_CORNER names the one to follow
+if {$mode eq "shift"} {
+    set ctl $core
+} else {
+    set corner ""
+    if {[info exists ::env(SIGNOFF_CORNER)]} { set corner $::env(SIGNOFF_CORNER) }
+    set arrival [mean_clock_arrival clk_core $corner]
+    if {$arrival > 0} { set_clock_latency -source $arrival [get_clocks clk_ctl] }
+    set ctl [list -clock clk_ctl]
+}
+
+# port budgets, in ps of the 709 ps core cycle. a path between a register in the top
+# or the router and a register in the engine has 709 - 21 = 688 ps. the floorplan puts
+# the engines in the die corners, each with its cluster port on its die edge and its
+# router port facing the router across a 12 um channel near mid-height. the split of
+# 688 ps per interface, with the engine's share last:
+#
+#   e2r_*, r2e_*   router register and buffers 300, channel 88, engine 300.
+#                  both sides are registered, so the delay outside is 388 each way.
+#   ft_i2r_*       top edge station 150, engine feedthrough 228, channel 60, router 250.
+#   ft_r2e_*       router 250, channel 60, engine feedthrough 228, top edge station 150.
+#                  the feedthrough is combinational, so ft_*_in and ft_*_out together
+#                  leave the engine 688 - 150 - 310 = 228 ps for about 140 um of wire.
+#   clu_*          die pin 320 (the top's budget), port buffer and edge strip 30, engine 338.
+#   reset, phase   rst_sync_n and ctl_phase leave the top's last pipeline flip-flops,
+#                  one pair per partition beside its pins, and reach registers all
+#                  over the engine: top 200, engine 488.
+#   sync_epoch     the top's epoch register, shared by the engines: top 350, engine 338.
+#   control ports  cfg_*, tick and stat_* meet control-clock registers in the top's
+#                  register block by the west channel, up to 450 um away. repeated
+#                  wire takes about 45 ps per 100 um and the register 60 ps: top 350,
+#                  engine 338, against the virtual clk_ctl.
+#   scan_in/out    the top's scan ports at the die edge: top 350, engine 338.
+#
+# every minimum delay is 0, so hold is met with no credit from the outside
+
+# router port
+set router_in [get_ports -filter "direction == input" {r2e_* e2r_credit e2r_ack_credit}]
+set router_out [get_ports -filter "direction == output" e2r_*]
+set_input_delay {*}$core -max 388 $router_in
+set_input_delay {*}$core -min 0 $router_in
+set_output_delay {*}$core -max 388 $router_out
+set_output_delay {*}$core -min 0 $router_out
+
+# feedthroughs
+set_input_delay {*}$core -max 150 [get_ports ft_i2r_in*]
+set_input_delay {*}$core -min 0 [get_ports ft_i2r_in*]
+set_output_delay {*}$core -max 310 [get_ports ft_i2r_out*]
+set_output_delay {*}$core -min 0 [get_ports ft_i2r_out*]
+set_input_delay {*}$core -max 310 [get_ports ft_r2e_in*]
+set_input_delay {*}$core -min 0 [get_ports ft_r2e_in*]
+set_output_delay {*}$core -max 150 [get_ports ft_r2e_out*]
+set_output_delay {*}$core -min 0 [get_ports ft_r2e_out*]
+
+# cluster port
+set cluster_in [get_ports -filter "direction == input" clu_*]
+set cluster_out [get_ports -filter "direction == output" clu_*]
+set_input_delay {*}$core -max 350 $cluster_in
+set_input_delay {*}$core -min 0 $cluster_in
+set_output_delay {*}$core -max 350 $cluster_out
+set_output_delay {*}$core -min 0 $cluster_out
+
+# reset, phase, epoch and scan
+set_input_delay {*}$core -max 200 [get_ports {rst_sync_n ctl_phase}]
+set_input_delay {*}$core -min 0 [get_ports {rst_sync_n ctl_phase}]
+set_input_delay {*}$core -max 350 [get_ports {sync_epoch* scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {sync_epoch* scan_in*}]
+set_output_delay {*}$core -max 350 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# control ports
+set control_in [get_ports {cfg_* tick}]
+set_input_delay {*}$ctl -max 350 $control_in
+set_input_delay {*}$ctl -min 0 $control_in
+set_output_delay {*}$ctl -max 350 [get_ports stat_*]
+set_output_delay {*}$ctl -min 0 [get_ports stat_*]
+
+# static inputs
+set static [get_ports {chiplet_id* eng_index*}]
+# chiplet_id is a strap of the package and eng_index a tie-off in the top, and neither
+# changes while the reset is released; they get a bound of one core cycle in place of
+# a budget, and hold does not apply
+set_max_delay 709 -ignore_clock_latency -from $static
+set_false_path -hold -from $static

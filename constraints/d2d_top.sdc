@@ -1,0 +1,82 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+
+# clocks
+# clk_ctl is generated on the clock buffer behind the divider flop; in shift mode the
+# clock mux feeds the control domain from clk, so clk is the only clock
+if {$mode eq "shift"} {
+    create_clock -name clk_shift -period 5000 [get_ports clk]
+    set core_clock clk_shift
+    set ctl_clock clk_shift
+} else {
+    create_clock -name clk_core -period 709 [get_ports clk]
+    set divider_buffer [get_cells -filter "ref_name =~ BUF*" *u_clock_root*u_ctl_buffer*]
+    create_generated_clock -name clk_ctl -source [get_ports clk] -divide_by 2 \
+        [get_pins -of_objects $divider_buffer -filter "direction == output"]
+    set core_clock clk_core
+    set ctl_clock clk_ctl
+}
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test mode
+set shifting [expr {$mode eq "shift"}]
+# scan_mode and scan_en are low in functional mode and high in shift mode
+set_case_analysis $shifting [get_ports scan_mode]
+set_case_analysis $shifting [get_ports scan_en]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the limits give the d2d ports 5 fF in functional mode and every port 10 fF otherwise
+set_load [expr {$shifting ? 10 : 5}] [get_ports -filter "direction == output" d2d_*]
+set_load 10 [get_ports -filter "direction == output" {clu* s_axil_* ctl_phase scan_out*}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival $core_clock]
+set ctl [at_mean_arrival $ctl_clock]
+
+# d2d ports: the adapter abuts the die edge
+set d2d_in [get_ports -filter "direction == input" d2d_*]
+set d2d_out [get_ports -filter "direction == output" d2d_*]
+set_input_delay {*}$core -max 250 $d2d_in
+set_input_delay {*}$core -min 0 $d2d_in
+set_output_delay {*}$core -max 250 $d2d_out
+set_output_delay {*}$core -min 0 $d2d_out
+
+# cluster ports
+set cluster_in [get_ports -filter "direction == input" clu*]
+set cluster_out [get_ports -filter "direction == output" clu*]
+set_input_delay {*}$core -max 320 $cluster_in
+set_input_delay {*}$core -min 0 $cluster_in
+set_output_delay {*}$core -max 320 $cluster_out
+set_output_delay {*}$core -min 0 $cluster_out
+
+# AXI4-Lite port on the control clock
+set axil_in [get_ports -filter "direction == input" s_axil_*]
+set axil_out [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$ctl -max 700 $axil_in
+set_input_delay {*}$ctl -min 0 $axil_in
+set_output_delay {*}$ctl -max 700 $axil_out
+set_output_delay {*}$ctl -min 0 $axil_out
+
+# phase and scan ports
+# the AXI4-Lite master samples ctl_phase on clk; it has the cluster ports' budget
+set_output_delay {*}$core -max 320 [get_ports {ctl_phase scan_out*}]
+set_output_delay {*}$core -min 0 [get_ports {ctl_phase scan_out*}]
+set_input_delay {*}$core -max 320 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+
+# asynchronous inputs
+set resets [get_ports {rst_n ctl_rst_n}]
+# the resets are asserted at any time and released through two-flop synchronizers; each
+# path from them gets one core cycle, and hold does not apply
+set_max_delay 709 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+# chiplet_id is a strap that stays steady while either reset is released; it gets one
+# core cycle to the partitions' pins and one more inside them, and hold does not apply
+set_max_delay 1418 -ignore_clock_latency -from [get_ports chiplet_id*]
+set_false_path -hold -from [get_ports chiplet_id*]

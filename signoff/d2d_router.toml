@@ -1,0 +1,82 @@
+include = "signoff/d2d_router.limits.toml"
+design = "designs/d2d_router.json"
+
+[files]
+synth = "build/d2d_router/synth/d2d_router.v"
+def = "build/d2d_router/layout/final.def"
+gds = "build/d2d_router/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/d2d_router.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/d2d_router.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.v"]
+
+# the engines' SRAM, for the bench, which runs the whole design around this router
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by location after global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["chiplet_id"]
+reason = "chiplet_id is a strap of the package that does not change while the reset is released"
+
+# port budgets, derived in constraints/d2d_router.sdc from the floorplan
+[[timing.port]]
+name = ["d2d_n_*", "d2d_s_*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["d2d_w_*", "d2d_e_*"]
+modes = ["func"]
+input_ns = [0.0, 0.438]
+output_ns = [0.0, 0.438]
+
+[[timing.port]]
+name = ["eng*"]
+modes = ["func"]
+input_ns = [0.0, 0.388]
+output_ns = [0.0, 0.388]
+
+[[timing.port]]
+name = ["rst_sync_n", "ctl_phase"]
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.350]
+
+# the shift mode keeps the functional port delays; this is the least of them
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
