@@ -6,6 +6,7 @@
     "rtl/common/d2d_clock_buffer.sv",
     "rtl/common/d2d_clock_gate.sv",
     "rtl/common/d2d_clock_mux.sv",
+    "rtl/common/d2d_test_mux.sv",
     "rtl/common/d2d_rf_1r1w_64x64.sv",
     "rtl/common/d2d_sram_sp_256x128.sv",
     "rtl/common/d2d_sync_2ff.sv",

@@ -465,7 +465,7 @@ module d2d_top (
     .clu_out_tdata       (clu0_out_tdata),
     .clu_out_tvalid      (clu0_out_tvalid),
     .clu_out_tready      (clu0_out_tready),
-    .clu_out_tlast       (clu0_out_tlast),
+    .clu_out_tlast       (),
     .e2r_flit            (e2r_flit[0]),
     .e2r_valid           (e2r_valid[0]),
     .e2r_credit          (e2r_credit[0]),
@@ -515,7 +515,7 @@ module d2d_top (
     .clu_out_tdata       (clu1_out_tdata),
     .clu_out_tvalid      (clu1_out_tvalid),
     .clu_out_tready      (clu1_out_tready),
-    .clu_out_tlast       (clu1_out_tlast),
+    .clu_out_tlast       (),
     .e2r_flit            (e2r_flit[1]),
     .e2r_valid           (e2r_valid[1]),
     .e2r_credit          (e2r_credit[1]),
@@ -565,7 +565,7 @@ module d2d_top (
     .clu_out_tdata       (clu2_out_tdata),
     .clu_out_tvalid      (clu2_out_tvalid),
     .clu_out_tready      (clu2_out_tready),
-    .clu_out_tlast       (clu2_out_tlast),
+    .clu_out_tlast       (),
     .e2r_flit            (e2r_flit[2]),
     .e2r_valid           (e2r_valid[2]),
     .e2r_credit          (e2r_credit[2]),
@@ -615,7 +615,7 @@ module d2d_top (
     .clu_out_tdata       (clu3_out_tdata),
     .clu_out_tvalid      (clu3_out_tvalid),
     .clu_out_tready      (clu3_out_tready),
-    .clu_out_tlast       (clu3_out_tlast),
+    .clu_out_tlast       (),
     .e2r_flit            (e2r_flit[3]),
     .e2r_valid           (e2r_valid[3]),
     .e2r_credit          (e2r_credit[3]),
@@ -743,6 +743,12 @@ module d2d_top (
     .scan_in               (scan_in[39:32]),
     .scan_out              (scan_out[39:32])
   );
+
+  // every beat to a cluster is one flit
+  assign clu0_out_tlast = 1'b1;
+  assign clu1_out_tlast = 1'b1;
+  assign clu2_out_tlast = 1'b1;
+  assign clu3_out_tlast = 1'b1;
 
   // chains of the top's own flip-flops are stitched after placement
   assign scan_out[47:40] = '0;

@@ -25,7 +25,18 @@ module d2d_top_reset (
   );
 
   // shift mode takes the resets from the pins
-  assign rst_core_n = scan_mode ? rst_n : rst_core_sync_n;
-  assign rst_ctl_n = scan_mode ? ctl_rst_n : rst_ctl_sync_n;
+  d2d_test_mux u_core_bypass (
+    .functional  (rst_core_sync_n),
+    .test        (rst_n),
+    .select_test (scan_mode),
+    .selected    (rst_core_n)
+  );
+
+  d2d_test_mux u_ctl_bypass (
+    .functional  (rst_ctl_sync_n),
+    .test        (ctl_rst_n),
+    .select_test (scan_mode),
+    .selected    (rst_ctl_n)
+  );
 
 endmodule

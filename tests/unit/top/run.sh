@@ -15,6 +15,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   rtl/common/d2d_clock_gate.sv \
   rtl/common/d2d_clock_buffer.sv \
   rtl/common/d2d_clock_mux.sv \
+  rtl/common/d2d_test_mux.sv \
   rtl/top/d2d_top_clock_root.sv \
   rtl/top/d2d_top_reset.sv \
   rtl/top/d2d_top_partition_feed.sv \
