@@ -404,6 +404,16 @@ ports (``in_tready`` low, ``in_room`` zero), the D2D ports (``up`` low, no
 credits) during a core reset, and the AXI4-Lite port (no ready) during a control
 reset.
 
+Every flip-flop has a synchronous reset, so a reset takes effect through its
+synchronizer. The control domain is in reset from the second rising edge of
+``clk_ctl`` after ``ctl_rst_n`` falls until the second rising edge of ``clk_ctl``
+after it rises. An AXI4-Lite access accepted before the control reset takes effect
+is lost with it and gets no response, so the master starts no access in the two
+control cycles after it asserts ``ctl_rst_n``. The core domain is in reset at the
+partitions from the fourth rising edge of ``clk`` after ``rst_n`` falls (two
+synchronizer and two distribution flip-flops); the D2D and cluster ports follow
+it by one more edge.
+
 Clocks and phase
 ----------------
 
