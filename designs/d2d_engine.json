@@ -38,6 +38,7 @@
       "rtl/router/d2d_router_pkg.sv",
       "rtl/common/d2d_clock_buffer.sv",
       "rtl/common/d2d_clock_mux.sv",
+      "rtl/common/d2d_test_mux.sv",
       "rtl/common/d2d_rf_1r1w_64x64.sv",
       "rtl/common/d2d_sync_2ff.sv",
       "rtl/router/d2d_router.sv",
@@ -78,7 +79,18 @@
     "data": [],
     "instance": "dut.u_eng0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=transit",
+      "+test=ack_return",
+      "+test=route_drop",
+      "+test=lost_acks",
+      "+test=timers",
+      "+test=cluster_stall",
+      "+test=window_stall",
+      "+test=partner_delay",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=sync_faults"
     ]
   },
   "spec": "doc/plan.rst",

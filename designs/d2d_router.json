@@ -37,6 +37,7 @@
       "rtl/engine/d2d_engine_pkg.sv",
       "rtl/common/d2d_clock_buffer.sv",
       "rtl/common/d2d_clock_mux.sv",
+      "rtl/common/d2d_test_mux.sv",
       "rtl/common/d2d_sram_sp_256x128.sv",
       "rtl/common/d2d_sync_2ff.sv",
       "rtl/engine/d2d_engine.sv",
@@ -78,7 +79,18 @@
     "data": [],
     "instance": "dut.u_router",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=transit",
+      "+test=ack_return",
+      "+test=route_drop",
+      "+test=lost_acks",
+      "+test=timers",
+      "+test=cluster_stall",
+      "+test=window_stall",
+      "+test=partner_delay",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=sync_faults"
     ]
   },
   "spec": "doc/plan.rst",

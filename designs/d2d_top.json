@@ -85,7 +85,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=transit",
+      "+test=ack_return",
+      "+test=route_drop",
+      "+test=lost_acks",
+      "+test=timers",
+      "+test=cluster_stall",
+      "+test=window_stall",
+      "+test=partner_delay",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=sync_faults"
     ]
   },
   "spec": "doc/plan.rst",

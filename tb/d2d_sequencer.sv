@@ -1,0 +1,1348 @@
+`timescale 1ns / 1ps
+
+module d2d_sequencer (
+  input  logic       clk,
+  output logic       rst_n,
+  output logic       ctl_rst_n,
+  output logic [3:0] chiplet_id,
+  input  logic       ctl_phase,
+  input  logic [3:0] up,
+  input  logic [7:0] in_room0,
+  input  logic [7:0] in_room1,
+  input  logic [7:0] in_room2,
+  input  logic [7:0] in_room3,
+  input  logic       in_tready0,
+  input  logic       in_tready1,
+  input  logic       in_tready2,
+  input  logic       in_tready3
+);
+
+  import d2d_ref_pkg::*;
+  import d2d_ref_stream_pkg::*;
+  import d2d_ref_peer_pkg::*;
+  import d2d_ref_mirror_pkg::*;
+  import d2d_scoreboard_pkg::*;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CHIPLET = 12'h004;
+  localparam bit [11:0] REG_SCRATCH = 12'h008;
+  localparam bit [11:0] REG_TIMEBASE_DIV = 12'h010;
+  localparam bit [11:0] REG_ACK_COUNT = 12'h014;
+  localparam bit [11:0] REG_ACK_DELAY = 12'h018;
+  localparam bit [11:0] REG_RETX_TIME = 12'h01C;
+  localparam bit [11:0] REG_BACK_OFF = 12'h020;
+  localparam bit [11:0] REG_SYNC_EPOCH = 12'h024;
+  localparam bit [11:0] REG_LINK_UP = 12'h028;
+  localparam bit [31:0] ID_VALUE = 32'hD2D00100;
+  localparam bit [1:0] RESP_OKAY = 2'd0;
+  localparam bit [1:0] RESP_SLVERR = 2'd2;
+
+  // edges from a beat at the cluster pins to its injection pick: the cluster input register,
+  // the queue write, and the pick itself, counted as the ack return's pick edge is counted
+  localparam int CLUSTER_INPUT_STAGES = 3;
+
+  string test;
+  int watchdog_cycles;
+  bit [9:0] epoch;
+  int timebase_div;
+  int ack_count;
+  int ack_delay;
+  int retx_time;
+  int back_off;
+  bit skip_counter[NUM_COUNTERS];
+  bit [7:0] in_room[4];
+  logic in_tready[4];
+
+  assign in_room[0] = in_room0;
+  assign in_room[1] = in_room1;
+  assign in_room[2] = in_room2;
+  assign in_room[3] = in_room3;
+  assign in_tready[0] = in_tready0;
+  assign in_tready[1] = in_tready1;
+  assign in_tready[2] = in_tready2;
+  assign in_tready[3] = in_tready3;
+
+  initial begin
+    clear_bench_state();
+    rst_n = 0;
+    ctl_rst_n = 0;
+    chiplet_id = own_id;
+    epoch = 0;
+    foreach (skip_counter[i])
+      skip_counter[i] = 0;
+  end
+
+  always @(posedge clk)
+    step_peers();
+
+  // register access, launched by the master on control edges
+  task automatic axil_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                             int order, output axil_response_t response);
+    axil_request_t request;
+    int waited = 0;
+    int answered = axil_responses.size();
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.order = order;
+    request.together = 0;
+    axil_requests.push_back(request);
+    while (axil_responses.size() == answered) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("AXI4-Lite access to %h never answered", address));
+        return;
+      end
+    end
+    response = axil_responses.pop_back();
+  endtask
+
+  task automatic wait_responses(int count);
+    int waited = 0;
+    while (axil_responses.size() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%0d of %0d AXI4-Lite accesses never answered",
+                       count - axil_responses.size(), count));
+        while (axil_responses.size() < count)
+          axil_responses.push_back('{default: 0});
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF,
+                           bit [1:0] resp = RESP_OKAY, int order = ORDER_TOGETHER);
+    axil_response_t response;
+    axil_access(1, address, data, strobe, order, response);
+    if (response.resp !== resp)
+      fail($sformatf("write %h to %h answered %0d, expected %0d", data, address, response.resp,
+                     resp));
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data,
+                          input bit [1:0] resp = RESP_OKAY);
+    axil_response_t response;
+    axil_access(0, address, '0, '0, ORDER_TOGETHER, response);
+    data = response.data;
+    if (response.resp !== resp)
+      fail($sformatf("read of %h answered %0d, expected %0d", address, response.resp, resp));
+    if (resp != RESP_OKAY && response.data !== 0)
+      fail($sformatf("read of unmapped %h returns %h, not zero", address, response.data));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] value,
+                                 bit [31:0] mask = 32'hFFFFFFFF);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %h reads %h, expected %h", address, data & mask, value & mask));
+  endtask
+
+  function automatic bit [11:0] counter_address(int engine, int index);
+    return 12'(12'h100 + 12'h40 * engine + 4 * index);
+  endfunction
+
+  function automatic void update_model();
+    int tick_cycles = 2 * (timebase_div + 1);
+    set_register_model(ack_count == 0 ? 1 : ack_count, tick_cycles, retx_time == 0 ? 1 : retx_time,
+                       back_off);
+  endfunction
+
+  task automatic set_registers(int new_timebase_div, int new_ack_count, int new_ack_delay,
+                               int new_retx_time, int new_back_off);
+    timebase_div = new_timebase_div;
+    ack_count = new_ack_count;
+    ack_delay = new_ack_delay;
+    retx_time = new_retx_time;
+    back_off = new_back_off;
+    reg_write(REG_TIMEBASE_DIV, 32'(timebase_div));
+    reg_write(REG_ACK_COUNT, 32'(ack_count));
+    reg_write(REG_ACK_DELAY, 32'(ack_delay));
+    reg_write(REG_RETX_TIME, 32'(retx_time));
+    reg_write(REG_BACK_OFF, 32'(back_off));
+    update_model();
+  endtask
+
+  function automatic void default_register_model();
+    timebase_div = 0;
+    ack_count = 4;
+    ack_delay = 16;
+    retx_time = 128;
+    back_off = 64;
+    update_model();
+  endfunction
+
+  // the block's core reset has taken effect: its state and counters are gone
+  function automatic void block_state_lost();
+    foreach (mirrors[d, k])
+      mirrors[d][k].block_reset(epoch, cycle);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      crc_errors[k] = 0;
+      ack_crc_errors[k] = 0;
+      cluster_drops[k] = 0;
+      delivered[k] = 0;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      route_drops[p] = 0;
+  endfunction
+
+  function automatic bit all_synced();
+    foreach (mirrors[d, k])
+      if (mirrors[d][k].waiting_sync_ack || mirrors[d][k].owed.size() > 0 ||
+          peers[d][k].sync_wait)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_synced(int limit);
+    int waited = 0;
+    while (!all_synced()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        foreach (mirrors[d, k])
+          if (mirrors[d][k].waiting_sync_ack || mirrors[d][k].owed.size() > 0)
+            fail($sformatf("%s: SYNC exchange unfinished", mirrors[d][k].label()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    if (!crc_self_test())
+      fail("crc functions of the model fail their check values");
+    build_model();
+    default_register_model();
+    core_reset_pin = 1;
+    control_reset_pin = 1;
+    epoch = 1;
+    block_state_lost();
+    repeat (8) @(posedge clk);
+    checks_on = 1;
+    #0.2;
+    ctl_rst_n = 1;
+    control_reset_pin = 0;
+    repeat (3) @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    core_reset_pin = 0;
+    wait_up(40);
+    wait_synced(3000);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CHIPLET, 32'(own_id), 32'hF);
+    expect_register(REG_SYNC_EPOCH, 32'(epoch), 32'h3FF);
+    expect_register(REG_LINK_UP, 32'hF, 32'hF);
+  endtask
+
+  task automatic wait_up(int limit);
+    int waited = 0;
+    while (up !== 4'hF) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("d2d ports not up %0d cycles after the core reset (up %b)", limit, up));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit quiet();
+    foreach (peers[d, k])
+      if (!peers[d][k].idle() || !mirrors[d][k].settled())
+        return 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (adapter_busy[p] || transit_data[p].size() > 0 || transit_ack[p].size() > 0 ||
+          inject_data[p].size() > 0 || inject_ack[p].size() > 0)
+        return 0;
+    for (int k = 0; k < NUM_ENGINES; k++)
+      if (source_busy[k] || source_remaining[k] != 0 || source_special[k].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    int calm = 0;
+    while (calm < 64) begin
+      @(posedge clk);
+      calm = quiet() ? calm + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        report_unfinished();
+        fail($sformatf("traffic did not finish within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void report_unfinished();
+    foreach (peers[d, k]) begin
+      if (!peers[d][k].idle())
+        $display("  peer %0d/%0d busy: base %0d next %0d replaying %0d sync_wait %0d acks %0d left %0d",
+                 peers[d][k].chip, k, peers[d][k].base, peers[d][k].next, peers[d][k].replaying,
+                 peers[d][k].sync_wait, peers[d][k].acks.size(), peers[d][k].flits_to_send);
+      if (!mirrors[d][k].settled())
+        $display("  %s unsettled: base %0d next %0d owed %0d waiting %0d", mirrors[d][k].label(),
+                 mirrors[d][k].base, mirrors[d][k].next, mirrors[d][k].owed.size(),
+                 mirrors[d][k].waiting_sync_ack);
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (adapter_busy[p] || transit_data[p].size() > 0)
+        $display("  port %s busy, %0d transit flits outstanding", port_name(p),
+                 transit_data[p].size());
+  endfunction
+
+  // every stream delivered, every ack owed sent, every credit back, every counter right
+  task automatic finish_run();
+    wait_quiet(20000);
+    foreach (peers[d, k]) begin
+      void'(peers[d][k].to_block.drop_old_sessions());
+      void'(peers[d][k].from_block.drop_old_sessions());
+      void'(mirrors[d][k].egress.drop_old_sessions());
+      if (peers[d][k].to_block.pending() > 0)
+        fail($sformatf("%s: %0d flits never delivered", peers[d][k].to_block.name,
+                       peers[d][k].to_block.pending()));
+      if (peers[d][k].from_block.pending() > 0)
+        fail($sformatf("%s: %0d flits never delivered", peers[d][k].from_block.name,
+                       peers[d][k].from_block.pending()));
+      if (mirrors[d][k].egress.pending() > 0)
+        fail($sformatf("%s: %0d beats never sent", mirrors[d][k].egress.name,
+                       mirrors[d][k].egress.pending()));
+      check(mirrors[d][k].end_check());
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (adapter_data_credits[p] != BLOCK_DATA_CREDITS || adapter_ack_credits[p] != BLOCK_ACK_CREDITS)
+        fail($sformatf("port %s holds %0d data and %0d ack credits after the traffic, not %0d and %0d",
+                       port_name(p), adapter_data_credits[p], adapter_ack_credits[p],
+                       BLOCK_DATA_CREDITS, BLOCK_ACK_CREDITS));
+    end
+    check_counters();
+  endtask
+
+  task automatic check_counters();
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      int expected[NUM_COUNTERS];
+      bit [31:0] value[NUM_COUNTERS];
+      int arrivals = 0;
+      expected[COUNTER_CRC_ERRORS] = crc_errors[k];
+      expected[COUNTER_ACK_CRC_ERRORS] = ack_crc_errors[k];
+      expected[COUNTER_CLUSTER_DROPS] = cluster_drops[k];
+      expected[COUNTER_FIFO_DROPS] = 0;
+      for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+        expected[COUNTER_SEQ_DROPS] += mirrors[d][k].seq_drops;
+        expected[COUNTER_REPLAYS] += mirrors[d][k].replays;
+        expected[COUNTER_TIMEOUTS] += mirrors[d][k].timeouts;
+        expected[COUNTER_LOST_FLITS] += mirrors[d][k].lost_flits;
+        expected[COUNTER_BAD_ACKS] += mirrors[d][k].bad_acks;
+        arrivals += mirrors[d][k].good_arrivals;
+      end
+      for (int i = 0; i < NUM_COUNTERS; i++)
+        reg_read(counter_address(k, i), value[i]);
+      if (fifo_drops_allowed[k]) begin
+        // drops at a full fifo and sequence drops share the flits that were not delivered
+        int dropped = int'(value[COUNTER_SEQ_DROPS][15:0]) + int'(value[COUNTER_FIFO_DROPS][15:0]);
+        if (dropped != arrivals - delivered[k])
+          fail($sformatf("engine %0d: SEQ_DROPS %0d + FIFO_DROPS %0d, but %0d flits arrived and %0d were delivered",
+                         k, value[COUNTER_SEQ_DROPS][15:0], value[COUNTER_FIFO_DROPS][15:0],
+                         arrivals, delivered[k]));
+        if (value[COUNTER_FIFO_DROPS][15:0] == 0)
+          fail($sformatf("engine %0d: FIFO_DROPS is zero after a stall that filled the fifo", k));
+        $display("engine %0d: %0d arrived, %0d delivered, SEQ_DROPS %0d, FIFO_DROPS %0d", k,
+                 arrivals, delivered[k], value[COUNTER_SEQ_DROPS][15:0],
+                 value[COUNTER_FIFO_DROPS][15:0]);
+      end
+      for (int i = 0; i < NUM_COUNTERS; i++) begin
+        if (fifo_drops_allowed[k] && (i == COUNTER_SEQ_DROPS || i == COUNTER_FIFO_DROPS))
+          continue;
+        if (skip_counter[i])
+          continue;
+        if (value[i] !== 32'(16'(expected[i])))
+          fail($sformatf("engine %0d counter %0d reads %0d, the bench caused %0d", k, i, value[i],
+                         expected[i]));
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      bit [31:0] value;
+      reg_read(12'(12'h200 + 4 * p), value);
+      if (value !== 32'(16'(route_drops[p])))
+        fail($sformatf("ROUTE_DROPS %s reads %0d, the bench sent %0d misrouted flits",
+                       port_name(p), value, route_drops[p]));
+    end
+  endtask
+
+  function automatic int dest_behind(int port, int which = 0);
+    int found = 0;
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      if (peer_port(d) == port) begin
+        if (found == which)
+          return d;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  function automatic int count_behind(int port);
+    int found = 0;
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      if (peer_port(d) == port)
+        found++;
+    return found;
+  endfunction
+
+  task automatic send_beats(int engine, int index, int count);
+    source_destinations[engine].delete();
+    source_destinations[engine].push_back(index);
+    source_remaining[engine] = count;
+  endtask
+
+  task automatic wait_beats_sent(int engine, int limit);
+    int waited = 0;
+    while (source_remaining[engine] != 0 || source_busy[engine]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("cluster %0d could not send its beats in %0d cycles", engine, limit));
+        return;
+      end
+    end
+  endtask
+
+  // wait until a probe variable moves past a cycle
+  task automatic wait_new_flit(int engine, int index, int after, int limit, output int at);
+    int waited = 0;
+    while (probe_new_flit_cycle[engine][index] <= after) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no new flit from engine %0d to destination %0d within %0d cycles",
+                       engine, index, limit));
+        at = cycle;
+        return;
+      end
+    end
+    at = probe_new_flit_cycle[engine][index];
+  endtask
+
+  function automatic flit_t transit_flit(bit [3:0] source, bit [3:0] destination);
+    bit [447:0] payload;
+    for (int i = 0; i < 14; i++)
+      payload[32 * i +: 32] = $urandom();
+    return make_flit(destination, source, 2'($urandom_range(0, 3)), 2'($urandom_range(0, 2)),
+                     10'($urandom()), 10'($urandom()), payload);
+  endfunction
+
+  function automatic ack_t transit_ack_flit(bit [3:0] source, bit [3:0] destination);
+    return make_ack(destination, source, 2'($urandom_range(0, 3)), 3'($urandom_range(0, 4)),
+                    10'($urandom()), 0, 10'($urandom()));
+  endfunction
+
+  // a source id for traffic that enters at a port: any valid chiplet but the own one
+  function automatic bit [3:0] source_behind(int port);
+    int index = dest_behind(port);
+    return destination_id(own_id, index);
+  endfunction
+
+  function automatic real to_ns(realtime value);
+    return value / 1ns;
+  endfunction
+
+  // workload: full load with every stream at one flit per cycle, then an idle window
+  task automatic test_workload();
+    int out_port[NUM_ENGINES] = '{PORT_W, PORT_E, PORT_S, PORT_N};
+    int in_engine[NUM_PORTS] = '{0, 1, 2, 3};
+    int start_in[NUM_ENGINES], start_out[NUM_ENGINES], start_rx[NUM_PORTS], start_tx[NUM_PORTS];
+    int lowest = 1 << 30;
+    realtime load_start, load_end, idle_start, idle_end;
+    int activity;
+
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      source_destinations[k].delete();
+      for (int d = 0; d < NUM_DESTINATIONS; d++)
+        if (peer_port(d) == out_port[k])
+          source_destinations[k].push_back(d);
+      source_remaining[k] = -1;
+    end
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      peers[d][in_engine[peer_port(d)]].flits_to_send = 1 << 30;
+
+    repeat (400) @(posedge clk);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      start_in[k] = count_cluster_in[k];
+      start_out[k] = count_cluster_out[k];
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      start_rx[p] = count_rx[p];
+      start_tx[p] = count_tx[p];
+    end
+    load_start = $realtime;
+    repeat (1000) @(posedge clk);
+    load_end = $realtime;
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      int flits_in = count_cluster_in[k] - start_in[k];
+      int flits_out = count_cluster_out[k] - start_out[k];
+      $display("engine %0d: %0d flits in from cluster, %0d flits out to cluster", k, flits_in,
+               flits_out);
+      lowest = flits_in < lowest ? flits_in : lowest;
+      lowest = flits_out < lowest ? flits_out : lowest;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int flits_in = count_rx[p] - start_rx[p];
+      int flits_out = count_tx[p] - start_tx[p];
+      $display("port %s: %0d flits in, %0d flits out", port_name(p), flits_in, flits_out);
+      lowest = flits_in < lowest ? flits_in : lowest;
+      lowest = flits_out < lowest ? flits_out : lowest;
+    end
+    $display("FIGURE flits_per_kcycle %0d", lowest);
+    $display("FIGURE load_start_ns %0.3f", to_ns(load_start));
+    $display("FIGURE load_end_ns %0.3f", to_ns(load_end));
+    if (lowest < 1000)
+      fail($sformatf("lowest stream moves %0d flits in 1000 cycles", lowest));
+
+    for (int k = 0; k < NUM_ENGINES; k++)
+      source_remaining[k] = 0;
+    foreach (peers[d, k])
+      peers[d][k].flits_to_send = 0;
+    wait_quiet(4000);
+
+    // idle: links up, no flits, timers and the control port running
+    activity = count_rx.sum() + count_tx.sum() + count_rx_ack.sum() + count_tx_ack.sum();
+    idle_start = $realtime;
+    for (int i = 0; i < 21; i++) begin
+      expect_register(REG_LINK_UP, 32'hF, 32'hF);
+      repeat (40) @(posedge clk);
+    end
+    idle_end = $realtime;
+    if (count_rx.sum() + count_tx.sum() + count_rx_ack.sum() + count_tx_ack.sum() != activity)
+      fail("flits moved in the idle window");
+    $display("FIGURE idle_start_ns %0.3f", to_ns(idle_start));
+    $display("FIGURE idle_end_ns %0.3f", to_ns(idle_end));
+    foreach (mirrors[d, k])
+      if (mirrors[d][k].replays > 0)
+        fail($sformatf("%s: %0d replays at full load without errors", mirrors[d][k].label(),
+                       mirrors[d][k].replays));
+  endtask
+
+  // transit: one stream per legal port pair, alone
+  task automatic test_transit();
+    for (int entry = 0; entry < NUM_PORTS; entry++) begin
+      for (int exit_port = 0; exit_port < NUM_PORTS; exit_port++) begin
+        int index = dest_behind(exit_port);
+        bit [3:0] destination = destination_id(own_id, index);
+        if (ingress_route(own_id, entry, destination) != exit_port)
+          continue;
+        for (int i = 0; i < 16; i++) begin
+          bit [3:0] target = destination_id(own_id, dest_behind(exit_port, i % count_behind(exit_port)));
+          inject_data[entry].push_back(transit_flit(source_behind(entry), target));
+          if (i % 4 == 0)
+            inject_ack[entry].push_back(transit_ack_flit(source_behind(entry), target));
+        end
+        inject_gap[entry] = 3;
+        wait_quiet(2000);
+        inject_gap[entry] = 0;
+        $display("transit %s to %s: largest latency so far %0d cycles", port_name(entry),
+                 port_name(exit_port), transit_max_cycles);
+      end
+    end
+    $display("FIGURE transit_cycles %0d", transit_max_cycles);
+    if (transit_max_cycles > 11)
+      fail($sformatf("transit latency %0d cycles exceeds 11", transit_max_cycles));
+  endtask
+
+  // route drop: an egress that stops, then misrouted flits beside legal ones
+  task automatic test_route_drop();
+
+    // an egress that stops draining: its credits run out and the input buffer behind fills
+    pause_egress[PORT_E] = 1;
+    for (int i = 0; i < 160; i++) begin
+      bit [3:0] target = destination_id(own_id, dest_behind(PORT_E, i % count_behind(PORT_E)));
+      inject_data[PORT_W].push_back(transit_flit(source_behind(PORT_W), target));
+      if (i % 8 == 0)
+        inject_ack[PORT_W].push_back(transit_ack_flit(source_behind(PORT_W), target));
+    end
+    repeat (200) @(posedge clk);
+    if (adapter_data_credits[PORT_W] != 0 || inject_data[PORT_W].size() == 0)
+      fail($sformatf("port w still has %0d credits with its only exit stopped",
+                     adapter_data_credits[PORT_W]));
+    pause_egress[PORT_E] = 0;
+    wait_quiet(3000);
+
+    // misrouted flits on both lanes: a coordinate of 3, a reversal, a turn from y to x
+    for (int entry = 0; entry < NUM_PORTS; entry++) begin
+      bit [3:0] targets[$];
+      targets.push_back(4'b1101);
+      targets.push_back(4'b0111);
+      targets.push_back(4'b1111);
+      targets.push_back(destination_id(own_id, dest_behind(entry)));
+      if (entry == PORT_N || entry == PORT_S) begin
+        targets.push_back(destination_id(own_id, dest_behind(PORT_E)));
+        targets.push_back(destination_id(own_id, dest_behind(PORT_W, 1)));
+      end
+      foreach (targets[i]) begin
+        if (ingress_route(own_id, entry, targets[i]) != ROUTE_DROP)
+          fail("bench error: a misrouted flit is not dropped by the model");
+        inject_data[entry].push_back(transit_flit(source_behind(entry), targets[i]));
+        inject_ack[entry].push_back(transit_ack_flit(source_behind(entry), targets[i]));
+      end
+    end
+    // a legal stream on every port beside them
+    for (int entry = 0; entry < NUM_PORTS; entry++)
+      for (int i = 0; i < 8; i++)
+        inject_data[entry].push_back(transit_flit(source_behind(entry),
+                                                  destination_id(own_id, dest_behind((entry + 2) % 4))));
+    wait_quiet(3000);
+  endtask
+
+  // ack return: one destination's window filled under a long timeout, then one ack
+  task automatic test_ack_return();
+    int largest = 0;
+    set_registers(0, 4, 16, 4095, 64);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      int engine = port;
+      int index = dest_behind(port);
+      int beat_at, egress_at, depth, ack_at, held_at, first;
+      d2d_ref_mirror mirror = mirrors[index][engine];
+      d2d_ref_peer peer = peers[index][engine];
+
+      // depth from the injection pick to the egress pins, on an idle engine
+      first = probe_new_flit_cycle[engine][index];
+      send_beats(engine, index, 1);
+      wait_new_flit(engine, index, first, 200, egress_at);
+      beat_at = probe_beat_cycle[engine];
+      depth = egress_at - beat_at - CLUSTER_INPUT_STAGES;
+      wait_quiet(2000);
+
+      // fill the window and hold the acks
+      peer.hold_acks = 1;
+      send_beats(engine, index, WINDOW + 8);
+      repeat (200) @(posedge clk);
+      if (seq_distance(mirror.next, mirror.base) != WINDOW)
+        fail($sformatf("%s: %0d flits outstanding with acks held, not 32", mirror.label(),
+                       seq_distance(mirror.next, mirror.base)));
+
+      // one ack opens one place
+      first = probe_new_flit_cycle[engine][index];
+      peer.send_ack_now(TYPE_ACK, mirror.base);
+      wait_new_flit(engine, index, first, 200, held_at);
+      ack_at = probe_ack_in_cycle[port];
+      $display("port %s engine %0d: ack at cycle %0d, held-back flit at %0d, depth %0d, ack return %0d",
+               port_name(port), engine, ack_at, held_at, depth, held_at - ack_at - depth);
+      if (held_at - ack_at - depth > largest)
+        largest = held_at - ack_at - depth;
+      peer.hold_acks = 0;
+      wait_quiet(3000);
+    end
+    $display("FIGURE ack_return_cycles %0d", largest);
+    if (largest > 9)
+      fail($sformatf("ack return %0d cycles exceeds 9", largest));
+  endtask
+
+  // lost acks: crc errors, lost acks and naks, bad acks and bad beats
+  task automatic test_lost_acks();
+    int d;
+    bit [3:0] id;
+
+    // data crc error towards the block: the gap after it is nak'ed once
+    d = dest_behind(PORT_W);
+    id = destination_id(own_id, d);
+    add_fault(PORT_W, 1, 0, id, own_id, ANY, seq_add(peers[d][0].next, 3), 1, 1);
+    peers[d][0].flits_to_send = 10;
+    wait_quiet(3000);
+
+    // ack crc error towards the block: the next cumulative ack covers it
+    d = dest_behind(PORT_E);
+    id = destination_id(own_id, d);
+    add_fault(PORT_E, 1, 1, id, own_id, TYPE_ACK, seq_add(mirrors[d][1].next, 3), 1, 1);
+    send_beats(1, d, 8);
+    wait_quiet(3000);
+
+    // data crc error on the way to a peer: the peer's nak starts a replay
+    d = dest_behind(PORT_S);
+    id = destination_id(own_id, d);
+    add_fault(PORT_S, 0, 0, own_id, id, ANY, seq_add(mirrors[d][2].next, 2), 1, 1);
+    send_beats(2, d, 8);
+    wait_quiet(3000);
+
+    // lost final ack of the block: the peer's timeout replay meets one copy ack
+    d = dest_behind(PORT_N);
+    id = destination_id(own_id, d);
+    peers[d][3].retx_time = 300;
+    add_fault(PORT_N, 0, 1, own_id, id, TYPE_ACK, seq_add(peers[d][3].next, 7), 1, 0);
+    peers[d][3].flits_to_send = 8;
+    wait_quiet(3000);
+
+    // lost final ack of a peer: the block times out and replays
+    d = dest_behind(PORT_W, 1);
+    id = destination_id(own_id, d);
+    add_fault(PORT_W, 1, 1, id, own_id, TYPE_ACK, seq_add(mirrors[d][0].next, 7), 1, 0);
+    send_beats(0, d, 8);
+    wait_quiet(3000);
+
+    // lost nak of the block
+    d = dest_behind(PORT_E, 1);
+    id = destination_id(own_id, d);
+    peers[d][1].retx_time = 300;
+    add_fault(PORT_E, 1, 0, id, own_id, ANY, seq_add(peers[d][1].next, 3), 1, 0);
+    add_fault(PORT_E, 0, 1, own_id, id, TYPE_NAK, ANY, 1, 0);
+    peers[d][1].flits_to_send = 10;
+    wait_quiet(3000);
+
+    // lost nak of a peer
+    d = dest_behind(PORT_E, 2);
+    id = destination_id(own_id, d);
+    add_fault(PORT_E, 0, 0, own_id, id, ANY, seq_add(mirrors[d][2].next, 3), 1, 0);
+    add_fault(PORT_E, 1, 1, id, own_id, TYPE_NAK, ANY, 1, 0);
+    send_beats(2, d, 10);
+    wait_quiet(3000);
+
+    // two lost acks of the block in a row: one copy ack for the replayed run
+    d = dest_behind(PORT_W, 2);
+    id = destination_id(own_id, d);
+    peers[d][3].retx_time = 300;
+    add_fault(PORT_W, 0, 1, own_id, id, TYPE_ACK, ANY, 2, 0);
+    peers[d][3].flits_to_send = 8;
+    wait_quiet(3000);
+
+    // two lost acks of a peer in a row
+    d = dest_behind(PORT_W);
+    id = destination_id(own_id, d);
+    add_fault(PORT_W, 1, 1, id, own_id, TYPE_ACK, ANY, 2, 0);
+    send_beats(0, d, 8);
+    wait_quiet(3000);
+
+    // acks the block must ignore and count
+    d = dest_behind(PORT_E);
+    id = destination_id(own_id, d);
+    inject_ack[PORT_E].push_back(make_ack(own_id, id, 2'd1, TYPE_ACK,
+                                          seq_add(mirrors[d][1].next, 200)));
+    inject_ack[PORT_E].push_back(make_ack(own_id, id, 2'd1, TYPE_NAK,
+                                          seq_add(mirrors[d][1].next, 300)));
+    inject_ack[PORT_E].push_back(make_ack(own_id, id, 2'd1, 3'd5, mirrors[d][1].next));
+    inject_ack[PORT_E].push_back(make_ack(own_id, id, 2'd1, 3'd7, mirrors[d][1].next));
+    inject_ack[PORT_E].push_back(make_ack(own_id, id, 2'd1, TYPE_SYNC_ACK, mirrors[d][1].next,
+                                          0, 10'(epoch + 3)));
+    wait_quiet(2000);
+
+    // beats the engine must discard and count
+    for (int k = 0; k < NUM_ENGINES; k += 3) begin
+      flit_t beat;
+      for (int i = 0; i < 16; i++)
+        beat[32 * i +: 32] = $urandom();
+      beat[11:10] = 2'd0;
+      beat[3:0] = 4'b1101;
+      source_special[k].push_back(beat);
+      beat[3:0] = 4'b0111;
+      source_special[k].push_back(beat);
+      beat[3:0] = own_id;
+      source_special[k].push_back(beat);
+      beat[3:0] = destination_id(own_id, 2);
+      beat[11:10] = ACK_CLASS;
+      source_special[k].push_back(beat);
+    end
+    wait_quiet(2000);
+    send_beats(0, 2, 4);
+    send_beats(3, 5, 4);
+    wait_quiet(2000);
+  endtask
+
+  // time from a flit at the ingress pins to the block's ack at the egress pins
+  task automatic measure_ack_delay(int port, int engine, output int delay);
+    int index = dest_behind(port);
+    int previous = probe_ack_out_cycle[port];
+    int waited = 0;
+    peers[index][engine].flits_to_send = 1;
+    while (probe_ack_out_cycle[port] == previous) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("no ack from the block");
+        break;
+      end
+    end
+    delay = probe_ack_out_cycle[port] - probe_data_in_cycle[port];
+    wait_quiet(3000);
+  endtask
+
+  // timers: ack delay, retransmit and back-off at programmed tick counts; late acks
+  task automatic test_timers();
+    int tick;
+    int delay;
+    int d;
+    bit [3:0] id;
+
+    set_registers(2, 31, 10, 30, 12);
+    tick = 2 * (timebase_div + 1);
+
+    // ack delay: a single flit is acknowledged by the timer alone
+    for (int i = 0; i < 3; i++) begin
+      measure_ack_delay(PORT_N, 3, delay);
+      $display("ack delay: %0d cycles for %0d ticks of %0d cycles", delay, ack_delay, tick);
+      if (delay < (ack_delay - 1) * tick || delay > (ack_delay + 1) * tick + 24)
+        fail($sformatf("ACK_DELAY of %0d ticks took %0d cycles", ack_delay, delay));
+      repeat (7) @(posedge clk);
+    end
+
+    // retransmit: a flit whose ack is lost is replayed after RETX_TIME ticks
+    d = dest_behind(PORT_W);
+    id = destination_id(own_id, d);
+    add_fault(PORT_W, 1, 1, id, own_id, TYPE_ACK, ANY, 1, 0);
+    send_beats(0, d, 1);
+    wait_quiet(3000);
+    if (mirrors[d][0].timeouts != 1)
+      fail($sformatf("%s: %0d timeouts, expected 1", mirrors[d][0].label(),
+                     mirrors[d][0].timeouts));
+
+    // back-off: a nak not-ready holds replay and new flits for BACK_OFF ticks
+    d = dest_behind(PORT_E);
+    peers[d][1].not_ready_count = 1;
+    send_beats(1, d, 6);
+    wait_quiet(3000);
+    if (mirrors[d][1].replays != 1)
+      fail($sformatf("%s: %0d replays after a nak not-ready, expected 1", mirrors[d][1].label(),
+                     mirrors[d][1].replays));
+
+    // late acks: a timeout shorter than the loop replays, and the replays stop
+    set_registers(0, 4, 16, 3, 64);
+    d = dest_behind(PORT_S);
+    foreach (mirrors[i, k])
+      mirrors[i][k].check_late_replay = 0;
+    peers[d][2].ack_delay = 40;
+    peers[d][2].ack_count = 8;
+    send_beats(2, d, 40);
+    wait_quiet(4000);
+    if (mirrors[d][2].replays == 0)
+      fail("a timeout shorter than the loop caused no replay");
+    set_registers(0, 4, 16, 128, 64);
+
+    // late acks of the block: the peer's copies get one ack per run
+    d = dest_behind(PORT_N);
+    peers[d][0].retx_time = 12;
+    peers[d][0].flits_to_send = 40;
+    repeat (300) @(posedge clk);
+    peers[d][0].retx_time = 2000;
+    wait_quiet(4000);
+    if (peers[d][0].replays == 0)
+      fail("the peer's short timeout caused no replay");
+  endtask
+
+  // DR-01: a cluster stalls longer than the retransmit time while transit runs
+  task automatic test_cluster_stall();
+    int stall_start, stall_end, transit_start, transit_end, offered;
+    set_registers(0, 4, 16, 100, 32);
+    fifo_drops_allowed[1] = 1;
+    fifo_drops_allowed[2] = 1;
+    foreach (mirrors[d, k])
+      if (k == 1 || k == 2)
+        mirrors[d][k].exact = 0;
+    // cluster 2 takes three beats in five while its port delivers one per cycle
+    sink_ready_percent[2] = 60;
+    peers[dest_behind(PORT_S)][2].flits_to_send = 1 << 30;
+    peers[dest_behind(PORT_S)][2].back_off = 60;
+    for (int i = 0; i < count_behind(PORT_W); i++)
+      peers[dest_behind(PORT_W, i)][1].flits_to_send = 1 << 30;
+    for (int i = 0; i < count_behind(PORT_W); i++)
+      peers[dest_behind(PORT_W, i)][1].back_off = 100;
+    repeat (100) @(posedge clk);
+    sink_ready_percent[1] = 0;
+    stall_start = cycle;
+    transit_start = transit_flits_out[PORT_E];
+    offered = 0;
+    // w to e transit at nine flits in ten cycles, n to s at one in two
+    for (int i = 0; i < 700; i++) begin
+      if (i % 10 != 0 && i < 600) begin
+        inject_data[PORT_W].push_back(transit_flit(source_behind(PORT_W),
+                                                   destination_id(own_id, dest_behind(PORT_E, i % 3))));
+        offered++;
+      end
+      if (i % 2 == 0 && i < 600)
+        inject_data[PORT_N].push_back(transit_flit(source_behind(PORT_N),
+                                                   destination_id(own_id, dest_behind(PORT_S))));
+      @(posedge clk);
+    end
+    transit_end = transit_flits_out[PORT_E];
+    stall_end = cycle;
+    $display("stall of %0d cycles: %0d of %0d w-to-e transit flits delivered", stall_end - stall_start,
+             transit_end - transit_start, offered);
+    if (transit_end - transit_start < offered)
+      fail($sformatf("transit moved %0d of %0d flits during the stall", transit_end - transit_start,
+                     offered));
+    sink_ready_percent[1] = 100;
+    for (int i = 0; i < count_behind(PORT_W); i++)
+      peers[dest_behind(PORT_W, i)][1].flits_to_send = 0;
+    peers[dest_behind(PORT_S)][2].flits_to_send = 0;
+    wait_quiet(8000);
+  endtask
+
+  // DR-02: one destination window-stalled, the others keep one flit per cycle
+  task automatic test_window_stall();
+    int start_in, start_out, blocked = 0;
+    int stalled = dest_behind(PORT_W);
+    // a long retransmit time keeps replays of the stalled window out of the measurement
+    set_registers(0, 4, 16, 4095, 64);
+    source_destinations[0].delete();
+    for (int i = 0; i < count_behind(PORT_W); i++)
+      source_destinations[0].push_back(dest_behind(PORT_W, i));
+    peers[stalled][0].hold_acks = 1;
+    source_remaining[0] = -1;
+    repeat (200) @(posedge clk);
+    if (seq_distance(mirrors[stalled][0].next, mirrors[stalled][0].base) != WINDOW)
+      fail("the stalled destination's window is not full");
+    start_in = count_cluster_in[0];
+    start_out = count_tx[PORT_W];
+    for (int i = 0; i < 300; i++) begin
+      @(posedge clk);
+      if (in_room[0][stalled] === 1'b1)
+        blocked++;
+    end
+    $display("window stall: %0d beats and %0d flits out in 300 cycles", count_cluster_in[0] - start_in,
+             count_tx[PORT_W] - start_out);
+    if (count_cluster_in[0] - start_in < 300 || count_tx[PORT_W] - start_out < 300)
+      fail("the destinations beside a window-stalled one lose throughput");
+    if (blocked > 0)
+      fail($sformatf("room bit of the stalled destination set in %0d cycles", blocked));
+    source_remaining[0] = 0;
+    peers[stalled][0].hold_acks = 0;
+    wait_quiet(4000);
+  endtask
+
+  // DR-03: a partner that answers after this block's own depth plus a link latency
+  task automatic test_partner_delay();
+    int port = PORT_N;
+    int engine = 3;
+    int index = dest_behind(port);
+    int receive_to_ack, held, first, egress_at, ack_at, loop, sent, start;
+    int latencies[2] = '{1, 12};
+    d2d_ref_peer peer = peers[index][engine];
+    d2d_ref_mirror mirror = mirrors[index][engine];
+
+    // the block's own receive-to-ack depth with an ack for every flit
+    set_registers(0, 1, 16, 1000, 64);
+    peers[index][0].flits_to_send = 0;
+    measure_ack_delay(port, engine, receive_to_ack);
+    $display("receive to ack depth: %0d cycles", receive_to_ack);
+
+    foreach (latencies[i]) begin
+      int latency = latencies[i];
+      real expected_rate, rate;
+      latency_to_block_data[port] = latency;
+      latency_to_block_ack[port] = latency;
+      latency_from_block_data[port] = latency;
+      latency_from_block_ack[port] = latency;
+      peer.response_delay = receive_to_ack;
+      peer.ack_count = 1;
+
+      // one flit: its own ack closes the loop
+      first = probe_new_flit_cycle[engine][index];
+      peer.hold_acks = 1;
+      send_beats(engine, index, WINDOW + 1);
+      wait_new_flit(engine, index, first, 400, egress_at);
+      repeat (150) @(posedge clk);
+      first = probe_new_flit_cycle[engine][index];
+      peer.hold_acks = 0;
+      wait_new_flit(engine, index, first, 400, held);
+      ack_at = probe_ack_in_cycle[port];
+      wait_quiet(3000);
+
+      // the loop: egress to ack at the pins through the partner, then ack to held-back flit
+      first = probe_new_flit_cycle[engine][index];
+      send_beats(engine, index, 1);
+      wait_new_flit(engine, index, first, 400, egress_at);
+      start = probe_ack_in_cycle[port];
+      while (probe_ack_in_cycle[port] == start)
+        @(posedge clk);
+      loop = (probe_ack_in_cycle[port] - egress_at) + (held - ack_at);
+      wait_quiet(3000);
+      expected_rate = loop <= WINDOW ? 1.0 : real'(WINDOW) / loop;
+
+      send_beats(engine, index, -1);
+      repeat (300) @(posedge clk);
+      sent = mirror.new_flits;
+      repeat (640) @(posedge clk);
+      rate = real'(mirror.new_flits - sent) / 640.0;
+      source_remaining[engine] = 0;
+      $display("link latency %0d: loop %0d cycles, rate %0.3f, stated min(1, 32/loop) = %0.3f",
+               latency, loop, rate, expected_rate);
+      if (rate < expected_rate * 0.97 || rate > expected_rate * 1.03 + 0.001)
+        fail($sformatf("rate %0.3f with loop %0d, the specification states %0.3f", rate, loop,
+                       expected_rate));
+      wait_quiet(4000);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      latency_to_block_data[p] = 0;
+      latency_to_block_ack[p] = 0;
+      latency_from_block_data[p] = 0;
+      latency_from_block_ack[p] = 0;
+    end
+  endtask
+
+  // traffic in both directions on every pair
+  task automatic start_all_traffic(int peer_flits);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      source_destinations[k].delete();
+      for (int d = 0; d < NUM_DESTINATIONS; d++)
+        source_destinations[k].push_back(d);
+      source_remaining[k] = -1;
+    end
+    foreach (peers[d, k])
+      peers[d][k].flits_to_send = peer_flits;
+  endtask
+
+  task automatic stop_all_traffic();
+    for (int k = 0; k < NUM_ENGINES; k++)
+      source_remaining[k] = 0;
+    foreach (peers[d, k])
+      peers[d][k].flits_to_send = 0;
+  endtask
+
+  // a core reset in mid-traffic, with register accesses during it and just after it
+  task automatic core_reset(int length);
+    axil_request_t request;
+    int waited = 0;
+    bit [31:0] scratch;
+
+    reg_write(REG_SCRATCH, 32'h5A5A1234);
+    #0.13;
+    rst_n = 0;
+    core_reset_pin = 1;
+    request.write = 0;
+    request.address = REG_SCRATCH;
+    request.order = ORDER_TOGETHER;
+    request.together = 0;
+    axil_requests.push_back(request);
+    while (up !== 4'h0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 8) begin
+        fail($sformatf("up still %b %0d cycles into a core reset", up, waited));
+        break;
+      end
+    end
+    epoch = epoch + 1;
+    block_state_lost();
+    repeat (length) begin
+      @(posedge clk);
+      for (int k = 0; k < NUM_ENGINES; k++)
+        if (in_room[k] !== 8'h00 || in_tready[k] !== 1'b0)
+          fail($sformatf("cluster %0d input open during a core reset", k));
+    end
+    #0.21;
+    rst_n = 1;
+    core_reset_pin = 0;
+    request.address = counter_address(0, COUNTER_REPLAYS);
+    axil_requests.push_back(request);
+    wait_responses(2);
+    if (axil_responses[0].data !== 32'h5A5A1234 || axil_responses[0].resp !== RESP_OKAY)
+      fail($sformatf("SCRATCH read during a core reset returns %h", axil_responses[0].data));
+    if (axil_responses[1].data !== 0 || axil_responses[1].resp !== RESP_OKAY)
+      fail($sformatf("REPLAYS read just after a core reset returns %h", axil_responses[1].data));
+    axil_responses.delete();
+    wait_up(40);
+    expect_register(REG_SYNC_EPOCH, 32'(epoch), 32'h3FF);
+    reg_read(REG_SCRATCH, scratch);
+    if (scratch !== 32'h5A5A1234)
+      fail("SCRATCH lost in a core reset");
+  endtask
+
+  // DR-07: core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int arrived_to_block[NUM_DESTINATIONS][NUM_ENGINES];
+    int arrived_from_block[NUM_DESTINATIONS][NUM_ENGINES];
+    int lost_peer = 0, lost_to_block = 0, lost_from_block = 0;
+    start_all_traffic(1 << 30);
+    repeat (900) @(posedge clk);
+    core_reset(12);
+    foreach (peers[d, k]) begin
+      arrived_to_block[d][k] = peers[d][k].to_block.arrived;
+      arrived_from_block[d][k] = peers[d][k].from_block.arrived;
+    end
+    wait_synced(3000);
+    repeat (600) @(posedge clk);
+    foreach (peers[d, k]) begin
+      if (peers[d][k].to_block.arrived == arrived_to_block[d][k])
+        fail($sformatf("%s: no delivery after the core reset", peers[d][k].to_block.name));
+      if (peers[d][k].from_block.arrived == arrived_from_block[d][k])
+        fail($sformatf("%s: no delivery after the core reset", peers[d][k].from_block.name));
+    end
+    stop_all_traffic();
+    wait_quiet(6000);
+    foreach (peers[d, k]) begin
+      lost_peer += peers[d][k].lost_flits;
+      lost_to_block += peers[d][k].to_block.drop_old_sessions() + peers[d][k].to_block.lost;
+      lost_from_block += peers[d][k].from_block.drop_old_sessions() + peers[d][k].from_block.lost;
+      if (peers[d][k].to_block.lost > peers[d][k].lost_flits)
+        fail($sformatf("%s: %0d flits lost, but the peer dropped only %0d from its window",
+                       peers[d][k].to_block.name, peers[d][k].to_block.lost,
+                       peers[d][k].lost_flits));
+    end
+    $display("core reset: peers dropped %0d flits from their windows; %0d flits to the block and %0d from it were lost",
+             lost_peer, lost_to_block, lost_from_block);
+  endtask
+
+  // DR-08 and DR-09: control reset alone in mid-traffic
+  task automatic test_control_reset();
+    axil_request_t request;
+    int arrived[NUM_DESTINATIONS][NUM_ENGINES];
+    set_registers(1, 4, 20, 200, 40);
+    reg_write(REG_SCRATCH, 32'h12345678);
+    start_all_traffic(1 << 30);
+    for (int i = 0; i < 400; i++) begin
+      if (i % 3 == 0)
+        inject_data[PORT_W].push_back(transit_flit(source_behind(PORT_W),
+                                                   destination_id(own_id, dest_behind(PORT_E))));
+      @(posedge clk);
+    end
+
+    #0.17;
+    ctl_rst_n = 0;
+    control_reset_pin = 1;
+    request.write = 0;
+    request.address = REG_SCRATCH;
+    request.order = ORDER_TOGETHER;
+    request.together = 0;
+    axil_requests.push_back(request);
+    foreach (peers[d, k])
+      arrived[d][k] = peers[d][k].to_block.arrived + peers[d][k].from_block.arrived;
+    repeat (14) @(posedge clk);
+    #0.23;
+    ctl_rst_n = 1;
+    control_reset_pin = 0;
+    request.address = REG_ACK_COUNT;
+    axil_requests.push_back(request);
+    default_register_model();
+    wait_responses(2);
+    if (axil_responses[0].data !== 0 || axil_responses[0].resp !== RESP_OKAY)
+      fail($sformatf("SCRATCH read during a control reset answers %0d with %h, not the reset value",
+                     axil_responses[0].resp, axil_responses[0].data));
+    if (axil_responses[1].data[4:0] !== 5'd4 || axil_responses[1].resp !== RESP_OKAY)
+      fail($sformatf("ACK_COUNT read just after a control reset returns %h",
+                     axil_responses[1].data));
+    axil_responses.delete();
+    for (int i = 0; i < 300; i++) begin
+      if (i % 3 == 0)
+        inject_data[PORT_W].push_back(transit_flit(source_behind(PORT_W),
+                                                   destination_id(own_id, dest_behind(PORT_E))));
+      @(posedge clk);
+    end
+    foreach (peers[d, k])
+      if (peers[d][k].to_block.arrived + peers[d][k].from_block.arrived == arrived[d][k])
+        fail($sformatf("engine %0d / chiplet %0d: no delivery after the control reset", k,
+                       peers[d][k].chip));
+    if (up !== 4'hF)
+      fail("a control reset took a d2d port down");
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CHIPLET, 32'(own_id), 32'hF);
+    expect_register(REG_SCRATCH, 0);
+    expect_register(REG_TIMEBASE_DIV, 0, 32'hFF);
+    expect_register(REG_ACK_COUNT, 4, 32'h1F);
+    expect_register(REG_ACK_DELAY, 16, 32'hFF);
+    expect_register(REG_RETX_TIME, 128, 32'hFFF);
+    expect_register(REG_BACK_OFF, 64, 32'hFFF);
+    expect_register(REG_SYNC_EPOCH, 32'(epoch), 32'h3FF);
+    expect_register(REG_LINK_UP, 32'hF, 32'hF);
+    stop_all_traffic();
+    foreach (mirrors[d, k])
+      if (mirrors[d][k].replays > 0)
+        fail($sformatf("%s: replays across a control reset", mirrors[d][k].label()));
+  endtask
+
+  // the register map, before the control reset run
+  task automatic test_registers();
+    bit [11:0] unmapped[$] = '{12'h00C, 12'h02C, 12'h0FC, 12'h124, 12'h13C, 12'h210, 12'h300,
+                               12'hFFC};
+    bit [31:0] value;
+    axil_request_t request;
+
+    // reset values
+    expect_register(REG_SCRATCH, 0);
+    expect_register(REG_TIMEBASE_DIV, 0, 32'hFF);
+    expect_register(REG_ACK_COUNT, 4, 32'h1F);
+    expect_register(REG_ACK_DELAY, 16, 32'hFF);
+    expect_register(REG_RETX_TIME, 128, 32'hFFF);
+    expect_register(REG_BACK_OFF, 64, 32'hFFF);
+    for (int k = 0; k < NUM_ENGINES; k++)
+      for (int i = 0; i < NUM_COUNTERS; i++)
+        expect_register(counter_address(k, i), 0);
+
+    // read-write fields
+    reg_write(REG_SCRATCH, 32'hDEADBEEF);
+    expect_register(REG_SCRATCH, 32'hDEADBEEF);
+    reg_write(REG_TIMEBASE_DIV, 32'h000000A5);
+    expect_register(REG_TIMEBASE_DIV, 32'hA5, 32'hFF);
+    reg_write(REG_ACK_COUNT, 32'd0);
+    expect_register(REG_ACK_COUNT, 1, 32'h1F);
+    reg_write(REG_ACK_COUNT, 32'd27);
+    expect_register(REG_ACK_COUNT, 27, 32'h1F);
+    reg_write(REG_ACK_DELAY, 32'd0);
+    expect_register(REG_ACK_DELAY, 1, 32'hFF);
+    reg_write(REG_ACK_DELAY, 32'd200);
+    expect_register(REG_ACK_DELAY, 200, 32'hFF);
+    reg_write(REG_RETX_TIME, 32'd0);
+    expect_register(REG_RETX_TIME, 1, 32'hFFF);
+    reg_write(REG_RETX_TIME, 32'hABC);
+    expect_register(REG_RETX_TIME, 32'hABC, 32'hFFF);
+    reg_write(REG_BACK_OFF, 32'd0);
+    expect_register(REG_BACK_OFF, 0, 32'hFFF);
+    reg_write(REG_BACK_OFF, 32'h5A3);
+    expect_register(REG_BACK_OFF, 32'h5A3, 32'hFFF);
+
+    // byte strobes
+    reg_write(REG_SCRATCH, 32'h11223344);
+    reg_write(REG_SCRATCH, 32'hAABBCCDD, 4'b0101);
+    expect_register(REG_SCRATCH, 32'h11BB33DD);
+    reg_write(REG_SCRATCH, 32'hFFFFFFFF, 4'b0000);
+    expect_register(REG_SCRATCH, 32'h11BB33DD);
+    reg_write(REG_SCRATCH, 32'h99000000, 4'b1000);
+    expect_register(REG_SCRATCH, 32'h99BB33DD);
+
+    // address and data apart, in either order
+    reg_write(REG_SCRATCH, 32'h0F0F0F0F, 4'hF, RESP_OKAY, ORDER_DATA_FIRST);
+    expect_register(REG_SCRATCH, 32'h0F0F0F0F);
+    reg_write(REG_SCRATCH, 32'hF0F0F0F0, 4'hF, RESP_OKAY, ORDER_ADDRESS_FIRST);
+    expect_register(REG_SCRATCH, 32'hF0F0F0F0);
+
+    // read-only and unmapped addresses
+    reg_write(REG_ID, 32'h0, 4'hF, RESP_SLVERR);
+    expect_register(REG_ID, ID_VALUE);
+    reg_write(REG_CHIPLET, 32'h3, 4'hF, RESP_SLVERR);
+    expect_register(REG_CHIPLET, 32'(own_id), 32'hF);
+    reg_write(REG_SYNC_EPOCH, 32'h3FF, 4'hF, RESP_SLVERR);
+    expect_register(REG_SYNC_EPOCH, 32'(epoch), 32'h3FF);
+    reg_write(REG_LINK_UP, 32'h0, 4'hF, RESP_SLVERR);
+    reg_write(counter_address(2, COUNTER_REPLAYS), 32'h55, 4'hF, RESP_SLVERR);
+    expect_register(counter_address(2, COUNTER_REPLAYS), 0);
+    reg_write(12'h204, 32'h55, 4'hF, RESP_SLVERR);
+    expect_register(12'h204, 0);
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], value, RESP_SLVERR);
+      reg_write(unmapped[i], 32'h1234, 4'hF, RESP_SLVERR);
+    end
+    expect_register(REG_SCRATCH, 32'hF0F0F0F0);
+
+    // a write and a read of one register on the same edge
+    request.write = 1;
+    request.address = REG_SCRATCH;
+    request.data = 32'h600DF00D;
+    request.strobe = 4'hF;
+    request.order = ORDER_TOGETHER;
+    request.together = 1;
+    axil_requests.push_back(request);
+    request.write = 0;
+    request.together = 0;
+    axil_requests.push_back(request);
+    wait_responses(2);
+    begin
+      axil_response_t write_response, read_response;
+      write_response = axil_responses[0].write ? axil_responses[0] : axil_responses[1];
+      read_response = axil_responses[0].write ? axil_responses[1] : axil_responses[0];
+      if (write_response.accept_edge == read_response.accept_edge) begin
+        if (read_response.data !== 32'hF0F0F0F0)
+          fail($sformatf("read on the edge of a write returns %h, not the old value",
+                         read_response.data));
+      end else
+        fail($sformatf("a write and a read presented together were accepted on edges %0d and %0d",
+                       write_response.accept_edge, read_response.accept_edge));
+    end
+    axil_responses.delete();
+    expect_register(REG_SCRATCH, 32'h600DF00D);
+
+    set_registers(0, 4, 16, 128, 64);
+  endtask
+
+  // SYNC: a peer's reset overtaking its old data, lost flits, a lost SYNC and SYNC-ACK
+  task automatic test_sync_faults();
+    int d = dest_behind(PORT_E);
+    int engine = 1;
+    int lost_before;
+    d2d_ref_peer peer = peers[d][engine];
+
+    // the block holds flits that the peer delivered but never acknowledged
+    peer.hold_acks = 1;
+    send_beats(engine, d, 10);
+    wait_beats_sent(engine, 400);
+    repeat (60) @(posedge clk);
+
+    // the peer resets while its old data is still on a slow link
+    latency_to_block_data[PORT_E] = 60;
+    peer.flits_to_send = 12;
+    repeat (20) @(posedge clk);
+    lost_before = mirrors[d][engine].lost_flits;
+    peer.hold_acks = 0;
+    peer.reset(10'(peer.epoch + 1));
+    peer.flits_to_send = 10;
+    wait_synced(2000);
+    if (mirrors[d][engine].lost_flits - lost_before != 10)
+      fail($sformatf("%s: the peer's reset should drop 10 flits from the window, model says %0d",
+                     mirrors[d][engine].label(), mirrors[d][engine].lost_flits - lost_before));
+    send_beats(engine, d, 10);
+    wait_quiet(3000);
+    latency_to_block_data[PORT_E] = 0;
+
+    // a core reset whose SYNC overtakes old data, with one SYNC and one SYNC-ACK lost
+    set_registers(0, 4, 16, 40, 64);
+    skip_counter[COUNTER_TIMEOUTS] = 1;
+    latency_from_block_data[PORT_W] = 40;
+    add_fault(PORT_E, 0, 1, own_id, destination_id(own_id, dest_behind(PORT_E, 1)), TYPE_SYNC, ANY,
+              1, 0);
+    add_fault(PORT_S, 1, 1, destination_id(own_id, dest_behind(PORT_S)), own_id, TYPE_SYNC_ACK,
+              ANY, 1, 0);
+    start_all_traffic(1 << 30);
+    repeat (900) @(posedge clk);
+    core_reset(10);
+    wait_synced(3000);
+    repeat (300) @(posedge clk);
+    stop_all_traffic();
+    wait_quiet(6000);
+    latency_from_block_data[PORT_W] = 0;
+    if (faults.size() > 0)
+      fail("a planned SYNC or SYNC-ACK loss never happened");
+  endtask
+
+  // watchdog
+  initial begin
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 60000;
+    repeat (watchdog_cycles) @(posedge clk);
+    fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("test %s", test);
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "transit": test_transit();
+      "ack_return": test_ack_return();
+      "route_drop": test_route_drop();
+      "lost_acks": test_lost_acks();
+      "timers": test_timers();
+      "cluster_stall": test_cluster_stall();
+      "window_stall": test_window_stall();
+      "partner_delay": test_partner_delay();
+      "core_reset": test_core_reset();
+      "control_reset": begin
+        test_registers();
+        test_control_reset();
+      end
+      "sync_faults": test_sync_faults();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+    $display("cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
