@@ -69,6 +69,7 @@ module d2d_engine #(
   logic            pick_enable;
   logic            pick_valid;
   logic [2:0]      pick_dest;
+  logic [7:0]      pick_dest_decoded;
   logic [9:0]      pick_seq;
   logic [463:0]    pick_image;
   logic            cluster_drop;
@@ -129,10 +130,11 @@ module d2d_engine #(
   logic            copy_ack_valid;
   logic [2:0]      copy_ack_peer;
   logic            sync_ack_valid;
-  logic [2:0]      sync_ack_peer;
+  logic [7:0]      sync_ack_peer_decoded;
   logic [9:0]      sync_ack_tag;
   logic            sync_restart_valid;
   logic [2:0]      sync_restart_peer;
+  logic [7:0]      sync_restart_peer_decoded;
   logic            sync_new_valid;
   logic            crc_error;
   logic            seq_drop;
@@ -141,6 +143,7 @@ module d2d_engine #(
   logic            ack_event_valid;
   logic [2:0]      ack_event_type;
   logic [2:0]      ack_event_peer;
+  logic [7:0]      ack_event_peer_decoded;
   logic [9:0]      ack_event_seq;
   logic [9:0]      ack_event_tag;
   logic            ack_event_reset_flag;
@@ -197,21 +200,22 @@ module d2d_engine #(
   d2d_engine_inject #(
     .NUM_INJ_QUEUES (NUM_INJ_QUEUES)
   ) u_inject (
-    .clk           (clk),
-    .rst_sync_n    (local_reset_n),
-    .port_reset_n  (rst_sync_n),
-    .scan_en       (scan_en),
-    .chiplet_id    (chiplet_id),
-    .clu_in_tdata  (clu_in_tdata),
-    .clu_in_tvalid (clu_in_tvalid),
-    .clu_in_tready (clu_in_tready),
-    .clu_in_room   (clu_in_room),
-    .dest_eligible (dest_eligible),
-    .pick_enable   (pick_enable),
-    .pick_valid    (pick_valid),
-    .pick_dest     (pick_dest),
-    .pick_image    (pick_image),
-    .cluster_drop  (cluster_drop)
+    .clk               (clk),
+    .rst_sync_n        (local_reset_n),
+    .port_reset_n      (rst_sync_n),
+    .scan_en           (scan_en),
+    .chiplet_id        (chiplet_id),
+    .clu_in_tdata      (clu_in_tdata),
+    .clu_in_tvalid     (clu_in_tvalid),
+    .clu_in_tready     (clu_in_tready),
+    .clu_in_room       (clu_in_room),
+    .dest_eligible     (dest_eligible),
+    .pick_enable       (pick_enable),
+    .pick_valid        (pick_valid),
+    .pick_dest         (pick_dest),
+    .pick_dest_decoded (pick_dest_decoded),
+    .pick_image        (pick_image),
+    .cluster_drop      (cluster_drop)
   );
 
   d2d_engine_stamp u_stamp (
@@ -232,37 +236,40 @@ module d2d_engine #(
 
   // window and replay
   d2d_engine_tx_window u_tx_window (
-    .clk                (clk),
-    .rst_sync_n         (local_reset_n),
-    .retx_limit         (retx_limit),
-    .back_off_limit     (back_off_limit),
-    .sync_epoch         (epoch),
-    .tick_now           (tick_now),
-    .pick_valid         (pick_valid),
-    .pick_dest          (pick_dest),
-    .pick_seq           (pick_seq),
-    .event_valid        (ack_event_valid),
-    .event_type         (ack_event_type),
-    .event_peer         (ack_event_peer),
-    .event_seq          (ack_event_seq),
-    .event_tag          (ack_event_tag),
-    .restart_valid      (sync_restart_valid),
-    .restart_peer       (sync_restart_peer),
-    .replay_start_valid (replay_start_valid),
-    .replay_start_dest  (replay_start_dest),
-    .base               (window_base),
-    .next               (window_next),
-    .dest_eligible      (dest_eligible),
-    .holds_flits        (window_holds_flits),
-    .replay_hold        (replay_hold),
-    .replay_request     (replay_request),
-    .wait_sync          (wait_sync),
-    .sync_reset_flag    (sync_reset_flag),
-    .sync_send          (sync_send),
-    .bad_ack            (window_bad_ack),
-    .timeout            (timeout),
-    .timer_due          (timer_due),
-    .lost_flits         (lost_flits)
+    .clk                  (clk),
+    .rst_sync_n           (local_reset_n),
+    .retx_limit           (retx_limit),
+    .back_off_limit       (back_off_limit),
+    .sync_epoch           (epoch),
+    .tick_now             (tick_now),
+    .pick_valid           (pick_valid),
+    .pick_dest            (pick_dest),
+    .pick_dest_decoded    (pick_dest_decoded),
+    .pick_seq             (pick_seq),
+    .event_valid          (ack_event_valid),
+    .event_type           (ack_event_type),
+    .event_peer           (ack_event_peer),
+    .event_peer_decoded   (ack_event_peer_decoded),
+    .event_seq            (ack_event_seq),
+    .event_tag            (ack_event_tag),
+    .restart_valid        (sync_restart_valid),
+    .restart_peer         (sync_restart_peer),
+    .restart_peer_decoded (sync_restart_peer_decoded),
+    .replay_start_valid   (replay_start_valid),
+    .replay_start_dest    (replay_start_dest),
+    .base                 (window_base),
+    .next                 (window_next),
+    .dest_eligible        (dest_eligible),
+    .holds_flits          (window_holds_flits),
+    .replay_hold          (replay_hold),
+    .replay_request       (replay_request),
+    .wait_sync            (wait_sync),
+    .sync_reset_flag      (sync_reset_flag),
+    .sync_send            (sync_send),
+    .bad_ack              (window_bad_ack),
+    .timeout              (timeout),
+    .timer_due            (timer_due),
+    .lost_flits           (lost_flits)
   );
 
   d2d_engine_replay u_replay (
@@ -355,37 +362,39 @@ module d2d_engine #(
   );
 
   d2d_engine_rx_check u_rx_check (
-    .clk                (clk),
-    .rst_sync_n         (local_reset_n),
-    .checked_valid      (checked_valid),
-    .checked_good       (checked_good),
-    .checked_source     (checked_source),
-    .checked_flit       (checked_flit),
-    .fifo_full          (fifo_full),
-    .fifo_write         (fifo_write),
-    .sync_valid         (ack_event_valid && (ack_event_type == d2d_engine_pkg::ACK_TYPE_SYNC)),
-    .sync_peer          (ack_event_peer),
-    .sync_seq           (ack_event_seq),
-    .sync_tag           (ack_event_tag),
-    .sync_reset_flag    (ack_event_reset_flag),
-    .expected           (expected),
-    .deliver_valid      (deliver_valid),
-    .deliver_peer       (deliver_peer),
-    .nak_valid          (nak_valid),
-    .nak_not_ready      (nak_not_ready),
-    .nak_peer           (nak_peer),
-    .nak_number         (nak_number),
-    .copy_ack_valid     (copy_ack_valid),
-    .copy_ack_peer      (copy_ack_peer),
-    .sync_ack_valid     (sync_ack_valid),
-    .sync_ack_peer      (sync_ack_peer),
-    .sync_ack_tag       (sync_ack_tag),
-    .sync_restart_valid (sync_restart_valid),
-    .sync_restart_peer  (sync_restart_peer),
-    .sync_new_valid     (sync_new_valid),
-    .crc_error          (crc_error),
-    .seq_drop           (seq_drop),
-    .fifo_drop          (fifo_drop)
+    .clk                       (clk),
+    .rst_sync_n                (local_reset_n),
+    .checked_valid             (checked_valid),
+    .checked_good              (checked_good),
+    .checked_source            (checked_source),
+    .checked_flit              (checked_flit),
+    .fifo_full                 (fifo_full),
+    .fifo_write                (fifo_write),
+    .sync_valid                (ack_event_valid && (ack_event_type == d2d_engine_pkg::ACK_TYPE_SYNC)),
+    .sync_peer                 (ack_event_peer),
+    .sync_peer_decoded         (ack_event_peer_decoded),
+    .sync_seq                  (ack_event_seq),
+    .sync_tag                  (ack_event_tag),
+    .sync_reset_flag           (ack_event_reset_flag),
+    .expected                  (expected),
+    .deliver_valid             (deliver_valid),
+    .deliver_peer              (deliver_peer),
+    .nak_valid                 (nak_valid),
+    .nak_not_ready             (nak_not_ready),
+    .nak_peer                  (nak_peer),
+    .nak_number                (nak_number),
+    .copy_ack_valid            (copy_ack_valid),
+    .copy_ack_peer             (copy_ack_peer),
+    .sync_ack_valid            (sync_ack_valid),
+    .sync_ack_peer_decoded     (sync_ack_peer_decoded),
+    .sync_ack_tag              (sync_ack_tag),
+    .sync_restart_valid        (sync_restart_valid),
+    .sync_restart_peer         (sync_restart_peer),
+    .sync_restart_peer_decoded (sync_restart_peer_decoded),
+    .sync_new_valid            (sync_new_valid),
+    .crc_error                 (crc_error),
+    .seq_drop                  (seq_drop),
+    .fifo_drop                 (fifo_drop)
   );
 
   d2d_engine_fifo #(
@@ -415,54 +424,55 @@ module d2d_engine #(
 
   // acks
   d2d_engine_ack_check u_ack_check (
-    .clk              (clk),
-    .rst_sync_n       (local_reset_n),
-    .scan_en          (scan_en),
-    .chiplet_id       (chiplet_id),
-    .eng_index        (eng_index),
-    .r2e_ack          (r2e_ack),
-    .r2e_ack_valid    (r2e_ack_valid),
-    .event_valid      (ack_event_valid),
-    .event_type       (ack_event_type),
-    .event_peer       (ack_event_peer),
-    .event_seq        (ack_event_seq),
-    .event_tag        (ack_event_tag),
-    .event_reset_flag (ack_event_reset_flag),
-    .nak_arrived      (nak_arrived),
-    .crc_error        (ack_crc_error),
-    .bad_ack          (ack_header_bad)
+    .clk                (clk),
+    .rst_sync_n         (local_reset_n),
+    .scan_en            (scan_en),
+    .chiplet_id         (chiplet_id),
+    .eng_index          (eng_index),
+    .r2e_ack            (r2e_ack),
+    .r2e_ack_valid      (r2e_ack_valid),
+    .event_valid        (ack_event_valid),
+    .event_type         (ack_event_type),
+    .event_peer         (ack_event_peer),
+    .event_peer_decoded (ack_event_peer_decoded),
+    .event_seq          (ack_event_seq),
+    .event_tag          (ack_event_tag),
+    .event_reset_flag   (ack_event_reset_flag),
+    .nak_arrived        (nak_arrived),
+    .crc_error          (ack_crc_error),
+    .bad_ack            (ack_header_bad)
   );
 
   d2d_engine_ack_gen u_ack_gen (
-    .clk             (clk),
-    .rst_sync_n      (local_reset_n),
-    .scan_en         (scan_en),
-    .chiplet_id      (chiplet_id),
-    .eng_index       (eng_index),
-    .sync_epoch      (epoch),
-    .count_limit     (ack_count_limit),
-    .delay_limit     (ack_delay_limit),
-    .tick_now        (tick_now),
-    .expected        (expected),
-    .next            (window_next),
-    .deliver_valid   (deliver_valid),
-    .deliver_peer    (deliver_peer),
-    .nak_valid       (nak_valid),
-    .nak_not_ready   (nak_not_ready),
-    .nak_peer        (nak_peer),
-    .nak_number      (nak_number),
-    .copy_ack_valid  (copy_ack_valid),
-    .copy_ack_peer   (copy_ack_peer),
-    .sync_ack_valid  (sync_ack_valid),
-    .sync_ack_peer   (sync_ack_peer),
-    .sync_ack_tag    (sync_ack_tag),
-    .sync_new_valid  (sync_new_valid),
-    .sync_send       (sync_send),
-    .sync_reset_flag (sync_reset_flag),
-    .wait_sync       (wait_sync),
-    .e2r_ack_credit  (e2r_ack_credit),
-    .e2r_ack         (e2r_ack),
-    .e2r_ack_valid   (e2r_ack_valid)
+    .clk                   (clk),
+    .rst_sync_n            (local_reset_n),
+    .scan_en               (scan_en),
+    .chiplet_id            (chiplet_id),
+    .eng_index             (eng_index),
+    .sync_epoch            (epoch),
+    .count_limit           (ack_count_limit),
+    .delay_limit           (ack_delay_limit),
+    .tick_now              (tick_now),
+    .expected              (expected),
+    .next                  (window_next),
+    .deliver_valid         (deliver_valid),
+    .deliver_peer          (deliver_peer),
+    .nak_valid             (nak_valid),
+    .nak_not_ready         (nak_not_ready),
+    .nak_peer              (nak_peer),
+    .nak_number            (nak_number),
+    .copy_ack_valid        (copy_ack_valid),
+    .copy_ack_peer         (copy_ack_peer),
+    .sync_ack_valid        (sync_ack_valid),
+    .sync_ack_peer_decoded (sync_ack_peer_decoded),
+    .sync_ack_tag          (sync_ack_tag),
+    .sync_new_valid        (sync_new_valid),
+    .sync_send             (sync_send),
+    .sync_reset_flag       (sync_reset_flag),
+    .wait_sync             (wait_sync),
+    .e2r_ack_credit        (e2r_ack_credit),
+    .e2r_ack               (e2r_ack),
+    .e2r_ack_valid         (e2r_ack_valid)
   );
 
   // counters

@@ -20,7 +20,7 @@ module d2d_engine_ack_gen (
   input  logic            copy_ack_valid,
   input  logic [2:0]      copy_ack_peer,
   input  logic            sync_ack_valid,
-  input  logic [2:0]      sync_ack_peer,
+  input  logic [7:0]      sync_ack_peer_decoded,
   input  logic [9:0]      sync_ack_tag,
   input  logic            sync_new_valid,
   input  logic [7:0]      sync_send,
@@ -154,7 +154,7 @@ module d2d_engine_ack_gen (
     logic       delay_reached;
 
     assign chosen = grant[p];
-    assign sync_clear = sync_new_valid && (sync_ack_peer == 3'(p));
+    assign sync_clear = sync_new_valid && sync_ack_peer_decoded[p];
     assign deliver_here = deliver_valid && (deliver_peer == 3'(p));
     // the delivery comes late, so the count that it would reach is compared first
     assign unacked_kept = (chosen && send && kind_ack[p]) ? 5'd0 : unacked[p];
@@ -200,7 +200,7 @@ module d2d_engine_ack_gen (
           nak_pending[p] <= 1'b0;
         end
 
-        if (sync_ack_valid && (sync_ack_peer == 3'(p))) begin
+        if (sync_ack_valid && sync_ack_peer_decoded[p]) begin
           sync_ack_pending[p] <= 1'b1;
           sync_ack_pending_tag[p] <= sync_ack_tag;
         end else if (chosen && send && kind_sync_ack[p]) begin

@@ -16,6 +16,7 @@ module d2d_engine_inject #(
   input  logic         pick_enable,
   output logic         pick_valid,
   output logic [2:0]   pick_dest,
+  output logic [7:0]   pick_dest_decoded,
   output logic [463:0] pick_image,
 
   output logic         cluster_drop
@@ -51,8 +52,9 @@ module d2d_engine_inject #(
   logic [2:0]                   queue_count [NUM_INJ_QUEUES];
   logic [ENTRY_WIDTH-1:0]       queue_head [NUM_INJ_QUEUES];
   logic [NUM_INJ_QUEUES-1:0]    queue_eligible;
+  logic [NUM_INJ_QUEUES-1:0]    queue_choice;
+  logic                         any_eligible;
   logic [NUM_INJ_QUEUES-1:0]    queue_grant;
-  logic [QUEUE_INDEX_WIDTH-1:0] grant_index;
   logic [NUM_INJ_QUEUES-1:0]    queue_room;
   logic [7:0]                   room;
 
@@ -137,7 +139,7 @@ module d2d_engine_inject #(
     assign queue_full[q] = queue_count[q][2];
     assign queue_full_next[q] = !queue_pop[q] && (queue_full[q] || ((queue_count[q] == 3'd3) && queue_push[q]));
 
-    assign queue_eligible[q] = pick_enable && queue_valid[q] && dest_eligible[queue_head[q][2:0]];
+    assign queue_eligible[q] = queue_valid[q] && dest_eligible[queue_head[q][2:0]];
   end
 
   // room counts the queue, the input register and the beat taken now, and ignores pops
@@ -158,26 +160,32 @@ module d2d_engine_inject #(
   assign clu_in_room = room;
 
   // pick
+  // the arbiter chooses among the eligible queues, and the pick enable only passes its choice
   d2d_engine_round_robin #(
     .WIDTH (NUM_INJ_QUEUES)
   ) u_pick_arbiter (
     .clk         (clk),
     .rst_sync_n  (rst_sync_n),
     .request     (queue_eligible),
-    .accept      (1'b1),
-    .grant       (queue_grant),
-    .grant_index (grant_index),
-    .any_request (pick_valid)
+    .accept      (pick_enable),
+    .grant       (queue_choice),
+    .grant_index (),
+    .any_request (any_eligible)
   );
+
+  assign queue_grant = pick_enable ? queue_choice : '0;
+  assign pick_valid = pick_enable && any_eligible;
 
   always_comb begin
     pick_image = '0;
+    pick_dest = '0;
+    pick_dest_decoded = '0;
     for (int q = 0; q < NUM_INJ_QUEUES; q++) begin
       if (queue_grant[q]) begin
         pick_image = pick_image | queue_head[q][ENTRY_WIDTH-1:3];
+        pick_dest = pick_dest | queue_head[q][2:0];
+        pick_dest_decoded = pick_dest_decoded | (8'd1 << queue_head[q][2:0]);
       end
     end
   end
-
-  assign pick_dest = queue_head[grant_index][2:0];
 endmodule

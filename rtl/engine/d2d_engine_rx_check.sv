@@ -10,6 +10,7 @@ module d2d_engine_rx_check (
 
   input  logic         sync_valid,
   input  logic [2:0]   sync_peer,
+  input  logic [7:0]   sync_peer_decoded,
   input  logic [9:0]   sync_seq,
   input  logic [9:0]   sync_tag,
   input  logic         sync_reset_flag,
@@ -25,10 +26,11 @@ module d2d_engine_rx_check (
   output logic         copy_ack_valid,
   output logic [2:0]   copy_ack_peer,
   output logic         sync_ack_valid,
-  output logic [2:0]   sync_ack_peer,
+  output logic [7:0]   sync_ack_peer_decoded,
   output logic [9:0]   sync_ack_tag,
   output logic         sync_restart_valid,
   output logic [2:0]   sync_restart_peer,
+  output logic [7:0]   sync_restart_peer_decoded,
   output logic         sync_new_valid,
 
   output logic         crc_error,
@@ -56,6 +58,7 @@ module d2d_engine_rx_check (
   logic       gap;
   logic       copy;
   logic       copy_continues;
+  logic [7:0] source_sync_new;
   logic       sync_new;
 
   // classify
@@ -94,12 +97,18 @@ module d2d_engine_rx_check (
   assign copy_ack_peer = peer;
 
   // sync from a peer
-  assign sync_new = !tag_valid[sync_peer] || (tag[sync_peer] != sync_tag);
+  // every source's tag is compared before the peer selects one
+  for (genvar s = 0; s < 8; s++) begin : g_sync
+    assign source_sync_new[s] = sync_peer_decoded[s] && (!tag_valid[s] || (tag[s] != sync_tag));
+  end
+
+  assign sync_new = source_sync_new != 8'd0;
   assign sync_ack_valid = sync_valid;
-  assign sync_ack_peer = sync_peer;
+  assign sync_ack_peer_decoded = sync_peer_decoded;
   assign sync_ack_tag = sync_tag;
   assign sync_restart_valid = sync_valid && sync_new && sync_reset_flag;
   assign sync_restart_peer = sync_peer;
+  assign sync_restart_peer_decoded = sync_peer_decoded;
   assign sync_new_valid = sync_valid && sync_new;
 
   // per source state
@@ -115,7 +124,7 @@ module d2d_engine_rx_check (
     end else begin
       for (int s = 0; s < 8; s++) begin
         // the first sync after the own reset without the reset flag starts from the sender's number
-        if (sync_new_valid && (sync_peer == 3'(s))) begin
+        if (sync_new_valid && sync_peer_decoded[s]) begin
           if (!tag_valid[s] && !sync_reset_flag) begin
             expected[s] <= sync_seq ^ 10'h200;
           end else begin

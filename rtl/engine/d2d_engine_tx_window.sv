@@ -8,16 +8,19 @@ module d2d_engine_tx_window (
 
   input  logic            pick_valid,
   input  logic [2:0]      pick_dest,
+  input  logic [7:0]      pick_dest_decoded,
   output logic [9:0]      pick_seq,
 
   input  logic            event_valid,
   input  logic [2:0]      event_type,
   input  logic [2:0]      event_peer,
+  input  logic [7:0]      event_peer_decoded,
   input  logic [9:0]      event_seq,
   input  logic [9:0]      event_tag,
 
   input  logic            restart_valid,
   input  logic [2:0]      restart_peer,
+  input  logic [7:0]      restart_peer_decoded,
 
   input  logic            replay_start_valid,
   input  logic [2:0]      replay_start_dest,
@@ -54,6 +57,7 @@ module d2d_engine_tx_window (
   logic       ack_taken;
   logic       nak_taken;
   logic       sync_ack_taken;
+  logic [7:0] restart_here;
   logic       restart_taken;
 
   assign pick_seq = next[pick_dest];
@@ -65,7 +69,7 @@ module d2d_engine_tx_window (
   assign ack_taken = is_ack && ack_in_window[event_peer];
   assign nak_taken = is_nak && nak_in_window[event_peer];
   assign sync_ack_taken = is_sync_ack && wait_sync[event_peer] && (event_tag == sync_epoch);
-  assign restart_taken = restart_valid && !wait_sync[restart_peer];
+  assign restart_taken = restart_here != 8'd0;
 
   assign bad_ack = (is_ack && !ack_taken) || (is_nak && !nak_taken) || (is_sync_ack && !sync_ack_taken);
 
@@ -85,7 +89,6 @@ module d2d_engine_tx_window (
     logic        ack_here;
     logic        nak_here;
     logic        sync_ack_here;
-    logic        restart_here;
     logic [9:0]  ack_distance;
     logic [9:0]  nak_distance;
     logic [5:0]  acked_left;
@@ -105,12 +108,12 @@ module d2d_engine_tx_window (
     assign nak_in_window[d] = nak_distance <= {4'd0, outstanding[d]};
     assign nak_at_next[d] = nak_distance == {4'd0, outstanding[d]};
 
-    assign pick_here = pick_valid && (pick_dest == 3'(d));
-    assign event_here = event_peer == 3'(d);
+    assign pick_here = pick_dest_decoded[d];
+    assign event_here = event_peer_decoded[d];
     assign ack_here = event_here && is_ack && ack_in_window[d];
     assign nak_here = event_here && is_nak && nak_in_window[d];
     assign sync_ack_here = event_here && sync_ack_taken;
-    assign restart_here = restart_taken && (restart_peer == 3'(d));
+    assign restart_here[d] = restart_valid && restart_peer_decoded[d] && !wait_sync[d];
     assign active = wait_sync[d] || back_off[d] || (outstanding[d] != 6'd0);
     assign limit = back_off[d] ? back_off_limit : retx_limit;
     // the compare is registered; every event that clears the timer also holds it off
@@ -120,7 +123,7 @@ module d2d_engine_tx_window (
     assign holds_flits[d] = outstanding[d] != 6'd0;
     assign dest_eligible[d] = !outstanding[d][5] && !wait_sync[d] && !back_off[d];
     assign replay_hold[d] = wait_sync[d] || back_off[d];
-    assign sync_send[d] = restart_here || (expire && wait_sync[d]);
+    assign sync_send[d] = restart_here[d] || (expire && wait_sync[d]);
     assign timeout[d] = expire && !wait_sync[d] && !back_off[d];
     assign timer_due[d] = timer_reached[d];
     assign replay_request[d] = (nak_here && (event_type == ACK_TYPE_NAK) && !nak_at_next[d])
@@ -149,7 +152,7 @@ module d2d_engine_tx_window (
         outstanding[d] <= '0;
         wait_sync[d] <= 1'b0;
         back_off[d] <= 1'b0;
-      end else if (restart_here) begin
+      end else if (restart_here[d]) begin
         base[d] <= pick_here ? next_step : next[d];
         next[d] <= pick_here ? next_step : next[d];
         outstanding[d] <= '0;
@@ -181,7 +184,7 @@ module d2d_engine_tx_window (
     // retransmit, sync and back-off timer
     // the timer restarts one cycle after the event that clears it, which keeps the ack check
     // out of its clock gate
-    assign timer_clear = !active || expire || advance || restart_here
+    assign timer_clear = !active || expire || advance || restart_here[d]
                          || (replay_start_valid && (replay_start_dest == 3'(d)));
     assign timer_step = {1'b0, timer[d]} + 13'(tick_now);
 

@@ -8,5 +8,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine.sv" -match "*scan_mode
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/d2d_engine.sv" -match "*scan_in*"
 // the ack scheduler selects its flit by the one-hot grant
 lint_off -rule PINCONNECTEMPTY -file "*rtl/engine/d2d_engine_ack_gen.sv" -match "*grant_index*"
+// the pick selects its queue by the one-hot grant
+lint_off -rule PINCONNECTEMPTY -file "*rtl/engine/d2d_engine_inject.sv" -match "*grant_index*"
 // the cluster output valid is registered from the fifo's count
 lint_off -rule PINCONNECTEMPTY -file "*rtl/engine/d2d_engine.sv" -match "*head_valid*"
