@@ -143,8 +143,13 @@ contention. The stations of the top add one edge in each direction.
      - window open to the injection pick
 
 The reopening is seen at the pins as the first held-back flit of that destination
-at the egress pins; the bench subtracts the fixed depth from the injection pick to
-those pins, measured with all other traffic idle.
+at the egress pins. The depth from the injection pick to the egress pins is fixed
+at 7 edges with all other traffic idle: two stamp stages and the engine's output
+register, the router's engine-input buffer, traversal and output register, and the
+top's egress station. A beat taken at an idle engine's cluster input is picked two
+edges later, so it reaches the egress pins 9 edges after it was taken. The bench
+measures the ack return as the edges from the ack at the ingress pins to the first
+held-back flit at the egress pins, less these 7.
 
 Memories
 --------
