@@ -134,12 +134,14 @@ contention. The stations of the top add one edge in each direction.
    * - 2
      - router ack input register
    * - 3
-     - ack allocation and output register
+     - router ack route and buffer entry
    * - 4
-     - engine ack input register
+     - ack allocation and output register
    * - 5
-     - ack check and window update
+     - engine ack input register
    * - 6
+     - ack check and window update
+   * - 7
      - window open to the injection pick
 
 The reopening is seen at the pins as the first held-back flit of that destination

@@ -146,6 +146,11 @@ module d2d_router
   logic [NUM_PORTS-1:0][FLIT_WIDTH-1:0]   out_flit;
   logic [NUM_PORTS-1:0]                   out_valid;
 
+  logic [NUM_LINKS-1:0][ACK_WIDTH-1:0]    link_rx_ack;
+  logic [NUM_LINKS-1:0]                   link_rx_ack_valid;
+  logic [NUM_LINKS-1:0]                   link_ack_clock;
+  logic [NUM_LINKS-1:0][ACK_WIDTH-1:0]    link_ack;
+  logic [NUM_LINKS-1:0]                   link_ack_valid;
   logic [NUM_PORTS-1:0][ACK_WIDTH-1:0]    ack_in;
   logic [NUM_PORTS-1:0]                   ack_in_valid;
   logic [NUM_PORTS-1:0]                   ack_in_credit;
@@ -174,10 +179,11 @@ module d2d_router
   assign {eng3_out_valid, eng2_out_valid, eng1_out_valid, eng0_out_valid,
           d2d_w_tx_valid, d2d_s_tx_valid, d2d_e_tx_valid, d2d_n_tx_valid} = out_valid;
 
-  assign ack_in = {eng3_in_ack, eng2_in_ack, eng1_in_ack, eng0_in_ack,
-                   d2d_w_rx_ack, d2d_s_rx_ack, d2d_e_rx_ack, d2d_n_rx_ack};
+  assign link_rx_ack = {d2d_w_rx_ack, d2d_s_rx_ack, d2d_e_rx_ack, d2d_n_rx_ack};
+  assign link_rx_ack_valid = {d2d_w_rx_ack_valid, d2d_s_rx_ack_valid, d2d_e_rx_ack_valid, d2d_n_rx_ack_valid};
+  assign ack_in = {eng3_in_ack, eng2_in_ack, eng1_in_ack, eng0_in_ack, link_ack};
   assign ack_in_valid = {eng3_in_ack_valid, eng2_in_ack_valid, eng1_in_ack_valid, eng0_in_ack_valid,
-                         d2d_w_rx_ack_valid, d2d_s_rx_ack_valid, d2d_e_rx_ack_valid, d2d_n_rx_ack_valid};
+                         link_ack_valid};
   assign {eng3_in_ack_credit, eng2_in_ack_credit, eng1_in_ack_credit, eng0_in_ack_credit,
           d2d_w_rx_ack_credit, d2d_s_rx_ack_credit, d2d_e_rx_ack_credit, d2d_n_rx_ack_credit} = ack_in_credit;
   assign {eng3_out_ack, eng2_out_ack, eng1_out_ack, eng0_out_ack,
@@ -201,6 +207,9 @@ module d2d_router
 
   // D2D ports
   for (genvar port = 0; port < NUM_LINKS; port++) begin : g_link
+    logic [ACK_WIDTH-1:0] ack_register;
+    logic                 ack_valid_register;
+
     d2d_router_input_port #(
       .ENTRY_PORT (port)
     ) u_input_port (
@@ -217,6 +226,30 @@ module d2d_router
       .traversal_flit (traversal_flit[port]),
       .dropped        (link_data_dropped[port])
     );
+
+    // ack input register; the west and east ports leave 250 ps inside the
+    // router, so the route and the drop rule wait for the next cycle
+    d2d_clock_gate u_ack_input_gate (
+      .clk         (clk),
+      .enable      (link_rx_ack_valid[port]),
+      .test_enable (scan_en),
+      .gated_clk   (link_ack_clock[port])
+    );
+
+    always_ff @(posedge link_ack_clock[port]) begin
+      ack_register <= link_rx_ack[port];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        ack_valid_register <= 1'b0;
+      end else begin
+        ack_valid_register <= link_rx_ack_valid[port];
+      end
+    end
+
+    assign link_ack[port] = ack_register;
+    assign link_ack_valid[port] = ack_valid_register;
 
     d2d_router_drop_rule #(
       .ENTRY_PORT (port)

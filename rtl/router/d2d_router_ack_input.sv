@@ -25,8 +25,10 @@ module d2d_router_ack_input
   logic [2:0]                           write_pointer;
   logic [DEPTH-1:0]                     read_select;
   logic [3:0]                           count;
-  logic [3:0]                           count_written;
-  logic [3:0]                           count_granted;
+  logic [3:0]                           count_more;
+  logic [3:0]                           count_less;
+  logic [3:0]                           count_if_accepted;
+  logic [3:0]                           count_if_not_accepted;
   logic [DEPTH-1:0]                     second_select;
   logic [NUM_PORTS-1:0]                 second_route;
   logic [NUM_PORTS-1:0]                 incoming_route;
@@ -70,12 +72,15 @@ module d2d_router_ack_input
   end
 
   // the request register holds the head's route, or zero while empty; the
-  // grant comes late in the cycle, so it only picks between ready values
+  // grant and the write come late in the cycle, so they only pick between
+  // ready values
   assign incoming_route = accept ? in_route : '0;
   assign request_if_granted = (count > 4'd1) ? second_route : incoming_route;
   assign request_if_held = (count != 4'd0) ? request : incoming_route;
-  assign count_written = count + 4'(accept);
-  assign count_granted = count_written - 1'b1;
+  assign count_more = count + 1'b1;
+  assign count_less = count - 1'b1;
+  assign count_if_accepted = granted ? count : count_more;
+  assign count_if_not_accepted = granted ? count_less : count;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -84,8 +89,10 @@ module d2d_router_ack_input
       read_select <= DEPTH'(1);
       request <= '0;
     end else begin
-      count <= granted ? count_granted : count_written;
-      write_pointer <= write_pointer + 3'(accept);
+      count <= accept ? count_if_accepted : count_if_not_accepted;
+      if (accept) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
       request <= granted ? request_if_granted : request_if_held;
       if (granted) begin
         read_select <= second_select;

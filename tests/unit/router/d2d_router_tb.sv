@@ -872,9 +872,9 @@ module d2d_router_tb;
       worst = (latency > worst) ? latency : worst;
     end
     $display("FIGURE router_ack_edges %0d", worst);
-    check(worst <= 2, "ack from a D2D ack input to the engine ack output takes at most 2 edges");
+    check(worst <= 3, "ack from a D2D ack input to the engine ack output takes at most 3 edges");
     measure_ack_latency(PORT_WEST, TO_EAST, 2'd0, PORT_EAST, latency);
-    check(latency <= 2, "ack transit from a D2D input to another D2D output takes at most 2 edges");
+    check(latency <= 3, "ack transit from a D2D input to another D2D output takes at most 3 edges");
     check(scoreboard_size() == 0 && monitor_errors == 0, "latency runs: every flit delivered whole");
 
     // full rate, no transit: links to engines, engines to links
@@ -961,8 +961,8 @@ module d2d_router_tb;
     wait_cycles(300);
     check(ack_received[PORT_EAST] == 200 && ack_received[PORT_WEST] == 200 && ack_received[PORT_ENGINE + 1] == 200,
           "blocked data lane: acks from w to e, e to w and n to eng1 all pass");
-    check(ack_latency_max[PORT_WEST * NUM_PORTS + PORT_EAST] <= 2 && ack_latency_max[PORT_NORTH * NUM_PORTS + PORT_ENGINE + 1] <= 2,
-          "blocked data lane: acks keep their 2-edge latency");
+    check(ack_latency_max[PORT_WEST * NUM_PORTS + PORT_EAST] <= 3 && ack_latency_max[PORT_NORTH * NUM_PORTS + PORT_ENGINE + 1] <= 3,
+          "blocked data lane: acks keep their 3-edge latency");
     check(data_received[PORT_ENGINE + 1] == 200, "blocked data lane: data from another input still flows");
     adapter_data_drain[PORT_EAST] = 1'b1;
     stop_streams();
