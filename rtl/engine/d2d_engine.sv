@@ -32,7 +32,6 @@ module d2d_engine #(
   output logic [511:0] clu_out_tdata,
   output logic         clu_out_tvalid,
   input  logic         clu_out_tready,
-  output logic         clu_out_tlast,
 
   output logic [511:0] e2r_flit,
   output logic         e2r_valid,
@@ -65,6 +64,8 @@ module d2d_engine #(
   logic            credit_returned;
   logic [5:0]      credits;
   logic            credit_available;
+  logic            stamp_advance;
+  logic            stamped_send;
 
   logic            pick_enable;
   logic            pick_valid;
@@ -85,6 +86,7 @@ module d2d_engine #(
   logic [7:0]      window_holds_flits;
   logic [7:0]      replay_hold;
   logic [7:0]      replay_request;
+  logic [7:0]      window_advanced;
   logic [7:0]      wait_sync;
   logic [7:0]      sync_reset_flag;
   logic [7:0]      sync_send;
@@ -179,22 +181,29 @@ module d2d_engine #(
     ack_delay_limit <= (cfg_ack_delay == 8'd0) ? 8'd1 : cfg_ack_delay;
   end
 
-  // data credits towards the router, taken at the pick and at each replay read
-  // a returned credit is registered first and counts one cycle later
+  // data credits towards the router, taken when a stamped flit goes out and at each replay read
+  // a returned credit is registered and usable in the next cycle, so a credit comes back to the
+  // output register in four cycles, which the router's four credits cover at one flit per cycle
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       credit_returned <= 1'b0;
       credits <= '0;
     end else begin
       credit_returned <= e2r_credit;
-      credits <= credits + 6'(credit_returned) - 6'(pick_valid || read_valid);
+      credits <= credits + 6'(credit_returned) - 6'(stamped_send || read_valid);
     end
   end
 
+  assign credit_available = (credits != 6'd0) || credit_returned;
+  assign stamped_send = stamped_valid && credit_available;
+
+  // the stamp stages move unless the stamped flit waits for a credit
+  // a replay read and a stamped flit never meet: a replay starts only with the stages empty
+  assign stamp_advance = !stamped_valid || credit_available;
+
   // a replay request stops the pick in its own cycle, from registers: a nak in its check cycle
   // and any timer expiry
-  assign credit_available = credits != 6'd0;
-  assign pick_enable = credit_available && !replay_busy && !nak_arrived && (timer_due == 8'd0);
+  assign pick_enable = stamp_advance && !replay_busy && !nak_arrived && (timer_due == 8'd0);
 
   // injection
   d2d_engine_inject #(
@@ -224,6 +233,7 @@ module d2d_engine #(
     .scan_en       (scan_en),
     .chiplet_id    (chiplet_id),
     .eng_index     (eng_index),
+    .advance       (stamp_advance),
     .pick_valid    (pick_valid),
     .pick_dest     (pick_dest),
     .pick_seq      (pick_seq),
@@ -263,6 +273,7 @@ module d2d_engine #(
     .holds_flits          (window_holds_flits),
     .replay_hold          (replay_hold),
     .replay_request       (replay_request),
+    .window_advanced      (window_advanced),
     .wait_sync            (wait_sync),
     .sync_reset_flag      (sync_reset_flag),
     .sync_send            (sync_send),
@@ -277,6 +288,7 @@ module d2d_engine #(
     .rst_sync_n       (local_reset_n),
     .request          (replay_request),
     .hold             (replay_hold),
+    .withdraw         (window_advanced),
     .base             (window_base),
     .next             (window_next),
     .holds_flits      (window_holds_flits),
@@ -290,6 +302,7 @@ module d2d_engine #(
   );
 
   // replay window, four macros side by side; a replay read has the port
+  // a stamped flit that waits for a credit writes its own entry again, with the same data
   assign sram_enable = stamped_valid || read_valid;
   assign sram_address = read_valid ? read_address : {stamped_dest, stamped_flit[16:12]};
 
@@ -326,7 +339,7 @@ module d2d_engine #(
   end
 
   // router output register
-  assign output_enable = stamped_valid || read_register_valid;
+  assign output_enable = stamped_send || read_register_valid;
 
   d2d_clock_gate u_output_gate (
     .clk         (clk),
@@ -419,8 +432,6 @@ module d2d_engine #(
   always_ff @(posedge clk) begin
     clu_out_tvalid <= rst_sync_n && (fifo_count_next != 3'd0);
   end
-
-  assign clu_out_tlast = 1'b1;
 
   // acks
   d2d_engine_ack_check u_ack_check (

@@ -4,6 +4,7 @@ module d2d_engine_replay (
 
   input  logic [7:0]      request,
   input  logic [7:0]      hold,
+  input  logic [7:0]      withdraw,
   input  logic [7:0][9:0] base,
   input  logic [7:0][9:0] next,
   input  logic [7:0]      holds_flits,
@@ -62,7 +63,8 @@ module d2d_engine_replay (
       dest <= '0;
       seq <= '0;
     end else begin
-      pending <= ((pending & ~started) | request) & ~hold;
+      // the request that ends a back-off comes while the hold is still set, so the hold clears older requests only
+      pending <= (pending & ~started & ~hold & ~withdraw) | request;
       if (begin_replay) begin
         active <= start_valid;
         dest <= start_dest;

@@ -5,6 +5,7 @@ module d2d_engine_stamp (
   input  logic [3:0]   chiplet_id,
   input  logic [1:0]   eng_index,
 
+  input  logic         advance,
   input  logic         pick_valid,
   input  logic [2:0]   pick_dest,
   input  logic [9:0]   pick_seq,
@@ -29,11 +30,12 @@ module d2d_engine_stamp (
   logic [31:0]      stage2_crc;
 
   // stage 1: header fields
+  // both stages hold while the stamped flit waits for a credit; a pick comes only with advance
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stage1_valid <= 1'b0;
       stamped_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       stage1_valid <= pick_valid;
       stamped_valid <= stage1_valid;
     end
@@ -60,7 +62,7 @@ module d2d_engine_stamp (
   // stage 2: final crc
   d2d_clock_gate u_stage2_gate (
     .clk         (clk),
-    .enable      (stage1_valid),
+    .enable      (stage1_valid && advance),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );

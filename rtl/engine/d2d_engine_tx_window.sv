@@ -31,6 +31,7 @@ module d2d_engine_tx_window (
   output logic [7:0]      holds_flits,
   output logic [7:0]      replay_hold,
   output logic [7:0]      replay_request,
+  output logic [7:0]      window_advanced,
   output logic [7:0]      wait_sync,
   output logic [7:0]      sync_reset_flag,
   output logic [7:0]      sync_send,
@@ -99,6 +100,7 @@ module d2d_engine_tx_window (
     logic [11:0] limit;
     logic        expire;
     logic        advance;
+    logic        expire_kept;
     logic        timer_clear;
     logic [12:0] timer_step;
 
@@ -119,15 +121,19 @@ module d2d_engine_tx_window (
     // the compare is registered; every event that clears the timer also holds it off
     assign expire = timer_reached[d];
     assign advance = (ack_here && (ack_distance != 10'd0)) || nak_here || sync_ack_here;
+    // an ack or nak checked in the cycle of the expiry restarts the timer instead of a replay
+    assign expire_kept = expire && !advance;
 
     assign holds_flits[d] = outstanding[d] != 6'd0;
     assign dest_eligible[d] = !outstanding[d][5] && !wait_sync[d] && !back_off[d];
     assign replay_hold[d] = wait_sync[d] || back_off[d];
     assign sync_send[d] = restart_here[d] || (expire && wait_sync[d]);
-    assign timeout[d] = expire && !wait_sync[d] && !back_off[d];
+    assign timeout[d] = expire_kept && !wait_sync[d] && !back_off[d];
     assign timer_due[d] = timer_reached[d];
     assign replay_request[d] = (nak_here && (event_type == ACK_TYPE_NAK) && !nak_at_next[d])
-                               || (expire && !wait_sync[d] && (outstanding[d] != 6'd0));
+                               || (expire_kept && !wait_sync[d] && (outstanding[d] != 6'd0));
+    // a replay that still waits for the port is void once an ack advances the window
+    assign window_advanced[d] = ack_here && (ack_distance != 10'd0);
 
     // the count after an ack is taken from next, which holds next - base = outstanding
     // every count is formed with and without the pick, and the ack check and pick only select
@@ -174,8 +180,10 @@ module d2d_engine_tx_window (
           base[d] <= event_seq + 10'd1;
         end else if (nak_here) begin
           base[d] <= event_seq;
+        end
+        if (nak_here) begin
           back_off[d] <= event_type == ACK_TYPE_NOT_READY;
-        end else if (expire) begin
+        end else if (expire_kept) begin
           back_off[d] <= 1'b0;
         end
       end

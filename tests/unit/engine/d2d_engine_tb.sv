@@ -4,6 +4,7 @@ module d2d_engine_tb #(
   parameter int NUM_INJ_QUEUES = 8
 );
   localparam int DELAY = 3;
+  localparam int ROUTER_CREDITS = 4;
   localparam logic [1:0] ENGINE_INDEX = 2'd1;
   localparam logic [3:0] ENGINE_ID [2] = '{4'd5, 4'd6};
   localparam logic [511:0] IMAGE_MASK = {{448{1'b1}}, 32'h0, 32'hFFC0_0C0F};
@@ -53,7 +54,6 @@ module d2d_engine_tb #(
   logic [511:0] clu_out_tdata [2];
   logic         clu_out_tvalid [2];
   logic         clu_out_tready [2];
-  logic         clu_out_tlast [2];
   logic [511:0] e2r_flit [2];
   logic         e2r_valid [2];
   logic         e2r_credit [2];
@@ -101,7 +101,6 @@ module d2d_engine_tb #(
       .clu_out_tdata       (clu_out_tdata[e]),
       .clu_out_tvalid      (clu_out_tvalid[e]),
       .clu_out_tready      (clu_out_tready[e]),
-      .clu_out_tlast       (clu_out_tlast[e]),
       .e2r_flit            (e2r_flit[e]),
       .e2r_valid           (e2r_valid[e]),
       .e2r_credit          (e2r_credit[e]),
@@ -258,6 +257,7 @@ module d2d_engine_tb #(
   data_item_t data_line [2][$];
   ack_item_t  ack_line [2][$];
   int         credit_pending [2];
+  longint     credit_due [2][$];
   int         ack_credit_pending [2];
   longint     passed_to [2];
   longint     corrupted_to [2];
@@ -293,6 +293,16 @@ module d2d_engine_tb #(
   int         responder_sync_ack_errors;
   longint     responder_sync_acks [2];
 
+  typedef struct {
+    int         e;
+    logic [3:0] dest;
+    logic [9:0] seq;
+    longint     cycle;
+  } replay_run_t;
+
+  replay_run_t  replay_runs [$];
+  logic [9:0]   last_replay_seq [2][16];
+  longint       last_replay_cycle [2][16];
   logic [511:0] first_image [2][16][1024];
   bit           first_image_valid [2][16][1024];
   longint       replays_compared;
@@ -317,7 +327,8 @@ module d2d_engine_tb #(
     flit = flit_in;
     dest = flit[3:0];
     seq = flit[21:12];
-    credit_pending[e]++;
+    // the router's engine input holds four flits and returns each credit two cycles after the flit
+    credit_due[e].push_back(cycle + 1);
     if (reference_crc32(flit) != flit[63:32]) begin
       stamp_errors++;
     end
@@ -335,6 +346,12 @@ module d2d_engine_tb #(
       end
       last_send_cycle[e][dest] = cycle;
     end else if (first_image_valid[e][dest][seq]) begin
+      // a replay run starts where a flit does not follow the previous replayed one
+      if (!(seq == last_replay_seq[e][dest] + 10'd1 && cycle - last_replay_cycle[e][dest] < 16)) begin
+        replay_runs.push_back('{e, dest, seq, cycle});
+      end
+      last_replay_seq[e][dest] = seq;
+      last_replay_cycle[e][dest] = cycle;
       replays_compared++;
       if (first_image[e][dest][seq] != flit) begin
         replay_mismatches++;
@@ -502,6 +519,7 @@ module d2d_engine_tb #(
       if (!rst_n[e]) begin
         data_line[e].delete();
         ack_line[e].delete();
+        credit_due[e].delete();
       end else begin
         if (data_line[e].size() != 0 && data_line[e][0].due <= cycle) begin
           r2e_flit[e] <= data_line[e][0].flit;
@@ -512,6 +530,10 @@ module d2d_engine_tb #(
           r2e_ack[e] <= ack_line[e][0].ack;
           r2e_ack_valid[e] <= 1'b1;
           void'(ack_line[e].pop_front());
+        end
+        while (credit_due[e].size() != 0 && credit_due[e][0] <= cycle) begin
+          credit_pending[e]++;
+          void'(credit_due[e].pop_front());
         end
         if (credit_pending[e] > 0) begin
           e2r_credit[e] <= 1'b1;
@@ -536,6 +558,7 @@ module d2d_engine_tb #(
         sent_valid[e][d] = 1'b0;
         first_send_cycle[e][d] = -1;
         last_send_cycle[e][d] = -1;
+        last_replay_cycle[e][d] = -1000;
         responder_valid[e][d] = 1'b0;
         responder_pending[e][d] = 0;
         responder_tag_valid[e][d] = 1'b0;
@@ -561,6 +584,7 @@ module d2d_engine_tb #(
       corrupted_to[e] = 0;
       ack_corrupted_to[e] = 0;
       credit_pending[e] = 0;
+      credit_due[e].delete();
       ack_credit_pending[e] = 0;
       r2e_cycle[e].delete();
       out_cycle[e].delete();
@@ -570,6 +594,7 @@ module d2d_engine_tb #(
     end
     hold_data_armed = 1'b0;
     hold_data_taken = 1'b0;
+    replay_runs.delete();
     replays_compared = 0;
     replay_mismatches = 0;
     responder_sync_ack_errors = 0;
@@ -591,7 +616,7 @@ module d2d_engine_tb #(
     #1;
     epoch[e] = epoch[e] + 10'd1;
     rst_n[e] = 1'b1;
-    credit_pending[e] = 8;
+    credit_pending[e] = ROUTER_CREDITS;
     ack_credit_pending[e] = 8;
     for (int d = 0; d < 16; d++) begin
       sent_valid[e][d] = 1'b0;
@@ -620,7 +645,7 @@ module d2d_engine_tb #(
     rst_n[0] = 1'b1;
     rst_n[1] = 1'b1;
     for (int e = 0; e < 2; e++) begin
-      credit_pending[e] = 8;
+      credit_pending[e] = ROUTER_CREDITS;
       ack_credit_pending[e] = 8;
     end
     repeat (60) @(posedge clk);
@@ -1111,6 +1136,119 @@ module d2d_engine_tb #(
     check($sformatf("nak while stamping: %0d replays, each compared", replayed), replayed >= 3 && replays_compared >= replayed);
   endtask
 
+  // an ack that advances a window near its timer's expiry: a replay from the new base waits a whole
+  // RETX_TIME (40 ticks, 80 cycles), and only a replay already started may begin at the old base
+  int ack_timer_early;
+  int ack_timer_old_base;
+  int ack_timer_new_base;
+
+  task automatic ack_near_timeout(input bit behind_replay, input int offset);
+    logic [9:0] first;
+    longint     first_cycle;
+    longint     ack_cycle;
+    if (behind_replay) begin
+      start_phase($sformatf("ack %0d cycles after the first flit, behind a replay", offset));
+    end else begin
+      start_phase($sformatf("ack %0d cycles after the first flit", offset));
+    end
+    retx_time = 12'd40;
+    responder_hold = 1'b1;
+    if (behind_replay) begin
+      send(0, 4'd0, 30);
+      while (source_left[0] > 0) begin
+        @(posedge clk);
+      end
+    end
+    send(0, 4'd1, 4);
+    while (!sent_valid[0][1] || 10'(sent_max[0][1] - first_seq[0][1]) != 10'd3) begin
+      @(posedge clk);
+    end
+    first = first_seq[0][1];
+    first_cycle = first_send_cycle[0][1];
+    while (cycle < first_cycle + offset) begin
+      @(posedge clk);
+    end
+    ack_sample_cycle[0] = -1;
+    ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], 4'd1, 3'd0, 1'b0, first + 10'd1, 10'd0)});
+    while (ack_sample_cycle[0] < 0) begin
+      @(posedge clk);
+    end
+    ack_cycle = ack_sample_cycle[0];
+    repeat (120) @(posedge clk);
+    foreach (replay_runs[i]) begin
+      if (replay_runs[i].e == 0 && replay_runs[i].dest == 4'd1 && replay_runs[i].cycle > ack_cycle) begin
+        if (replay_runs[i].seq == first) begin
+          ack_timer_old_base++;
+        end else if (replay_runs[i].seq == first + 10'd2 && replay_runs[i].cycle - ack_cycle >= 2 * 40 - 2) begin
+          ack_timer_new_base++;
+        end else begin
+          ack_timer_early++;
+          $display("replay from %0d at %0d cycles after the ack of %0d", replay_runs[i].seq, replay_runs[i].cycle - ack_cycle, first + 10'd1);
+        end
+      end
+    end
+    responder_hold = 1'b0;
+    drain(3000);
+    retx_time = 12'd128;
+    check_clean($sformatf("ack near timeout %0d", offset));
+  endtask
+
+  task automatic phase_ack_near_timeout();
+    ack_timer_early = 0;
+    ack_timer_old_base = 0;
+    ack_timer_new_base = 0;
+    for (int offset = 70; offset <= 86; offset++) begin
+      ack_near_timeout(1'b0, offset);
+    end
+    check($sformatf("ack at the expiry: %0d early replays, %0d from the old base, %0d after RETX_TIME",
+                    ack_timer_early, ack_timer_old_base, ack_timer_new_base),
+          ack_timer_early == 0 && ack_timer_old_base > 0 && ack_timer_new_base > 0);
+    ack_timer_early = 0;
+    ack_timer_old_base = 0;
+    ack_timer_new_base = 0;
+    for (int offset = 72; offset <= 100; offset += 2) begin
+      ack_near_timeout(1'b1, offset);
+    end
+    check($sformatf("ack while the timer replay waits: %0d early replays, %0d from the old base, %0d after RETX_TIME",
+                    ack_timer_early, ack_timer_old_base, ack_timer_new_base),
+          ack_timer_early == 0 && ack_timer_old_base > 0 && ack_timer_new_base > 0);
+  endtask
+
+  // a nak not-ready: the replay from its number starts after BACK_OFF ticks (64, 128 cycles), not after a timeout
+  task automatic phase_not_ready_replay();
+    longint     nak_cycle;
+    logic [9:0] nak_number;
+    longint     replay_cycle;
+    start_phase("nak not-ready, replay after the back-off");
+    nak_cycle = -1;
+    replay_cycle = -1;
+    send(0, ENGINE_ID[1], 100);
+    repeat (30) @(posedge clk);
+    sink_stall[1] = 1'b1;
+    while (nak_cycle < 0) begin
+      @(posedge clk);
+      if (r2e_ack_valid[0] && r2e_ack[0][14:12] == 3'd2) begin
+        nak_cycle = cycle;
+        nak_number = r2e_ack[0][25:16];
+      end
+    end
+    sink_stall[1] = 1'b0;
+    drain(5000);
+    foreach (replay_runs[i]) begin
+      if (replay_cycle < 0 && replay_runs[i].e == 0 && replay_runs[i].seq == nak_number && replay_runs[i].cycle > nak_cycle) begin
+        replay_cycle = replay_runs[i].cycle;
+      end
+    end
+    $display("FIGURE cycles_not_ready_to_replay %0d", replay_cycle - nak_cycle);
+    check_clean("not-ready replay");
+    check($sformatf("not-ready replay: from %0d, %0d cycles after the nak not-ready, within 128 to 144", nak_number,
+                    replay_cycle - nak_cycle),
+          replay_cycle >= nak_cycle + 128 && replay_cycle <= nak_cycle + 144);
+    check_counter("not-ready replay", 0, STAT_TIMEOUTS, 0);
+    check_counter("not-ready replay", 0, STAT_REPLAYS, 1);
+    check($sformatf("not-ready replay: %0d fifo drops", stat[1][STAT_FIFO_DROPS]), stat[1][STAT_FIFO_DROPS] >= 1);
+  endtask
+
   initial begin
     rst_n[0] = 1'b0;
     rst_n[1] = 1'b0;
@@ -1153,6 +1291,8 @@ module d2d_engine_tb #(
     phase_sync_overtaken_by_data();
     phase_timeout_while_stamping();
     phase_nak_while_stamping();
+    phase_ack_near_timeout();
+    phase_not_ready_replay();
     check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
