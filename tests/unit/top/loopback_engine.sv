@@ -30,7 +30,6 @@ module d2d_engine #(
   output logic [511:0] clu_out_tdata,
   output logic         clu_out_tvalid,
   input  logic         clu_out_tready,
-  output logic         clu_out_tlast,
   output logic [511:0] e2r_flit,
   output logic         e2r_valid,
   input  logic         e2r_credit,
@@ -63,7 +62,6 @@ module d2d_engine #(
   assign stat_cluster_drops = {4'hC, 2'b00, eng_index, 4'd8, 4'h5};
 
   assign clu_in_room = clu_in_tready ? 8'hFF : 8'h00;
-  assign clu_out_tlast = 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
