@@ -541,7 +541,8 @@ SLVERR (2), and a read returns zero there.
      - go-back-N replays started (by NAK, NAK not-ready or timer)
    * - 4
      - TIMEOUTS
-     - retransmit timer expiries
+     - retransmit timer expiries, including one that finds a replay of its
+       destination already requested (it starts no second replay)
    * - 5
      - LOST_FLITS
      - flits dropped from a window by a SYNC

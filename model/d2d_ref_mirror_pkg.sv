@@ -37,6 +37,7 @@ package d2d_ref_mirror_pkg;
     bit replay_active = 0;
     bit [9:0] replay_next = 0;
     bit nak_valid = 0;
+    bit nak_optional = 0;
     bit [9:0] nak_start = 0;
     int nak_earliest = 0;
     int nak_latest = 0;
@@ -53,8 +54,11 @@ package d2d_ref_mirror_pkg;
     bit [9:0] last_copy = 0;
     bit sync_known = 0;
     bit [9:0] sync_tag = 0;
-    bit delivered_since_sync = 0;
     ack_t owed[$];
+    ack_t may_send[$];
+    bit [9:0] old_last_ack = 0;
+    bit [9:0] old_expected = 0;
+    int sync_taken_cycle = -1000;
 
     // events the engine's counters must show
     int seq_drops = 0;
@@ -119,15 +123,16 @@ package d2d_ref_mirror_pkg;
       nak_valid = 0;
       no_new_until = 0;
       waiting_sync_ack = 1;
-      own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, '0, 1, epoch);
+      own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, next, 1, epoch);
       last_sync_cycle = -1;
       expected = 0;
       last_ack = seq_add(expected, -1);
       nak_sent = 0;
       copy_run = 0;
       sync_known = 0;
-      delivered_since_sync = 0;
+      sync_taken_cycle = -1000;
       owed.delete();
+      may_send.delete();
       owed.push_back(own_sync);
       seq_drops = 0;
       replays = 0;
@@ -176,7 +181,7 @@ package d2d_ref_mirror_pkg;
       if (sent[seq[4:0]] != flit)
         return $sformatf("%s: replay of seq %0d differs from the flit first sent", label(), seq);
       if (!(replay_active && seq == replay_next)) begin
-        if (nak_valid && seq == nak_start) begin
+        if (nak_valid && seq == nak_start && !(nak_optional && cycle > nak_latest)) begin
           if (cycle < nak_earliest)
             error = $sformatf("%s: replay from %0d starts %0d cycles before the back-off ends",
                               label(), seq, nak_earliest - cycle);
@@ -206,15 +211,8 @@ package d2d_ref_mirror_pkg;
       return error;
     endfunction
 
-    // the sequence number of a SYNC carries nothing
     function bit same_ack(ack_t expected_ack, ack_t ack);
-      ack_fields_t a = ack_fields(expected_ack);
-      ack_fields_t b = ack_fields(ack);
-      if (a.ack_type == TYPE_SYNC) begin
-        a.seq = b.seq;
-        a.crc = b.crc;
-      end
-      return a == b;
+      return expected_ack == ack;
     endfunction
 
     // an ack-class flit of this pair at the block's egress pins
@@ -224,6 +222,16 @@ package d2d_ref_mirror_pkg;
         return $sformatf("%s: %s leaves with a bad crc", label(), ack_text(ack));
       if (f.reserved != 0 || f.ack_type > TYPE_SYNC_ACK)
         return $sformatf("%s: malformed ack-class flit %h", label(), ack);
+      // ack-class flits that a new SYNC cleared while the engine may already have sent them
+      foreach (may_send[i]) begin
+        if (same_ack(may_send[i], ack) && cycle <= sync_taken_cycle + 16) begin
+          may_send.delete(i);
+          return "";
+        end
+      end
+      if (f.ack_type == TYPE_ACK && cycle <= sync_taken_cycle + 16 &&
+          seq_between(f.seq, old_last_ack, seq_add(old_expected, -1)))
+        return "";
       foreach (owed[i]) begin
         if (same_ack(owed[i], ack)) begin
           owed.delete(i);
@@ -289,9 +297,13 @@ package d2d_ref_mirror_pkg;
       header_t header = flit_header(flit);
       int delta = seq_distance(header.seq, expected);
       good_arrivals++;
+      // after its own reset the engine takes no data from a source before a SYNC from it
+      if (!sync_known) begin
+        seq_drops++;
+        return;
+      end
       if (delta == 0) begin
         expected = seq_add(expected, 1);
-        delivered_since_sync = 1;
         nak_sent = 0;
         copy_run = 0;
         return;
@@ -331,7 +343,9 @@ package d2d_ref_mirror_pkg;
             remember_base(cycle);
             base = f.seq;
             last_progress = cycle;
-            nak_valid = f.seq != next;
+            // a NAK of the next number replays only a flit that the engine has already picked
+            nak_valid = 1;
+            nak_optional = f.seq == next;
             nak_start = f.seq;
             nak_earliest = cycle + (wait_cycles == 0 ? 0 : wait_cycles - tick_cycles - 8);
             nak_latest = cycle + wait_cycles + tick_cycles + 48;
@@ -344,15 +358,29 @@ package d2d_ref_mirror_pkg;
             bad_acks++;
         end
         TYPE_SYNC: begin
-          bit is_new = !sync_known || f.tag != sync_tag || delivered_since_sync;
+          bit is_new = !sync_known || f.tag != sync_tag;
           if (is_new) begin
-            expected = seq_add(expected, 512);
+            old_last_ack = last_ack;
+            old_expected = expected;
+            sync_taken_cycle = cycle;
+            if (!sync_known && !f.reset_flag)
+              expected = seq_add(f.seq, 512);
+            else
+              expected = seq_add(expected, 512);
             last_ack = seq_add(expected, -1);
             sync_known = 1;
             sync_tag = f.tag;
-            delivered_since_sync = 0;
             copy_run = 0;
             nak_sent = 0;
+            // the pending ACK and NAK of this source are cleared
+            for (int i = owed.size() - 1; i >= 0; i--) begin
+              ack_fields_t o = ack_fields(owed[i]);
+              if (o.ack_type == TYPE_ACK || o.ack_type == TYPE_NAK ||
+                  o.ack_type == TYPE_NAK_NOT_READY) begin
+                may_send.push_back(owed[i]);
+                owed.delete(i);
+              end
+            end
           end
           owed.push_back(make_ack(peer_id, block_id, engine, TYPE_SYNC_ACK, expected, 0, f.tag));
           if (is_new && f.reset_flag && !waiting_sync_ack) begin
@@ -361,7 +389,7 @@ package d2d_ref_mirror_pkg;
             replay_active = 0;
             nak_valid = 0;
             waiting_sync_ack = 1;
-            own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, '0, 0, epoch);
+            own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, next, 0, epoch);
             last_sync_cycle = -1;
             owed.push_back(own_sync);
             if (delivery != null)

@@ -32,6 +32,7 @@ package d2d_ref_peer_pkg;
     int backoff_left = 0;
     bit [9:0] backoff_seq = 0;
     bit sync_wait = 0;
+    bit sync_flag = 0;
     int sync_timer = 0;
     int payload_count = 0;
 
@@ -46,7 +47,10 @@ package d2d_ref_peer_pkg;
     bit [9:0] last_copy = 0;
     bit sync_known = 0;
     bit [9:0] sync_tag = 0;
-    bit delivered_since_sync = 0;
+    bit left_reset = 0;
+    int seq_drops = 0;
+    int repeated_syncs = 0;
+    int arrived_at_repeat = 0;
 
     ack_t acks[$];
     int ack_due[$];
@@ -103,7 +107,7 @@ package d2d_ref_peer_pkg;
       if (sync_wait) begin
         sync_timer++;
         if (sync_timer >= retx_time) begin
-          queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, '0, 0, epoch));
+          queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, next, sync_flag, epoch));
           sync_timer = 0;
         end
       end else if (outstanding() > 0 && backoff_left == 0) begin
@@ -170,6 +174,11 @@ package d2d_ref_peer_pkg;
       int delta;
       if (!flit_crc_good(flit))
         return "";
+      // after its own reset the peer takes no data before a SYNC from the block
+      if (left_reset && !sync_known) begin
+        seq_drops++;
+        return "";
+      end
       delta = seq_distance(header.seq, expected);
       if (delta == 0) begin
         string error;
@@ -183,7 +192,6 @@ package d2d_ref_peer_pkg;
         end
         error = from_block.arrive(flit);
         expected = seq_add(expected, 1);
-        delivered_since_sync = 1;
         nak_sent = 0;
         not_ready_sent = 0;
         copy_run = 0;
@@ -208,12 +216,14 @@ package d2d_ref_peer_pkg;
       return "";
     endfunction
 
-    function void restart_numbering();
+    function void restart_numbering(bit reset_flag);
       base = next;
       replaying = 0;
       backoff_left = 0;
       sync_wait = 1;
+      sync_flag = reset_flag;
       sync_timer = 0;
+      queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, next, reset_flag, epoch));
     endfunction
 
     // an ack-class flit from the block reached this peer
@@ -245,24 +255,29 @@ package d2d_ref_peer_pkg;
           end
         end
         TYPE_SYNC: begin
-          bit is_new = !sync_known || f.tag != sync_tag || delivered_since_sync;
+          bit is_new = !sync_known || f.tag != sync_tag;
           if (is_new) begin
-            expected = seq_add(expected, 512);
+            if (left_reset && !sync_known && !f.reset_flag)
+              expected = seq_add(f.seq, 512);
+            else
+              expected = seq_add(expected, 512);
             sync_known = 1;
             sync_tag = f.tag;
-            delivered_since_sync = 0;
             copy_run = 0;
             nak_sent = 0;
             not_ready_sent = 0;
             since_ack = 0;
             ack_owed = 0;
           end
+          if (!is_new) begin
+            repeated_syncs++;
+            arrived_at_repeat = from_block.arrived;
+          end
           queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC_ACK, expected, 0, f.tag));
           if (is_new && f.reset_flag && !sync_wait) begin
             lost_flits += outstanding();
             to_block.new_session();
-            restart_numbering();
-            queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, '0, 0, epoch));
+            restart_numbering(0);
           end
         end
         TYPE_SYNC_ACK: begin
@@ -284,6 +299,7 @@ package d2d_ref_peer_pkg;
       next = 0;
       expected = 0;
       sync_known = 0;
+      left_reset = 1;
       since_ack = 0;
       ack_owed = 0;
       nak_sent = 0;
@@ -292,8 +308,7 @@ package d2d_ref_peer_pkg;
       acks.delete();
       ack_due.delete();
       to_block.new_session();
-      restart_numbering();
-      queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, '0, 1, epoch));
+      restart_numbering(1);
     endfunction
 
   endclass

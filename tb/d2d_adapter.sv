@@ -100,11 +100,18 @@ module d2d_adapter #(
       data_credits_owed = ADAPTER_DATA_PLACES - receive_data.size();
       ack_credits_owed = ADAPTER_ACK_PLACES - receive_ack.size();
     end
+    // flits held for a port whose up is low are dropped, so none outlives a core reset
     if (!up) begin
       data_credits = 0;
       ack_credits = 0;
       data_credits_owed = 0;
       ack_credits_owed = 0;
+      link_in_data.delete();
+      link_in_ack.delete();
+      send_data.delete();
+      send_ack.delete();
+      held_dropped[PORT] += held_acks[PORT].size();
+      held_acks[PORT].delete();
     end
     up_before <= up;
 
@@ -232,7 +239,12 @@ module d2d_adapter #(
         gap_left = inject_gap[PORT];
       end
     end
-    if (link_in_ack.size() + send_ack.size() < latency_to_block_ack[PORT] + 3) begin
+    if (release_held[PORT] && held_acks[PORT].size() > 0) begin
+      timed_ack_t item;
+      item.ack = held_acks[PORT].pop_front();
+      item.due = cycle;
+      link_in_ack.push_back(item);
+    end else if (link_in_ack.size() + send_ack.size() < latency_to_block_ack[PORT] + 3) begin
       timed_ack_t item;
       if (next_ack_to_block(PORT, item.ack)) begin
         item.due = cycle + latency_to_block_ack[PORT];

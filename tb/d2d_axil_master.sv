@@ -34,8 +34,11 @@ module d2d_axil_master (
   int read_accept_edge;
   int control_edge;
   int reset_edges;
+  int release_edges;
+  bit reset_taken;
+  bit in_reset;
   logic phase_before;
-  int reset_cycles;
+  bit phase_known;
 
   logic [11:0] next_awaddr;
   logic next_awvalid;
@@ -54,8 +57,11 @@ module d2d_axil_master (
     read_accept_edge = -1;
     control_edge = 0;
     reset_edges = 0;
+    release_edges = 0;
+    reset_taken = 0;
+    in_reset = 0;
     phase_before = 0;
-    reset_cycles = 0;
+    phase_known = 0;
     awaddr = '0;
     awvalid = 0;
     wdata = '0;
@@ -85,21 +91,30 @@ module d2d_axil_master (
     axil_responses.push_back(response);
   endfunction
 
-  // the divider runs through both resets; only a control reset may move its phase
-  always @(posedge clk) if (checks_on) begin
-    reset_cycles = control_reset_pin ? reset_cycles + 1 : 0;
-    if (ctl_phase === phase_before && !(reset_cycles > 0 && reset_cycles < 6))
+  // the divider runs through both resets; only the first control reset, before the checks
+  // start, may set its phase
+  always @(posedge clk) begin
+    if (checks_on && phase_known && ctl_phase === phase_before)
       fail($sformatf("ctl_phase is %b in two cycles in a row", ctl_phase));
     phase_before = ctl_phase;
+    phase_known = checks_on;
   end
 
   // only edges that end a ctl_phase cycle are edges of the control clock
   always @(posedge clk) begin
     if (checks_on && ctl_phase === 1'b1) begin
       control_edge++;
+      // the control domain is in reset from the second control edge after ctl_rst_n falls
+      // to the second after it rises; its outputs show it from the edge after that
       reset_edges = control_reset_pin ? reset_edges + 1 : 0;
-      if (reset_edges > 0 && (awready === 1'b1 || wready === 1'b1 || arready === 1'b1 ||
-                              bvalid === 1'b1 || rvalid === 1'b1))
+      release_edges = control_reset_pin ? 0 : release_edges + 1;
+      if (reset_edges >= 2)
+        reset_taken = 1;
+      in_reset = reset_edges >= 3 || (!control_reset_pin && reset_taken && release_edges <= 2);
+      if (!control_reset_pin && release_edges > 2)
+        reset_taken = 0;
+      if (in_reset && (awready === 1'b1 || wready === 1'b1 || arready === 1'b1 ||
+                       bvalid === 1'b1 || rvalid === 1'b1))
         fail("the AXI4-Lite port responds during a control reset");
 
       // handshakes on this edge
@@ -114,7 +129,8 @@ module d2d_axil_master (
       if (write_busy && address_done && data_done && write_accept_edge < 0)
         write_accept_edge = control_edge;
 
-      // a transfer taken during a control reset is lost: answer it here as a decode error
+      // a transfer taken before the control reset takes effect is lost without a response;
+      // it is answered here as a decode error, which fails the access that started it
       if (control_reset_pin && write_busy && address_done && data_done) begin
         lose(1, write_request.address);
         write_busy = 0;
@@ -163,8 +179,10 @@ module d2d_axil_master (
       if (write_busy && write_request.order == ORDER_ADDRESS_FIRST && address_done && !data_done)
         next_wvalid = 1;
 
-      // next requests, launched on this edge
-      for (int i = 0; i < 2 && axil_requests.size() > 0; i++) begin
+      // next requests, launched on this edge but not in the two control cycles after
+      // ctl_rst_n falls
+      for (int i = 0; i < 2 && axil_requests.size() > 0 &&
+                      !(control_reset_pin && reset_edges <= 2); i++) begin
         axil_request_t request;
         request = axil_requests[0];
         if (request.write && !write_busy) begin

@@ -29,6 +29,7 @@ package d2d_scoreboard_pkg;
     int skip;
     int count;
     bit corrupt;
+    bit hold;
   } fault_t;
 
   localparam int ORDER_TOGETHER = 0;
@@ -79,6 +80,11 @@ package d2d_scoreboard_pkg;
 
   fault_t faults[$];
 
+  // ack-class flits held back on the link towards the block until released
+  ack_t held_acks[NUM_PORTS][$];
+  bit release_held[NUM_PORTS];
+  int held_dropped[NUM_PORTS];
+
   axil_request_t axil_requests[$];
   axil_response_t axil_responses[$];
 
@@ -108,6 +114,9 @@ package d2d_scoreboard_pkg;
   int cluster_drops[NUM_ENGINES];
   int route_drops[NUM_PORTS];
   int delivered[NUM_ENGINES];
+  // timer expiries that may start no replay of their own: an expiry while an earlier replay
+  // of the same window waits for the stamp stages to drain
+  int timeout_slack[NUM_ENGINES];
 
   // activity counts for throughput windows
   int count_cluster_in[NUM_ENGINES];
@@ -139,6 +148,9 @@ package d2d_scoreboard_pkg;
     for (int p = 0; p < NUM_PORTS; p++) begin
       inject_data[p].delete();
       inject_ack[p].delete();
+      held_acks[p].delete();
+      release_held[p] = 0;
+      held_dropped[p] = 0;
       transit_data[p].delete();
       transit_ack[p].delete();
       inject_gap[p] = 0;
@@ -173,6 +185,7 @@ package d2d_scoreboard_pkg;
       ack_crc_errors[k] = 0;
       cluster_drops[k] = 0;
       delivered[k] = 0;
+      timeout_slack[k] = 0;
       count_cluster_in[k] = 0;
       count_cluster_out[k] = 0;
       probe_beat_cycle[k] = 0;
@@ -234,7 +247,7 @@ package d2d_scoreboard_pkg;
       faults[i].count--;
       if (faults[i].count == 0)
         faults.delete(i);
-      return f.corrupt ? 2 : 1;
+      return f.hold ? 3 : f.corrupt ? 2 : 1;
     end
     return 0;
   endfunction
@@ -266,7 +279,9 @@ package d2d_scoreboard_pkg;
     int action = fault_action(port, to_block, 1, f.source, f.destination, f.ack_type, f.seq);
     if (action == 2)
       ack = corrupt_ack(ack);
-    return action == 1;
+    if (action == 3)
+      held_acks[port].push_back(ack);
+    return action == 1 || action == 3;
   endfunction
 
   // the link towards the block asks the peers behind this port for one data flit
@@ -502,7 +517,7 @@ package d2d_scoreboard_pkg;
 
   function automatic void add_fault(int port, bit to_block, bit ack_lane, int source,
                                     int destination, int ack_type, int seq, int count,
-                                    bit corrupt, int skip = 0);
+                                    bit corrupt, int skip = 0, bit hold = 0);
     fault_t f;
     f.port = port;
     f.to_block = to_block;
@@ -514,6 +529,7 @@ package d2d_scoreboard_pkg;
     f.count = count;
     f.corrupt = corrupt;
     f.skip = skip;
+    f.hold = hold;
     faults.push_back(f);
   endfunction
 

@@ -37,9 +37,13 @@ module d2d_sequencer (
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
 
-  // edges from a beat at the cluster pins to its injection pick: the cluster input register,
-  // the queue write, and the pick itself, counted as the ack return's pick edge is counted
-  localparam int CLUSTER_INPUT_STAGES = 3;
+  // stated depths: injection pick to egress pins, and a beat taken at an idle engine to the
+  // egress pins
+  localparam int PICK_TO_EGRESS = 7;
+  localparam int BEAT_TO_EGRESS = 9;
+
+  // shortest core reset that keeps the flit lifetime rule
+  localparam int CORE_RESET_CYCLES = 4096;
 
   string test;
   int watchdog_cycles;
@@ -64,8 +68,8 @@ module d2d_sequencer (
 
   initial begin
     clear_bench_state();
-    rst_n = 0;
-    ctl_rst_n = 0;
+    rst_n = 1;
+    ctl_rst_n = 1;
     chiplet_id = own_id;
     epoch = 0;
     foreach (skip_counter[i])
@@ -185,6 +189,7 @@ module d2d_sequencer (
       ack_crc_errors[k] = 0;
       cluster_drops[k] = 0;
       delivered[k] = 0;
+      timeout_slack[k] = 0;
     end
     for (int p = 0; p < NUM_PORTS; p++)
       route_drops[p] = 0;
@@ -221,6 +226,12 @@ module d2d_sequencer (
     control_reset_pin = 1;
     epoch = 1;
     block_state_lost();
+    // the divider takes its phase from the first assertion of ctl_rst_n, after three cycles
+    // of clk with ctl_rst_n high
+    repeat (4) @(posedge clk);
+    #0.1;
+    rst_n = 0;
+    ctl_rst_n = 0;
     repeat (8) @(posedge clk);
     checks_on = 1;
     #0.2;
@@ -360,6 +371,12 @@ module d2d_sequencer (
           continue;
         if (skip_counter[i])
           continue;
+        if (i == COUNTER_TIMEOUTS && timeout_slack[k] > 0) begin
+          if (value[i] < 32'(expected[i]) || value[i] > 32'(expected[i] + timeout_slack[k]))
+            fail($sformatf("engine %0d TIMEOUTS reads %0d, the bench caused %0d to %0d", k,
+                           value[i], expected[i], expected[i] + timeout_slack[k]));
+          continue;
+        end
         if (value[i] !== 32'(16'(expected[i])))
           fail($sformatf("engine %0d counter %0d reads %0d, the bench caused %0d", k, i, value[i],
                          expected[i]));
@@ -448,6 +465,28 @@ module d2d_sequencer (
 
   function automatic real to_ns(realtime value);
     return value / 1ns;
+  endfunction
+
+  task automatic wait_delivered(d2d_ref_stream stream, int count, int limit);
+    int waited = 0;
+    while (stream.arrived < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d of %0d flits delivered after %0d cycles", stream.name,
+                       stream.arrived, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void clear_link_latency();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      latency_to_block_data[p] = 0;
+      latency_to_block_ack[p] = 0;
+      latency_from_block_data[p] = 0;
+      latency_from_block_ack[p] = 0;
+    end
   endfunction
 
   // workload: full load with every stream at one flit per cycle, then an idle window
@@ -599,6 +638,7 @@ module d2d_sequencer (
   // ack return: one destination's window filled under a long timeout, then one ack
   task automatic test_ack_return();
     int largest = 0;
+    int beat_to_egress = 0;
     set_registers(0, 4, 16, 4095, 64);
     for (int port = 0; port < NUM_PORTS; port++) begin
       int engine = port;
@@ -607,12 +647,16 @@ module d2d_sequencer (
       d2d_ref_mirror mirror = mirrors[index][engine];
       d2d_ref_peer peer = peers[index][engine];
 
-      // depth from the injection pick to the egress pins, on an idle engine
+      // depth from a beat to the egress pins, on an idle engine
       first = probe_new_flit_cycle[engine][index];
       send_beats(engine, index, 1);
       wait_new_flit(engine, index, first, 200, egress_at);
       beat_at = probe_beat_cycle[engine];
-      depth = egress_at - beat_at - CLUSTER_INPUT_STAGES;
+      beat_to_egress = egress_at - beat_at;
+      if (beat_to_egress != BEAT_TO_EGRESS)
+        fail($sformatf("port %s engine %0d: a beat at an idle engine reaches the egress pins %0d edges after it was taken, the plan states %0d",
+                       port_name(port), engine, beat_to_egress, BEAT_TO_EGRESS));
+      depth = PICK_TO_EGRESS;
       wait_quiet(2000);
 
       // fill the window and hold the acks
@@ -628,13 +672,14 @@ module d2d_sequencer (
       peer.send_ack_now(TYPE_ACK, mirror.base);
       wait_new_flit(engine, index, first, 200, held_at);
       ack_at = probe_ack_in_cycle[port];
-      $display("port %s engine %0d: ack at cycle %0d, held-back flit at %0d, depth %0d, ack return %0d",
-               port_name(port), engine, ack_at, held_at, depth, held_at - ack_at - depth);
+      $display("port %s engine %0d: beat to egress %0d edges; ack at cycle %0d, held-back flit at %0d, ack return %0d",
+               port_name(port), engine, beat_to_egress, ack_at, held_at, held_at - ack_at - depth);
       if (held_at - ack_at - depth > largest)
         largest = held_at - ack_at - depth;
       peer.hold_acks = 0;
       wait_quiet(3000);
     end
+    $display("FIGURE beat_to_egress_cycles %0d", beat_to_egress);
     $display("FIGURE ack_return_cycles %0d", largest);
     if (largest > 9)
       fail($sformatf("ack return %0d cycles exceeds 9", largest));
@@ -746,6 +791,53 @@ module d2d_sequencer (
     send_beats(0, 2, 4);
     send_beats(3, 5, 4);
     wait_quiet(2000);
+    nak_while_stamping();
+  endtask
+
+  // a NAK of a flit's own number checked around its injection pick: checked after the pick
+  // it replays the flit, checked no later than the pick it replays nothing
+  task automatic nak_while_stamping();
+    int engine = 2;
+    int port = PORT_S;
+    int index = dest_behind(port);
+    int offsets[4] = '{-1, 0, 3, -6};
+    d2d_ref_mirror mirror = mirrors[index][engine];
+    d2d_ref_peer peer = peers[index][engine];
+    foreach (offsets[i]) begin
+      int beat_step = 8;
+      int nak_step = beat_step - 1 + offsets[i];
+      int replays_before = mirror.replays;
+      int delivered_before = peer.from_block.arrived;
+      int beat_at, nak_at, replayed;
+      bit [9:0] seq = mirror.next;
+      // the beat is taken on the edge after the step that asks for it, and a NAK pushed
+      // after a falling edge is at the ingress pins on the second edge after it
+      for (int step = 0; step < beat_step + 12; step++) begin
+        @(posedge clk);
+        if (step == beat_step)
+          send_beats(engine, index, 1);
+        @(negedge clk);
+        if (step == nak_step)
+          inject_ack[port].push_back(make_ack(own_id, destination_id(own_id, index), 2'(engine),
+                                              TYPE_NAK, seq));
+      end
+      beat_at = probe_beat_cycle[engine];
+      nak_at = probe_ack_in_cycle[port];
+      wait_quiet(3000);
+      replayed = mirror.replays - replays_before;
+      $display("nak while stamping: NAK(%0d) at the pins %0d edges after the beat, %0d replays",
+               seq, nak_at - beat_at, replayed);
+      if (peer.from_block.arrived != delivered_before + 1)
+        fail($sformatf("%s: %0d flits delivered for one beat", peer.from_block.name,
+                       peer.from_block.arrived - delivered_before));
+      // the ack check is 4 edges after the ack pins, the pick 2 edges after the beat
+      if (nak_at - beat_at + 4 > 2 && replayed != 1)
+        fail($sformatf("%s: NAK(%0d) checked %0d edges after the pick of its flit replays %0d flits, not 1",
+                       mirror.label(), seq, nak_at - beat_at + 2, replayed));
+      if (nak_at - beat_at + 4 <= 2 && replayed != 0)
+        fail($sformatf("%s: NAK(%0d) checked before the pick of its flit replays %0d flits",
+                       mirror.label(), seq, replayed));
+    end
   endtask
 
   // time from a flit at the ingress pins to the block's ack at the egress pins
@@ -826,6 +918,32 @@ module d2d_sequencer (
     wait_quiet(4000);
     if (peers[d][0].replays == 0)
       fail("the peer's short timeout caused no replay");
+    timeout_while_stamping();
+  endtask
+
+  // the shortest retransmit time with one flit at a time: the timer fires while the flit is
+  // still in the stamp stages, and each replay must carry the flit as first sent
+  task automatic timeout_while_stamping();
+    int engine = 1;
+    int index = dest_behind(PORT_E, 1);
+    d2d_ref_mirror mirror = mirrors[index][engine];
+    int timeouts_start = mirror.timeouts;
+    set_registers(0, 4, 16, 1, 64);
+    for (int i = 0; i < 6; i++) begin
+      int timeouts_before = mirror.timeouts;
+      int delivered_before = peers[index][engine].from_block.arrived;
+      send_beats(engine, index, 1);
+      wait_quiet(3000);
+      if (mirror.timeouts == timeouts_before)
+        fail($sformatf("%s: no timeout replay with RETX_TIME 1", mirror.label()));
+      if (peers[index][engine].from_block.arrived != delivered_before + 1)
+        fail($sformatf("%s: %0d flits delivered for one beat", peers[index][engine].from_block.name,
+                       peers[index][engine].from_block.arrived - delivered_before));
+    end
+    $display("timeout while stamping: %0d timeout replays for 6 flits",
+             mirror.timeouts - timeouts_start);
+    timeout_slack[engine] += mirror.timeouts - timeouts_start;
+    set_registers(0, 4, 16, 128, 64);
   endtask
 
   // DR-01: a cluster stalls longer than the retransmit time while transit runs
@@ -1053,7 +1171,7 @@ module d2d_sequencer (
     int lost_peer = 0, lost_to_block = 0, lost_from_block = 0;
     start_all_traffic(1 << 30);
     repeat (900) @(posedge clk);
-    core_reset(12);
+    core_reset(CORE_RESET_CYCLES);
     foreach (peers[d, k]) begin
       arrived_to_block[d][k] = peers[d][k].to_block.arrived;
       arrived_from_block[d][k] = peers[d][k].from_block.arrived;
@@ -1079,6 +1197,78 @@ module d2d_sequencer (
     end
     $display("core reset: peers dropped %0d flits from their windows; %0d flits to the block and %0d from it were lost",
              lost_peer, lost_to_block, lost_from_block);
+    receiver_reset();
+  endtask
+
+  // receiver_reset_with_copies: four flits numbered from 0 whose acks are lost, so that the
+  // peer's copies reach the block after its reset and before the peer's SYNC.
+  // receiver_reset_sync_overtakes_copy: a copy of a flit numbered 512, held in the link while
+  // the block is reset and released after the peer's SYNC has been answered.
+  // either would be delivered a second time under a start of expected + 512.
+  task automatic receiver_reset();
+    int copies_port = PORT_E;
+    int copies_engine = 1;
+    int copies_index = dest_behind(copies_port);
+    int held_port = PORT_S;
+    int held_engine = 2;
+    int held_index = dest_behind(held_port);
+    d2d_ref_peer copies_peer = peers[copies_index][copies_engine];
+    d2d_ref_peer held_peer = peers[held_index][held_engine];
+    d2d_ref_mirror copies_mirror = mirrors[copies_index][copies_engine];
+    d2d_ref_mirror held_mirror = mirrors[held_index][held_engine];
+    flit_t held_copy;
+    bit [9:0] held_seq = 10'd512;
+    bit [31:0] seq_drops_before, seq_drops_after;
+    int arrived_before;
+
+    // the peers' numbers reach 0 and 512
+    copies_peer.flits_to_send = seq_distance(10'd0, copies_peer.next);
+    held_peer.flits_to_send = seq_distance(held_seq, held_peer.next);
+    wait_quiet(6000);
+    if (copies_peer.next != 0 || held_peer.next != held_seq)
+      fail($sformatf("peers number from %0d and %0d, not 0 and %0d", copies_peer.next,
+                     held_peer.next, held_seq));
+
+    // copies: the block's acks to the peer are lost and its SYNC is slow
+    copies_peer.retx_time = 40;
+    add_fault(copies_port, 0, 1, own_id, destination_id(own_id, copies_index), TYPE_ACK, ANY,
+              1 << 30, 0);
+    latency_from_block_ack[copies_port] = 200;
+    copies_peer.flits_to_send = 4;
+
+    // held copy: one flit, delivered and acknowledged
+    held_peer.flits_to_send = 1;
+    wait_delivered(held_peer.to_block, held_peer.to_block.arrived + 1, 400);
+    held_copy = held_peer.window[held_seq[4:0]];
+    repeat (150) @(posedge clk);
+    if (copies_peer.replays == 0)
+      fail("the peer sent no copies before the block's reset");
+
+    core_reset(CORE_RESET_CYCLES);
+    faults.delete();
+    wait_synced(3000);
+    if (copies_mirror.seq_drops == 0)
+      fail($sformatf("%s: no copy reached the block between its reset and the peer's SYNC",
+                     copies_mirror.label()));
+    copies_peer.retx_time = 2000;
+    clear_link_latency();
+
+    // the held copy after the SYNC exchange: out of window, dropped and counted
+    reg_read(counter_address(held_engine, COUNTER_SEQ_DROPS), seq_drops_before);
+    inject_data[held_port].push_back(held_copy);
+    wait_quiet(2000);
+    reg_read(counter_address(held_engine, COUNTER_SEQ_DROPS), seq_drops_after);
+    if (seq_drops_after != seq_drops_before + 1)
+      fail($sformatf("%s: SEQ_DROPS goes from %0d to %0d for a copy from before the reset",
+                     held_mirror.label(), seq_drops_before, seq_drops_after));
+
+    // traffic resumes on both pairs
+    arrived_before = copies_peer.to_block.arrived;
+    copies_peer.flits_to_send = 4;
+    held_peer.flits_to_send = 4;
+    wait_quiet(3000);
+    if (copies_peer.to_block.arrived != arrived_before + 4)
+      fail($sformatf("%s: traffic did not resume after the reset", copies_peer.to_block.name));
   endtask
 
   // DR-08 and DR-09: control reset alone in mid-traffic
@@ -1290,7 +1480,7 @@ module d2d_sequencer (
               ANY, 1, 0);
     start_all_traffic(1 << 30);
     repeat (900) @(posedge clk);
-    core_reset(10);
+    core_reset(CORE_RESET_CYCLES);
     wait_synced(3000);
     repeat (300) @(posedge clk);
     stop_all_traffic();
@@ -1298,6 +1488,84 @@ module d2d_sequencer (
     latency_from_block_data[PORT_W] = 0;
     if (faults.size() > 0)
       fail("a planned SYNC or SYNC-ACK loss never happened");
+    sync_overtaken_by_data();
+    stale_sync_after_reset();
+  endtask
+
+  // the block's answer to a peer's reset is slow, so its timer repeats the SYNC, and the
+  // repeat reaches the peer after the first data flits; it is not new by its tag
+  task automatic sync_overtaken_by_data();
+    int port = PORT_N;
+    int engine = 3;
+    int index = dest_behind(port);
+    d2d_ref_peer peer = peers[index][engine];
+    d2d_ref_mirror mirror = mirrors[index][engine];
+    int arrived_before = peer.from_block.arrived;
+    int repeats_before = peer.repeated_syncs;
+    int bad_acks_before = mirror.bad_acks;
+    set_registers(0, 4, 16, 40, 64);
+    latency_from_block_ack[port] = 120;
+    peer.reset(10'(peer.epoch + 1));
+    // beats that the engine picks before it takes the SYNC keep their old numbers
+    while (!mirror.waiting_sync_ack)
+      @(posedge clk);
+    repeat (16) @(posedge clk);
+    send_beats(engine, index, 8);
+    wait_quiet(4000);
+    if (peer.repeated_syncs == repeats_before)
+      fail($sformatf("%s: the block's SYNC was not repeated", mirror.label()));
+    else if (peer.arrived_at_repeat == arrived_before)
+      fail($sformatf("%s: the repeated SYNC arrived before the first data flits", mirror.label()));
+    if (mirror.bad_acks == bad_acks_before)
+      fail($sformatf("%s: the answer to the repeated SYNC did not reach the block", mirror.label()));
+    send_beats(engine, index, 8);
+    wait_quiet(3000);
+    if (peer.from_block.arrived != arrived_before + 16)
+      fail($sformatf("%s: %0d of 16 flits delivered after the repeated SYNC", peer.from_block.name,
+                     peer.from_block.arrived - arrived_before));
+    clear_link_latency();
+    set_registers(0, 4, 16, 128, 64);
+  endtask
+
+  // a peer's repeated SYNC held in the link, the block reset after it delivered a flit of the
+  // new session, then the SYNC released: the link drops what it holds for a port that is down
+  task automatic stale_sync_after_reset();
+    int port = PORT_W;
+    int engine = 0;
+    int index = dest_behind(port);
+    bit [3:0] id = destination_id(own_id, index);
+    d2d_ref_peer peer = peers[index][engine];
+    d2d_ref_mirror mirror = mirrors[index][engine];
+    int arrived_before = peer.to_block.arrived;
+    peer.retx_time = 30;
+    latency_from_block_ack[port] = 40;
+    add_fault(port, 1, 1, id, own_id, TYPE_SYNC, ANY, 1, 0, 1, 1);
+    peer.reset(10'(peer.epoch + 1));
+    wait_synced(2000);
+    if (held_acks[port].size() != 1)
+      fail($sformatf("%s: the peer's second SYNC was not held", mirror.label()));
+
+    // a flit of the new session, delivered; the block's acks are lost so that copies follow
+    add_fault(port, 0, 1, own_id, id, TYPE_ACK, ANY, 1 << 30, 0);
+    peer.flits_to_send = 1;
+    wait_delivered(peer.to_block, arrived_before + 1, 400);
+    repeat (100) @(posedge clk);
+    core_reset(CORE_RESET_CYCLES);
+    faults.delete();
+    release_held[port] = 1;
+    if (held_dropped[port] != 1)
+      fail("the link kept a SYNC across the block's core reset");
+    wait_synced(3000);
+    release_held[port] = 0;
+    peer.retx_time = 2000;
+    clear_link_latency();
+
+    // traffic resumes, each flit delivered once
+    arrived_before = peer.to_block.arrived;
+    peer.flits_to_send = 4;
+    wait_quiet(3000);
+    if (peer.to_block.arrived != arrived_before + 4)
+      fail($sformatf("%s: traffic did not resume after the reset", peer.to_block.name));
   endtask
 
   // watchdog
