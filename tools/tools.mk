@@ -1,4 +1,5 @@
 GATESYN ?= gatesyn
+PNR_EXE ?= laypnr
 SYNTH_LEVELS := d2d_engine d2d_router d2d_top
 
 # the RTL files of a level, as its design file lists them
