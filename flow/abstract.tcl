@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set view_corner $::env(ABSTRACT_CORNER)
+set kit_corner [dict get {slow SS typical TT fast FF} $view_corner]
+set abstract_dir $layout_dir/abstract
+file mkdir $abstract_dir
+
+read_libraries $kit_corner
+read_db $layout_dir/place.odb
+
+# view constraints
+# write_timing_model counts the clock port's driving cell into every arc, so the
+# views are timed from a copy of the constraints without set_driving_cell.
+set in [open $::env(LAYOUT_SDC)]
+set text [read $in]
+close $in
+regsub -all {\\\n} $text " " text
+set view_sdc $abstract_dir/${level}_${view_corner}.sdc
+set out [open $view_sdc w]
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $out $line
+  }
+}
+close $out
+read_sdc $view_sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$view_corner $abstract_dir/${level}_$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+}

@@ -1,0 +1,172 @@
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
+set sram_lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+set macro_libs [dict create SS $sram_lib TT $sram_lib FF $sram_lib]
+set signal_layers M2-M6
+
+# floorplan
+# the band holds about 16,500 um2 of cells once the 30,500 flops are scan flops,
+# and 7,490 um2 of SRAM, at 55% of the core. the engine ports and the west and east
+# entries meet the middle of the long edges, and the north and south ports enter the
+# ends.
+source [file join $flow_dir die_plan.tcl]
+set die_width $router_width
+set die_height $router_height
+set core_margin {1.08 1.08}
+set tap_distance 25
+set macro_row_halo {1.08 1.08}
+
+# input buffer SRAMs
+# the north and south groups of eight stand at their ends, in two rows of four under
+# a strip of rows for the port registers. the west and east groups stand as stacks of
+# four along the long edges, above and below the middle of the band, where the
+# engine ports and the west and east entries arrive; the middle, about 140 um tall,
+# holds the crossbar, the allocators and the engine inputs. every pin edge (M4) faces
+# the logic or a gap wide enough for its wires to climb to M5 and M6: the west stacks
+# are mirrored (MY), and the end groups face their own centre.
+set sram_width 8.36
+set sram_height 28.0
+set sram_gap 5.4
+set sram_centre_gap 10.8
+set sram_end_band 12.15
+set sram_row_gap 1.08
+
+proc place_sram_column {names x y_top orientation} {
+  global sram_height sram_row_gap
+  set y [expr {$y_top - $sram_height}]
+  foreach name $names {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set y [expr {$y - $sram_height - $sram_row_gap}]
+  }
+}
+
+proc place_sram_end {port y_top} {
+  global die_width sram_width sram_gap sram_centre_gap
+  set srams [instances_of fakeregfile_64x64 [format {g_link\[%d\]} $port]]
+  set group_width [expr {4 * $sram_width + 2 * $sram_gap + $sram_centre_gap}]
+  set x [expr {($die_width - $group_width) / 2}]
+  foreach column {0 1 2 3} orientation {MY MY R0 R0} step [list $sram_gap $sram_centre_gap $sram_gap 0] {
+    place_sram_column [list [lindex $srams $column] [lindex $srams [expr {$column + 4}]]] \
+      $x $y_top $orientation
+    set x [expr {$x + $sram_width + $step}]
+  }
+}
+
+proc place_level_macros {} {
+  global die_width die_height core_margin sram_width sram_height sram_end_band sram_row_gap
+  place_sram_end 0 [expr {$die_height - $sram_end_band}]
+  place_sram_end 2 [expr {$sram_end_band + 2 * $sram_height + $sram_row_gap}]
+
+  set top [expr {$die_height - [lindex $core_margin 1]}]
+  set stack_height [expr {4 * $sram_height + 3 * $sram_row_gap}]
+  set bottom_top [expr {[lindex $core_margin 1] + $stack_height}]
+  set west_x [lindex $core_margin 0]
+  set east_x [expr {$die_width - [lindex $core_margin 0] - $sram_width}]
+  foreach {port x orientation} [list 3 $west_x MY 1 $east_x R0] {
+    set srams [instances_of fakeregfile_64x64 [format {g_link\[%d\]} $port]]
+    place_sram_column [lrange $srams 0 3] $x $top $orientation
+    place_sram_column [lrange $srams 4 7] $x $bottom_top $orientation
+  }
+}
+
+proc add_level_blockages {} {}
+
+# pins
+# the engine ports and the feedthrough lanes take the heights of the engines' own
+# pins, read from the engine floorplan and turned as the engine copies are placed,
+# so that each wire crosses the channel straight. the rest of each west and east
+# entry, the control ports and the clock sit at the height of the channel between
+# the engines.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set pin_min_tracks 1
+
+set engine_to_router {
+  e2r_flit in_flit e2r_valid in_valid e2r_credit in_credit
+  e2r_ack_valid in_ack_valid e2r_ack_credit in_ack_credit e2r_ack in_ack
+  r2e_flit out_flit r2e_valid out_valid r2e_ack_valid out_ack_valid r2e_ack out_ack
+}
+
+proc router_pin_name {engine name} {
+  if {[regexp {^ft_(i2r_out|r2e_in)\[(\d+)\]$} $name -> lane bit]} {
+    set side [expr {$engine % 2 == 0 ? "w" : "e"}]
+    set direction [expr {$lane eq "i2r_out" ? "rx" : "tx"}]
+    set offset [expr {$engine < 2 ? 0 : 256}]
+    return "d2d_${side}_${direction}_flit\[[expr {$bit + $offset}]\]"
+  }
+  regexp {^([a-z0-9_]+)(.*)$} $name -> base index
+  if {[dict exists $::engine_to_router $base]} {
+    return "eng${engine}_[dict get $::engine_to_router $base]$index"
+  }
+  return ""
+}
+
+proc place_level_pins {} {
+  global die_width engine_height channel
+  set in [open $::env(ENGINE_LAYOUT)/pins.tcl]
+  set lines [split [read $in] "\n"]
+  close $in
+  foreach engine {0 1 2 3} {
+    set x [expr {$engine % 2 == 0 ? 0 : $die_width}]
+    foreach line $lines {
+      if {![regexp {place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer engine_x engine_y]} {
+        continue
+      }
+      set router_name [router_pin_name $engine $name]
+      if {$router_name eq ""} {
+        continue
+      }
+      if {$engine < 2} {
+        set y [expr {$engine_height + $channel + $engine_y}]
+      } else {
+        set y [expr {$engine_height - $engine_y}]
+      }
+      place_pin -pin_name $router_name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+  }
+
+  set low [expr {$engine_height - 2}]
+  set high [expr {$engine_height + $channel + 2}]
+  set_io_pin_constraint -pin_names [get_ports {d2d_w_* clk rst_sync_n ctl_phase chiplet_id* stat_* scan_*}] \
+    -region left:$low-$high
+  set_io_pin_constraint -pin_names [get_ports d2d_e_*] -region right:$low-$high
+  set_io_pin_constraint -pin_names [get_ports d2d_n_*] -region top:2-[expr {$die_width - 2}]
+  set_io_pin_constraint -pin_names [get_ports d2d_s_*] -region bottom:2-[expr {$die_width - 2}]
+}
+
+# power grid
+# as in the engine. the SRAMs take M5 straps across their M4 supply pins.
+set supply_pin_layers {M6}
+set core_straps {
+  {M3 0.09 0.072 10.8 2.7}
+  {M4 0.12 0.072 10.8 2.7}
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.5}
+}
+set core_connects {
+  {-layers {M1 M2}}
+  {-layers {M2 M3}}
+  {-layers {M2 M5}}
+  {-layers {M3 M4}}
+  {-layers {M4 M5}}
+  {-layers {M5 M6}}
+}
+set macro_grids {
+  {name sram cells fakeregfile_64x64 halo {1.08 1.08 1.08 1.08}
+   straps {{M5 0.12 0.072 2.7 1.35}}
+   connects {{-layers {M4 M5}} {-layers {M5 M6}}}}
+}
+
+# placement
+set place_density 0.66
+set port_buffer BUFx2_ASAP7_75t_R
+set place_setup_margin 0
+set route_layer_adjustments {M2-M3 0.3 M4-M6 0.2}
+
+# scan
+set scan_chain_count 8
+set scan_port_offset 0
+set scan_order bands
+set scan_strip_height 2.16
+set scan_chain_end_exclude {}
+
+set picture_resolution 0.15

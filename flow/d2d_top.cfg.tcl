@@ -1,0 +1,191 @@
+set engine_abstract $::env(ENGINE_LAYOUT)/abstract
+set router_abstract $::env(ROUTER_LAYOUT)/abstract
+set macro_lefs [list $engine_abstract/d2d_engine.lef $router_abstract/d2d_router.lef]
+set macro_libs [dict create]
+foreach {kit_corner corner} {SS slow TT typical FF fast} {
+  dict set macro_libs $kit_corner [list $engine_abstract/d2d_engine_$corner.lib \
+    $router_abstract/d2d_router_$corner.lib]
+}
+set signal_layers M2-M7
+
+# floorplan
+# the partitions stand where the die plan puts them. the top's own cells (port
+# buffers, edge stations, the register block, the clock root and the reset
+# synchronizers) fill the strips along the die edges and the channels.
+source [file join $flow_dir die_plan.tcl]
+set die_width $chip_width
+set die_height $chip_height
+set core_margin {1.08 1.08}
+set tap_distance 25
+set macro_row_halo {1.08 1.08}
+
+proc place_level_macros {} {
+  foreach name [concat [instances_of d2d_engine] [instances_of d2d_router]] {
+    lassign [dict get $::partition_places $name] x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  }
+}
+
+proc add_level_blockages {} {}
+
+# pins
+# every wide bus pin faces the partition pin that it feeds: the feedthrough lanes of
+# the west and east ports take the heights of the engines' die-edge pins, the cluster
+# ports the places of the engines' own, and the north and south ports those of the
+# router's ends, each turned as its partition is placed. the rest of the west and
+# east ports, the register port, resets, straps and scan sit at the height of the
+# channel between the engines on the west and east edges; the clock enters the north
+# edge above the router.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_min_tracks 1
+
+proc read_pin_places {file} {
+  set in [open $file]
+  set places {}
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} {
+      lappend places [list $name $layer $x $y]
+    }
+  }
+  close $in
+  return $places
+}
+
+proc top_pin_name {instance name} {
+  if {[regexp {^ft_(i2r_in|r2e_out)\[(\d+)\]$} $name -> lane bit]} {
+    set side [expr {$instance in {u_eng0 u_eng2} ? "w" : "e"}]
+    set direction [expr {$lane eq "i2r_in" ? "rx" : "tx"}]
+    set offset [expr {$instance in {u_eng2 u_eng3} ? 256 : 0}]
+    return "d2d_${side}_${direction}_flit\[[expr {$bit + $offset}]\]"
+  }
+  if {[regexp {^clu_(.*)$} $name -> rest] && [regexp {^u_eng(\d)$} $instance -> engine]} {
+    return "clu${engine}_$rest"
+  }
+  if {$instance eq "u_router" && [regexp {^d2d_[ns]_} $name]} {
+    return $name
+  }
+  return ""
+}
+
+proc place_facing_pins {places instance} {
+  global die_width die_height engine_width engine_height router_width router_height
+  lassign [dict get $::partition_places $instance] origin_x origin_y orientation
+  set width [expr {$instance eq "u_router" ? $router_width : $engine_width}]
+  set height [expr {$instance eq "u_router" ? $router_height : $engine_height}]
+  foreach place $places {
+    lassign $place name layer x y
+    set top_name [top_pin_name $instance $name]
+    if {$top_name eq ""} {
+      continue
+    }
+    if {$orientation in {MY R180}} {
+      set x [expr {$width - $x}]
+    }
+    if {$orientation in {MX R180}} {
+      set y [expr {$height - $y}]
+    }
+    # the pin goes to the die edge that the partition pin faces
+    if {$x < 1} {
+      set x 0
+      set y [expr {$origin_y + $y}]
+    } elseif {$x > $width - 1} {
+      set x $die_width
+      set y [expr {$origin_y + $y}]
+    } elseif {$y < 1} {
+      set x [expr {$origin_x + $x}]
+      set y 0
+    } else {
+      set x [expr {$origin_x + $x}]
+      set y $die_height
+    }
+    place_pin -pin_name $top_name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+
+proc place_level_pins {} {
+  global die_width engine_height channel south_y north_y router_x router_width west_x engine_width \
+    chip_height
+  set engine_pins [read_pin_places $::env(ENGINE_LAYOUT)/pins.tcl]
+  foreach instance {u_eng0 u_eng1 u_eng2 u_eng3} {
+    place_facing_pins $engine_pins $instance
+  }
+  place_facing_pins [read_pin_places $::env(ROUTER_LAYOUT)/pins.tcl] u_router
+
+  set low [expr {$south_y + $engine_height - 2}]
+  set high [expr {$north_y + 2}]
+  # scan ends stand on the side of the engine whose chains they carry (eight each,
+  # engine k on 8k to 8k+7), the router's on the west edge
+  set west_scan {}
+  set east_scan {}
+  for {set bit 0} {$bit < 40} {incr bit} {
+    if {$bit / 8 in {1 3}} {
+      lappend east_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+    } else {
+      lappend west_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+
+  # the top's own chains take arcs of its flops in order of angle about the die
+  # centre, from the west edge through south, east and north. their ends stand on
+  # the free stretches of the edges along that way: below and above the west and
+  # east ports, and at the channels on the south and north edges.
+  set west_channel "[expr {$west_x + $engine_width}]-$router_x"
+  set east_channel "[expr {$router_x + $router_width}]-[expr {$router_x + $router_width + $channel}]"
+  set low_side "20-[expr {$south_y + $engine_height - 62}]"
+  set high_side "[expr {$north_y + 62}]-[expr {$chip_height - 20}]"
+  foreach chain {40 41 42 43 44 45 46 47} region [list left:$low_side bottom:$west_channel \
+      bottom:$east_channel right:$low_side right:$high_side top:$east_channel top:$west_channel \
+      left:$high_side] {
+    set_io_pin_constraint -region $region -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
+  set_io_pin_constraint -region left:$low-$high -pin_names [concat $west_scan \
+    [port_names {d2d_w_* s_axil_* rst_n ctl_rst_n chiplet_id* ctl_phase scan_en scan_mode}]]
+  set_io_pin_constraint -region right:$low-$high -pin_names [concat $east_scan [port_names d2d_e_*]]
+  set_io_pin_constraint -pin_names [get_ports clk] -region top:$router_x-[expr {$router_x + 20}]
+}
+
+# power grid
+# M8 and M9 straps in pairs, each rail on a 40 um pitch with the other rail 20 um
+# away, under the bump array. M7 straps cross the partitions' M6 supply pins, which
+# run in the same direction as M8. the top's own rows take M1 and M2 rails and M5
+# and M6 straps, which stop at the partitions. pdngen's default via arrays between
+# M6 and M7 and between M8 and M9 break the kit's via spacing, hence the cut pitches.
+set supply_pin_layers {M9}
+set core_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.5}
+  {M7 0.544 4.856 10.8 2.0}
+  {M8 1.6 18.4 40.0 10.0}
+  {M9 1.6 18.4 40.0 10.0}
+}
+set core_connects {
+  {-layers {M1 M2}}
+  {-layers {M2 M5}}
+  {-layers {M5 M6}}
+  {-layers {M6 M7} -cut_pitch 0.078}
+  {-layers {M7 M8}}
+  {-layers {M8 M9} -cut_pitch 0.114}
+}
+set macro_grids {
+  {name partition cells {d2d_engine d2d_router} halo {0 0 0 0}
+   straps {}
+   connects {{-layers {M6 M7} -cut_pitch 0.078}}}
+}
+
+# placement
+set place_density 0.7
+set port_buffer BUFx2_ASAP7_75t_R
+set place_setup_margin 0
+set route_layer_adjustments {M2-M3 0.3 M4-M7 0.2}
+
+# scan
+# a chain must not end on the first stage of a reset synchronizer
+set scan_chain_count 8
+# the top's own chains follow the 32 of the engines and the 8 of the router
+set scan_port_offset 40
+set scan_order ring
+set scan_strip_height 2.16
+set scan_chain_end_exclude {*_sync*capture*}
+
+set picture_resolution 0.2

@@ -1,0 +1,29 @@
+# die plan
+# three columns: the engines in the corners, mirrored so that each one's cluster port
+# faces its die edge and its router port faces the router, and the router as a
+# vertical band between two channels. the engine outline holds its cells at 62% of
+# its core and the router's at 55%. the router band is two engines and the channel
+# between them tall, the die is 1.2:1, and what is left of its width goes to the
+# west and east strips for the port buffers and edge stations.
+set engine_width 160.92
+set engine_height 183.6
+set channel 11.88
+set router_width 117.882
+set router_height [expr {2 * $engine_height + $channel}]
+set strip_north_south 10.125
+set chip_height [expr {$router_height + 2 * $strip_north_south}]
+set chip_width 479.196
+set strip_west_east [expr {($chip_width - 2 * $engine_width - 2 * $channel - $router_width) / 2}]
+
+# lower left corners and orientations of the partitions
+set south_y $strip_north_south
+set north_y [expr {$south_y + $engine_height + $channel}]
+set west_x $strip_west_east
+set router_x [expr {$west_x + $engine_width + $channel}]
+set east_x [expr {$router_x + $router_width + $channel}]
+set partition_places [dict create \
+  u_eng0 [list $west_x $north_y R0] \
+  u_eng1 [list $east_x $north_y MY] \
+  u_eng2 [list $west_x $south_y MX] \
+  u_eng3 [list $east_x $south_y R180] \
+  u_router [list $router_x $south_y R0]]

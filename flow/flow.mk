@@ -1,0 +1,86 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_THREADS ?= 8
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+LAYOUT_CORNERS := slow typical fast
+PICTURE_EXE ?= openroad
+
+layout_short_d2d_engine := engine
+layout_short_d2d_router := router
+layout_short_d2d_top := top
+
+LAYOUT_SDC_d2d_engine ?= constraints/d2d_engine.sdc
+LAYOUT_SDC_d2d_router ?= constraints/d2d_router.sdc
+LAYOUT_SDC_d2d_top ?= constraints/d2d_top.sdc
+
+layout_env = LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth/$(1).v \
+  LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LEVEL_CONFIG=flow/$(1).cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+  LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ENGINE_LAYOUT=build/d2d_engine/layout \
+  ROUTER_LAYOUT=build/d2d_router/layout
+
+# one stage: level, stage, checkpoint read
+define layout_stage
+build/$(1)/layout/$(2).odb: $(3) flow/$(2).tcl flow/setup.tcl flow/die_plan.tcl flow/$(1).cfg.tcl $(LAYOUT_HOOKS)
+	@test -n "$(PNR_EXE)" || (echo "PNR_EXE is not set"; exit 1)
+	mkdir -p build/$(1)/layout/logs
+	$(call layout_env,$(1)) $(PNR_EXE) -exit flow/$(2).tcl > build/$(1)/layout/logs/$(2).log 2>&1 \
+	  || (tail -40 build/$(1)/layout/logs/$(2).log; exit 1)
+	grep -h -A3 "^core area" build/$(1)/layout/reports/$(2).area.rpt 2>/dev/null || true
+
+$(2)-$(layout_short_$(1)): build/$(1)/layout/$(2).odb
+.PHONY: $(2)-$(layout_short_$(1))
+endef
+
+define layout_level
+$(call layout_stage,$(1),floorplan,build/$(1)/synth/$(1).v $(LAYOUT_SDC_$(1)) flow/scan_swap.tcl)
+$(call layout_stage,$(1),pdn,build/$(1)/layout/floorplan.odb)
+$(call layout_stage,$(1),place,build/$(1)/layout/pdn.odb flow/scan_stitch.tcl)
+
+doc/images/$(1)_placed.png: build/$(1)/layout/place.odb flow/picture.tcl
+	mkdir -p doc/images build/$(1)/layout/logs
+	$(call layout_env,$(1)) QT_QPA_PLATFORM=offscreen PICTURE=$$@ $(PICTURE_EXE) -exit flow/picture.tcl \
+	  > build/$(1)/layout/logs/picture.log 2>&1 || (tail -20 build/$(1)/layout/logs/picture.log; exit 1)
+
+picture-$(layout_short_$(1)): doc/images/$(1)_placed.png
+.PHONY: picture-$(layout_short_$(1))
+endef
+
+# abstract of a partition: its LEF, and a timing view for each corner, each written in
+# a session of its own
+define layout_abstract
+build/$(1)/layout/abstract/$(1)_%.lib: build/$(1)/layout/place.odb flow/abstract.tcl
+	mkdir -p build/$(1)/layout/abstract build/$(1)/layout/logs
+	$(call layout_env,$(1)) ABSTRACT_CORNER=$$* $(PNR_EXE) -exit flow/abstract.tcl \
+	  > build/$(1)/layout/logs/abstract_$$*.log 2>&1 || (tail -40 build/$(1)/layout/logs/abstract_$$*.log; exit 1)
+	test -s $$@
+
+abstract-$(layout_short_$(1)): $(foreach corner,$(LAYOUT_CORNERS),build/$(1)/layout/abstract/$(1)_$(corner).lib)
+
+.PHONY: abstract-$(layout_short_$(1))
+endef
+
+$(eval $(call layout_level,d2d_engine))
+$(eval $(call layout_level,d2d_router))
+$(eval $(call layout_level,d2d_top))
+$(eval $(call layout_abstract,d2d_engine))
+$(eval $(call layout_abstract,d2d_router))
+
+# the router's engine-facing pins follow the engine's
+build/d2d_router/layout/floorplan.odb: build/d2d_engine/layout/floorplan.odb
+
+# the top places the partitions from their abstracts
+build/d2d_top/layout/floorplan.odb: $(foreach level,d2d_engine d2d_router,\
+  $(foreach corner,$(LAYOUT_CORNERS),build/$(level)/layout/abstract/$(level)_$(corner).lib))
+
+# every level
+place: place-engine place-router place-top
+
+early: early-engine early-router early-top
+
+define early_level
+early-$(layout_short_$(1)): build/$(1)/layout/place.odb
+	signoff run signoff/$(1).toml --early build/$(1)/layout/place.def --out build/signoff-early/$(1)
+.PHONY: early-$(layout_short_$(1))
+endef
+
+$(foreach level,d2d_engine d2d_router d2d_top,$(eval $(call early_level,$(level))))
+.PHONY: place early

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage pdn
+
+# placement for the scan order
+global_placement -density $place_density -random_seed 1
+source $flow_dir/scan_stitch.tcl
+
+# port buffers
+buffer_ports -buffer_cell $port_buffer
+
+# timing-driven placement
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed 1
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# electrical repair and legal rows
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_timing_summary place_design
+
+# setup repair on placement wires
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_timing_summary place
+report_path_causes $report_dir/place.failing.tsv
+report_area_summary place
+save_stage place
+
+# congestion estimate
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/place.congestion.rpt

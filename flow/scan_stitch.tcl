@@ -1,0 +1,159 @@
+# chains by location
+# in a partition the flops are cut into equal horizontal bands, one chain each, and
+# every band is walked as a serpentine of strips one row group high. the top's own
+# flops stand in the strips and channels around the partitions, so there each chain
+# takes an equal arc of them, in order of their angle about the die centre.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $scan_chain_count} {
+  error "only $flop_count scan flops for $scan_chain_count chains"
+}
+
+if {$scan_order eq "ring"} {
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    lappend keyed [list $inst 0 [expr {atan2($y - $centre_y, $x - $centre_x)}]]
+  }
+  set keyed [lsort -real -index 2 $keyed]
+} else {
+  set strip [expr {int($scan_strip_height * $dbu)}]
+  set keyed {}
+  foreach flop [lsort -integer -index 2 $flops] {
+    lassign $flop inst x y
+    lappend keyed [list $inst $y $x]
+  }
+}
+
+proc scan_end_excluded {inst} {
+  foreach pattern $::scan_chain_end_exclude {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_en [$block findNet scan_en]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set part [lrange $keyed $first $last]
+  if {$scan_order ne "ring"} {
+    set base [lindex $part 0 1]
+    set serpentine {}
+    foreach flop $part {
+      lassign $flop inst y x
+      set row [expr {($y - $base) / $strip}]
+      lappend serpentine [list $inst $row [expr {$row % 2 == 0 ? $x : -$x}]]
+    }
+    set part [lsort -integer -index 1 [lsort -integer -index 2 $serpentine]]
+  }
+
+  # falling-edge flops lead their chain, so that no bit passes two flops in one cycle
+  set falling {}
+  set rising {}
+  foreach flop $part {
+    set inst [lindex $flop 0]
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set order [concat $falling $rising]
+
+  # a chain must not end on the first stage of a synchronizer
+  if {[scan_end_excluded [lindex $order end]]} {
+    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+      set candidate [lindex $order $i]
+      if {![scan_end_excluded $candidate]} {
+        set order [linsert [lreplace $order $i $i] end $candidate]
+        break
+      }
+    }
+  }
+  lappend chains $order
+}
+
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# the scan outputs leave synthesis tied low, through a port buffer or straight from
+# a tie cell. the chain's last QN takes the buffer's input, or the port itself.
+proc scan_drive_output {block name net} {
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set inputs {}
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        }
+      }
+      if {[llength $inputs] == 1} {
+        set input [lindex $inputs 0]
+        $input disconnect
+        $input connect $net
+        return
+      }
+    }
+    $bterm disconnect
+    if {[llength [$port_net getITerms]] == 0} {
+      odb::dbNet_destroy $port_net
+    }
+  }
+  $bterm connect $net
+}
+
+set report [open $report_dir/scan_chains.rpt w]
+set chain 0
+foreach order $chains {
+  set port [expr {$scan_port_offset + $chain}]
+  set net [scan_port_net $block "scan_in\[$port\]"]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    [$inst findITerm SE] connect $scan_en
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  scan_drive_output $block "scan_out\[$port\]" $net
+  puts $report "chain $port flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+  incr chain
+}
+close $report
+
+remove_unloaded_ties
+puts "scan stitch: $flop_count flops in $scan_chain_count chains"
