@@ -54,14 +54,17 @@
       "rtl/router/d2d_router_input_port.sv",
       "rtl/router/d2d_router_route_compute.sv",
       "rtl/router/d2d_router_switch_allocator.sv",
+      "rtl/top/d2d_top_pkg.sv",
       "rtl/top/d2d_top.sv",
       "rtl/top/d2d_top_clock_root.sv",
+      "rtl/top/d2d_top_config_relay.sv",
       "rtl/top/d2d_top_epoch.sv",
       "rtl/top/d2d_top_partition_feed.sv",
       "rtl/top/d2d_top_regs.sv",
       "rtl/top/d2d_top_reset.sv",
       "rtl/top/d2d_top_station.sv",
       "rtl/top/d2d_top_station_lane.sv",
+      "rtl/top/d2d_top_status_relay.sv",
       "rtl/top/d2d_top_timebase.sv",
       "model/d2d_ref_pkg.sv",
       "model/d2d_ref_stream_pkg.sv",

@@ -54,14 +54,17 @@
       "rtl/engine/d2d_engine_rx_crc.sv",
       "rtl/engine/d2d_engine_stamp.sv",
       "rtl/engine/d2d_engine_tx_window.sv",
+      "rtl/top/d2d_top_pkg.sv",
       "rtl/top/d2d_top.sv",
       "rtl/top/d2d_top_clock_root.sv",
+      "rtl/top/d2d_top_config_relay.sv",
       "rtl/top/d2d_top_epoch.sv",
       "rtl/top/d2d_top_partition_feed.sv",
       "rtl/top/d2d_top_regs.sv",
       "rtl/top/d2d_top_reset.sv",
       "rtl/top/d2d_top_station.sv",
       "rtl/top/d2d_top_station_lane.sv",
+      "rtl/top/d2d_top_status_relay.sv",
       "rtl/top/d2d_top_timebase.sv",
       "model/d2d_ref_pkg.sv",
       "model/d2d_ref_stream_pkg.sv",

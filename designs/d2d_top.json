@@ -3,6 +3,7 @@
   "files": [
     "rtl/engine/d2d_engine_pkg.sv",
     "rtl/router/d2d_router_pkg.sv",
+    "rtl/top/d2d_top_pkg.sv",
     "rtl/common/d2d_clock_buffer.sv",
     "rtl/common/d2d_clock_gate.sv",
     "rtl/common/d2d_clock_mux.sv",
@@ -39,12 +40,14 @@
     "rtl/router/d2d_router_switch_allocator.sv",
     "rtl/top/d2d_top.sv",
     "rtl/top/d2d_top_clock_root.sv",
+    "rtl/top/d2d_top_config_relay.sv",
     "rtl/top/d2d_top_epoch.sv",
     "rtl/top/d2d_top_partition_feed.sv",
     "rtl/top/d2d_top_regs.sv",
     "rtl/top/d2d_top_reset.sv",
     "rtl/top/d2d_top_station.sv",
     "rtl/top/d2d_top_station_lane.sv",
+    "rtl/top/d2d_top_status_relay.sv",
     "rtl/top/d2d_top_timebase.sv"
   ],
   "inc": [],

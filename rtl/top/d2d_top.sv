@@ -149,15 +149,24 @@ module d2d_top (
   logic                    router_rst_sync_n;
   logic                    router_ctl_phase;
   logic [9:0]              sync_epoch;
+  logic [9:0]              sync_epoch_held;
   logic [7:0]              timebase_div;
   logic                    tick;
   logic [4:0]              cfg_ack_count;
   logic [7:0]              cfg_ack_delay;
   logic [11:0]             cfg_retx_time;
   logic [11:0]             cfg_back_off;
+  logic [3:0][4:0]         engine_ack_count;
+  logic [3:0][7:0]         engine_ack_delay;
+  logic [3:0][11:0]        engine_retx_time;
+  logic [3:0][11:0]        engine_back_off;
+  logic [3:0]              engine_tick;
   logic [3:0][8:0][15:0]   engine_counters;
+  logic [3:0][8:0][15:0]   engine_counters_held;
   logic [3:0][15:0]        route_drops;
   logic [3:0]              link_up;
+  logic [3:0][15:0]        route_drops_held;
+  logic [3:0]              link_up_held;
 
   logic [3:0][511:0]       e2r_flit;
   logic [3:0]              e2r_valid;
@@ -265,9 +274,66 @@ module d2d_top (
     .tick   (tick)
   );
 
-  // registers
+  // status relays
+  // each bank sits beside its source and takes the core values on the control clock,
+  // so that the run to the register block is a control-to-control path
   assign link_up = {d2d_w_up, d2d_s_up, d2d_e_up, d2d_n_up};
 
+  d2d_top_status_relay #(
+    .WIDTH ($bits(engine_counters[0]))
+  ) u_status_relay_eng0 (
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .status_core (engine_counters[0]),
+    .status_held (engine_counters_held[0])
+  );
+
+  d2d_top_status_relay #(
+    .WIDTH ($bits(engine_counters[1]))
+  ) u_status_relay_eng1 (
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .status_core (engine_counters[1]),
+    .status_held (engine_counters_held[1])
+  );
+
+  d2d_top_status_relay #(
+    .WIDTH ($bits(engine_counters[2]))
+  ) u_status_relay_eng2 (
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .status_core (engine_counters[2]),
+    .status_held (engine_counters_held[2])
+  );
+
+  d2d_top_status_relay #(
+    .WIDTH ($bits(engine_counters[3]))
+  ) u_status_relay_eng3 (
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .status_core (engine_counters[3]),
+    .status_held (engine_counters_held[3])
+  );
+
+  d2d_top_status_relay #(
+    .WIDTH ($bits(link_up) + $bits(route_drops))
+  ) u_status_relay_router (
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .status_core ({link_up, route_drops}),
+    .status_held ({link_up_held, route_drops_held})
+  );
+
+  d2d_top_status_relay #(
+    .WIDTH ($bits(sync_epoch))
+  ) u_status_relay_epoch (
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .status_core (sync_epoch),
+    .status_held (sync_epoch_held)
+  );
+
+  // registers
   d2d_top_regs u_regs (
     .clk             (clk_ctl),
     .rst_n           (rst_ctl_n),
@@ -289,15 +355,78 @@ module d2d_top (
     .s_axil_rvalid   (s_axil_rvalid),
     .s_axil_rready   (s_axil_rready),
     .chiplet_id      (chiplet_id),
-    .sync_epoch      (sync_epoch),
-    .link_up         (link_up),
-    .engine_counters (engine_counters),
-    .route_drops     (route_drops),
+    .sync_epoch      (sync_epoch_held),
+    .link_up         (link_up_held),
+    .engine_counters (engine_counters_held),
+    .route_drops     (route_drops_held),
     .timebase_div    (timebase_div),
     .ack_count       (cfg_ack_count),
     .ack_delay       (cfg_ack_delay),
     .retx_time       (cfg_retx_time),
     .back_off        (cfg_back_off)
+  );
+
+  // configuration relays
+  // each bank sits beside its engine, so that the run from the register block is a
+  // control-to-control path and only the short hop into the engine is control-to-core
+  d2d_top_config_relay u_config_relay_eng0 (
+    .clk          (clk_ctl),
+    .rst_n        (rst_ctl_n),
+    .ack_count_in (cfg_ack_count),
+    .ack_delay_in (cfg_ack_delay),
+    .retx_time_in (cfg_retx_time),
+    .back_off_in  (cfg_back_off),
+    .tick_in      (tick),
+    .ack_count    (engine_ack_count[0]),
+    .ack_delay    (engine_ack_delay[0]),
+    .retx_time    (engine_retx_time[0]),
+    .back_off     (engine_back_off[0]),
+    .tick         (engine_tick[0])
+  );
+
+  d2d_top_config_relay u_config_relay_eng1 (
+    .clk          (clk_ctl),
+    .rst_n        (rst_ctl_n),
+    .ack_count_in (cfg_ack_count),
+    .ack_delay_in (cfg_ack_delay),
+    .retx_time_in (cfg_retx_time),
+    .back_off_in  (cfg_back_off),
+    .tick_in      (tick),
+    .ack_count    (engine_ack_count[1]),
+    .ack_delay    (engine_ack_delay[1]),
+    .retx_time    (engine_retx_time[1]),
+    .back_off     (engine_back_off[1]),
+    .tick         (engine_tick[1])
+  );
+
+  d2d_top_config_relay u_config_relay_eng2 (
+    .clk          (clk_ctl),
+    .rst_n        (rst_ctl_n),
+    .ack_count_in (cfg_ack_count),
+    .ack_delay_in (cfg_ack_delay),
+    .retx_time_in (cfg_retx_time),
+    .back_off_in  (cfg_back_off),
+    .tick_in      (tick),
+    .ack_count    (engine_ack_count[2]),
+    .ack_delay    (engine_ack_delay[2]),
+    .retx_time    (engine_retx_time[2]),
+    .back_off     (engine_back_off[2]),
+    .tick         (engine_tick[2])
+  );
+
+  d2d_top_config_relay u_config_relay_eng3 (
+    .clk          (clk_ctl),
+    .rst_n        (rst_ctl_n),
+    .ack_count_in (cfg_ack_count),
+    .ack_delay_in (cfg_ack_delay),
+    .retx_time_in (cfg_retx_time),
+    .back_off_in  (cfg_back_off),
+    .tick_in      (tick),
+    .ack_count    (engine_ack_count[3]),
+    .ack_delay    (engine_ack_delay[3]),
+    .retx_time    (engine_retx_time[3]),
+    .back_off     (engine_back_off[3]),
+    .tick         (engine_tick[3])
   );
 
   // d2d stations
@@ -442,12 +571,12 @@ module d2d_top (
     .ctl_phase           (engine_ctl_phase[0]),
     .eng_index           (2'd0),
     .chiplet_id          (chiplet_id),
-    .cfg_ack_count       (cfg_ack_count),
-    .cfg_ack_delay       (cfg_ack_delay),
-    .cfg_retx_time       (cfg_retx_time),
-    .cfg_back_off        (cfg_back_off),
+    .cfg_ack_count       (engine_ack_count[0]),
+    .cfg_ack_delay       (engine_ack_delay[0]),
+    .cfg_retx_time       (engine_retx_time[0]),
+    .cfg_back_off        (engine_back_off[0]),
     .sync_epoch          (sync_epoch),
-    .tick                (tick),
+    .tick                (engine_tick[0]),
     .stat_crc_errors     (engine_counters[0][0]),
     .stat_ack_crc_errors (engine_counters[0][1]),
     .stat_seq_drops      (engine_counters[0][2]),
@@ -491,12 +620,12 @@ module d2d_top (
     .ctl_phase           (engine_ctl_phase[1]),
     .eng_index           (2'd1),
     .chiplet_id          (chiplet_id),
-    .cfg_ack_count       (cfg_ack_count),
-    .cfg_ack_delay       (cfg_ack_delay),
-    .cfg_retx_time       (cfg_retx_time),
-    .cfg_back_off        (cfg_back_off),
+    .cfg_ack_count       (engine_ack_count[1]),
+    .cfg_ack_delay       (engine_ack_delay[1]),
+    .cfg_retx_time       (engine_retx_time[1]),
+    .cfg_back_off        (engine_back_off[1]),
     .sync_epoch          (sync_epoch),
-    .tick                (tick),
+    .tick                (engine_tick[1]),
     .stat_crc_errors     (engine_counters[1][0]),
     .stat_ack_crc_errors (engine_counters[1][1]),
     .stat_seq_drops      (engine_counters[1][2]),
@@ -540,12 +669,12 @@ module d2d_top (
     .ctl_phase           (engine_ctl_phase[2]),
     .eng_index           (2'd2),
     .chiplet_id          (chiplet_id),
-    .cfg_ack_count       (cfg_ack_count),
-    .cfg_ack_delay       (cfg_ack_delay),
-    .cfg_retx_time       (cfg_retx_time),
-    .cfg_back_off        (cfg_back_off),
+    .cfg_ack_count       (engine_ack_count[2]),
+    .cfg_ack_delay       (engine_ack_delay[2]),
+    .cfg_retx_time       (engine_retx_time[2]),
+    .cfg_back_off        (engine_back_off[2]),
     .sync_epoch          (sync_epoch),
-    .tick                (tick),
+    .tick                (engine_tick[2]),
     .stat_crc_errors     (engine_counters[2][0]),
     .stat_ack_crc_errors (engine_counters[2][1]),
     .stat_seq_drops      (engine_counters[2][2]),
@@ -589,12 +718,12 @@ module d2d_top (
     .ctl_phase           (engine_ctl_phase[3]),
     .eng_index           (2'd3),
     .chiplet_id          (chiplet_id),
-    .cfg_ack_count       (cfg_ack_count),
-    .cfg_ack_delay       (cfg_ack_delay),
-    .cfg_retx_time       (cfg_retx_time),
-    .cfg_back_off        (cfg_back_off),
+    .cfg_ack_count       (engine_ack_count[3]),
+    .cfg_ack_delay       (engine_ack_delay[3]),
+    .cfg_retx_time       (engine_retx_time[3]),
+    .cfg_back_off        (engine_back_off[3]),
     .sync_epoch          (sync_epoch),
-    .tick                (tick),
+    .tick                (engine_tick[3]),
     .stat_crc_errors     (engine_counters[3][0]),
     .stat_ack_crc_errors (engine_counters[3][1]),
     .stat_seq_drops      (engine_counters[3][2]),

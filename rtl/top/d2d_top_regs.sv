@@ -1,4 +1,6 @@
-module d2d_top_regs (
+module d2d_top_regs
+  import d2d_top_pkg::*;
+(
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -157,10 +159,10 @@ module d2d_top_regs (
     if (!rst_n) begin
       scratch <= '0;
       timebase_div <= '0;
-      ack_count <= 5'd4;
-      ack_delay <= 8'd16;
-      retx_time <= 12'd128;
-      back_off <= 12'd64;
+      ack_count <= ACK_COUNT_RESET;
+      ack_delay <= ACK_DELAY_RESET;
+      retx_time <= RETX_TIME_RESET;
+      back_off <= BACK_OFF_RESET;
     end else if (write_commit) begin
       case (write_address)
         ADDRESS_SCRATCH: scratch <= scratch_merged;

@@ -328,6 +328,117 @@ module d2d_top_unit_tb;
     epoch_previous = dut.u_eng0.sync_epoch;
   end
 
+  // relays: one sample after each clk_ctl rising edge and one in each core cycle between
+  logic [3:0][8:0][15:0] counters_at_edge;
+  logic [3:0][15:0] drops_at_edge;
+  logic [3:0] link_at_edge;
+  logic [9:0] epoch_at_edge;
+  logic [40:0] config_at_edge;
+  logic [3:0][40:0] engine_config;
+  logic [3:0][40:0] engine_config_at_edge;
+  logic control_reset_before;
+  bit relay_history = 1'b0;
+  int status_relay_errors = 0;
+  int status_hold_errors = 0;
+  int status_samples = 0;
+  int config_relay_errors = 0;
+  int config_hold_errors = 0;
+  int config_changes = 0;
+  int relayed_ticks = 0;
+  int relay_reset_edges = 0;
+
+  function automatic logic [40:0] register_config();
+    return {dut.u_regs.ack_count, dut.u_regs.ack_delay, dut.u_regs.retx_time, dut.u_regs.back_off, dut.u_timebase.tick};
+  endfunction
+
+  assign engine_config[0] = {dut.u_eng0.cfg_ack_count, dut.u_eng0.cfg_ack_delay, dut.u_eng0.cfg_retx_time, dut.u_eng0.cfg_back_off, dut.u_eng0.tick};
+  assign engine_config[1] = {dut.u_eng1.cfg_ack_count, dut.u_eng1.cfg_ack_delay, dut.u_eng1.cfg_retx_time, dut.u_eng1.cfg_back_off, dut.u_eng1.tick};
+  assign engine_config[2] = {dut.u_eng2.cfg_ack_count, dut.u_eng2.cfg_ack_delay, dut.u_eng2.cfg_retx_time, dut.u_eng2.cfg_back_off, dut.u_eng2.tick};
+  assign engine_config[3] = {dut.u_eng3.cfg_ack_count, dut.u_eng3.cfg_ack_delay, dut.u_eng3.cfg_retx_time, dut.u_eng3.cfg_back_off, dut.u_eng3.tick};
+
+  always @(negedge clk) begin
+    if (monitor_on && !scan_mode && dut.clk_ctl) begin
+      // status: the register block sees what the partitions took on this edge (the
+      // zero-delay race of the interface manual), or zero after a control reset edge
+      status_samples++;
+      if (control_reset_before) begin
+        relay_reset_edges++;
+        if (dut.u_regs.engine_counters != '0 || dut.u_regs.route_drops != '0 || dut.u_regs.link_up != '0 || dut.u_regs.sync_epoch != '0) begin
+          status_relay_errors++;
+        end
+      end else begin
+        if (dut.u_regs.engine_counters != {dut.u_eng3.stat_cluster_drops, dut.u_eng3.stat_fifo_drops, dut.u_eng3.stat_bad_acks,
+                                           dut.u_eng3.stat_lost_flits, dut.u_eng3.stat_timeouts, dut.u_eng3.stat_replays,
+                                           dut.u_eng3.stat_seq_drops, dut.u_eng3.stat_ack_crc_errors, dut.u_eng3.stat_crc_errors,
+                                           dut.u_eng2.stat_cluster_drops, dut.u_eng2.stat_fifo_drops, dut.u_eng2.stat_bad_acks,
+                                           dut.u_eng2.stat_lost_flits, dut.u_eng2.stat_timeouts, dut.u_eng2.stat_replays,
+                                           dut.u_eng2.stat_seq_drops, dut.u_eng2.stat_ack_crc_errors, dut.u_eng2.stat_crc_errors,
+                                           dut.u_eng1.stat_cluster_drops, dut.u_eng1.stat_fifo_drops, dut.u_eng1.stat_bad_acks,
+                                           dut.u_eng1.stat_lost_flits, dut.u_eng1.stat_timeouts, dut.u_eng1.stat_replays,
+                                           dut.u_eng1.stat_seq_drops, dut.u_eng1.stat_ack_crc_errors, dut.u_eng1.stat_crc_errors,
+                                           dut.u_eng0.stat_cluster_drops, dut.u_eng0.stat_fifo_drops, dut.u_eng0.stat_bad_acks,
+                                           dut.u_eng0.stat_lost_flits, dut.u_eng0.stat_timeouts, dut.u_eng0.stat_replays,
+                                           dut.u_eng0.stat_seq_drops, dut.u_eng0.stat_ack_crc_errors, dut.u_eng0.stat_crc_errors}) begin
+          status_relay_errors++;
+        end
+        if (dut.u_regs.route_drops != {dut.u_router.stat_route_drops_w, dut.u_router.stat_route_drops_s,
+                                       dut.u_router.stat_route_drops_e, dut.u_router.stat_route_drops_n}
+            || dut.u_regs.link_up != up || dut.u_regs.sync_epoch != dut.u_epoch.sync_epoch) begin
+          status_relay_errors++;
+        end
+      end
+      counters_at_edge = dut.u_regs.engine_counters;
+      drops_at_edge = dut.u_regs.route_drops;
+      link_at_edge = dut.u_regs.link_up;
+      epoch_at_edge = dut.u_regs.sync_epoch;
+      // configuration: each engine sees the register block's values of the edge before,
+      // or the reset values after a control reset edge
+      for (int k = 0; k < 4; k++) begin
+        if (control_reset_before) begin
+          if (engine_config[k] != {5'd4, 8'd16, 12'd128, 12'd64, 1'b0}) begin
+            config_relay_errors++;
+          end
+        end else if (relay_history && engine_config[k] != config_at_edge) begin
+          config_relay_errors++;
+        end
+      end
+      if (relay_history && register_config() != config_at_edge) begin
+        config_changes++;
+      end
+      relayed_ticks += int'(engine_config[0][0] && !control_reset_before);
+      config_at_edge = register_config();
+      engine_config_at_edge = engine_config;
+      relay_history = 1'b1;
+    end else if (monitor_on && !scan_mode) begin
+      // between edges the register block's inputs and the engines' configuration hold
+      if (dut.u_regs.engine_counters != counters_at_edge || dut.u_regs.route_drops != drops_at_edge
+          || dut.u_regs.link_up != link_at_edge || dut.u_regs.sync_epoch != epoch_at_edge) begin
+        status_hold_errors++;
+      end
+      if (relay_history && engine_config != engine_config_at_edge) begin
+        config_hold_errors++;
+      end
+    end
+    control_reset_before = !dut.rst_ctl_n;
+  end
+
+  // a status value that changes in every core cycle, and two status outputs as they
+  // were after the edge that took a read address
+  logic [15:0] status_pattern = '0;
+  logic [15:0] timeouts_at_accept;
+  logic [15:0] drops_at_accept;
+
+  always @(posedge clk) begin
+    status_pattern <= status_pattern + 16'd1;
+  end
+
+  always @(negedge clk) begin
+    if (dut.clk_ctl && dut.u_regs.read_address_held) begin
+      timeouts_at_accept = dut.u_eng2.stat_timeouts;
+      drops_at_accept = dut.u_router.stat_route_drops_e;
+    end
+  end
+
   // traffic through the loopback partitions
   bit traffic_on = 1'b0;
   bit scoreboard_on = 1'b0;
@@ -605,6 +716,33 @@ module d2d_top_unit_tb;
       end
     end
     check("route drops read at 0x200 + 4p", errors == 0, $sformatf("%0d of 4 differ", errors));
+  endtask
+
+  task automatic test_status_relay();
+    logic [31:0] data;
+    logic [1:0] response;
+    int errors;
+    // force and release just before a control edge, as a core register would change
+    ctl_edge();
+    force dut.u_eng2.stat_timeouts = status_pattern;
+    force dut.u_router.stat_route_drops_e = ~status_pattern;
+    errors = 0;
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(i % 3);
+      axi_read(12'h190, data, response);
+      if (data != {16'h0, timeouts_at_accept} || response != OKAY || dut.u_eng2.stat_timeouts == timeouts_at_accept) begin
+        errors++;
+      end
+      wait_cycles(i % 2);
+      axi_read(12'h204, data, response);
+      if (data != {16'h0, drops_at_accept} || response != OKAY || dut.u_router.stat_route_drops_e == drops_at_accept) begin
+        errors++;
+      end
+    end
+    ctl_edge();
+    release dut.u_eng2.stat_timeouts;
+    release dut.u_router.stat_route_drops_e;
+    check("a status read returns the value of the edge that took its address", errors == 0, $sformatf("%0d of 16 differ", errors));
   endtask
 
   task automatic test_write_orders();
@@ -913,6 +1051,7 @@ module d2d_top_unit_tb;
 
   task automatic test_control_reset();
     bit engines_running;
+    bit engines_reset;
     bit ticks_stopped;
     bit all_ready;
     bit read_done;
@@ -946,6 +1085,7 @@ module d2d_top_unit_tb;
     end
     wait_cycles(2);
     engines_running = 1'b1;
+    engines_reset = 1'b1;
     ticks_stopped = 1'b1;
     rises = 0;
     repeat (3) begin
@@ -954,9 +1094,11 @@ module d2d_top_unit_tb;
       rises += window_rises;
       engines_running &= dut.u_eng0.rst_sync_n && dut.u_eng3.rst_sync_n && dut.u_router.rst_sync_n;
       ticks_stopped &= !dut.u_eng0.tick;
+      engines_reset &= engines_configured(5'd4, 8'd16, 12'd128, 12'd64);
     end
     check("a control reset leaves the partitions out of reset", engines_running, "rst_sync_n fell");
     check("no ticks during a control reset", ticks_stopped, "tick seen");
+    check("a control reset returns the engines' configuration to the reset values", engines_reset, "cfg ports differ");
     check("clk_ctl runs during a control reset", rises == 15, $sformatf("%0d rises in 30 cycles", rises));
     ctl_rst_n = 1'b1;
     ctl_edge();
@@ -1209,6 +1351,7 @@ module d2d_top_unit_tb;
 
     test_reset_values();
     test_status_reads();
+    test_status_relay();
     test_write_orders();
     test_strobes();
     test_errors();
@@ -1229,6 +1372,14 @@ module d2d_top_unit_tb;
           $sformatf("%0d long highs, %0d overlong lows, %0d lows of two for %0d assertions", high_errors, low_errors, long_lows, control_assertions));
     check("every partition and station gets reset, and every partition phase, through exactly two core flip-flops", feed_errors == 0, $sformatf("%0d cycles differ", feed_errors));
     check("no ready in any cycle of control reset", ready_errors == 0 && reset_cycles > 50, $sformatf("%0d of %0d cycles", ready_errors, reset_cycles));
+    check("the register block takes status from control registers that capture the partitions' outputs",
+          status_relay_errors == 0 && status_samples > 1000, $sformatf("%0d errors in %0d control cycles", status_relay_errors, status_samples));
+    check("status at the register block holds for a whole control cycle", status_hold_errors == 0, $sformatf("%0d cycles changed", status_hold_errors));
+    check("every engine sees the configuration and the tick one control cycle after the register block",
+          config_relay_errors == 0 && config_changes >= 10 && relayed_ticks > 100,
+          $sformatf("%0d errors, %0d changes, %0d ticks", config_relay_errors, config_changes, relayed_ticks));
+    check("the configuration at the engines holds between control edges", config_hold_errors == 0, $sformatf("%0d cycles changed", config_hold_errors));
+    check("the relays were seen through control resets", relay_reset_edges > 20, $sformatf("%0d reset edges", relay_reset_edges));
     check("SYNC_EPOCH is steady while the engines run and new when they leave reset", epoch_errors == 0 && epoch_releases == 5,
           $sformatf("%0d errors over %0d releases", epoch_errors, epoch_releases));
 

@@ -5,7 +5,9 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/top/unit"
 mkdir -p "$out"
 cd "$root"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+# the simulator's split of long functions loses a fork's state in the bench's initial
+# block, so functions stay whole
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 \
   --top-module d2d_top_unit_tb --Mdir "$out/obj" -o d2d_top_unit_tb \
   model/cells/AO22x2_ASAP7_75t_R.v \
   model/cells/INVx1_ASAP7_75t_R.v \
@@ -16,7 +18,9 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   rtl/common/d2d_clock_buffer.sv \
   rtl/common/d2d_clock_mux.sv \
   rtl/common/d2d_test_mux.sv \
+  rtl/top/d2d_top_pkg.sv \
   rtl/top/d2d_top_clock_root.sv \
+  rtl/top/d2d_top_config_relay.sv \
   rtl/top/d2d_top_reset.sv \
   rtl/top/d2d_top_partition_feed.sv \
   rtl/top/d2d_top_epoch.sv \
@@ -24,6 +28,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   rtl/top/d2d_top_regs.sv \
   rtl/top/d2d_top_station_lane.sv \
   rtl/top/d2d_top_station.sv \
+  rtl/top/d2d_top_status_relay.sv \
   rtl/top/d2d_top.sv \
   tests/unit/top/loopback_engine.sv \
   tests/unit/top/loopback_router.sv \
