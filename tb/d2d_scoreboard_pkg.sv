@@ -117,6 +117,8 @@ package d2d_scoreboard_pkg;
   // timer expiries that may start no replay of their own: an expiry while an earlier replay
   // of the same window waits for the stamp stages to drain
   int timeout_slack[NUM_ENGINES];
+  // timer expiries whose waiting replay an advancing ack withdrew: counted, never replayed
+  int withdrawn_timeouts[NUM_ENGINES];
 
   // activity counts for throughput windows
   int count_cluster_in[NUM_ENGINES];
@@ -186,6 +188,7 @@ package d2d_scoreboard_pkg;
       cluster_drops[k] = 0;
       delivered[k] = 0;
       timeout_slack[k] = 0;
+      withdrawn_timeouts[k] = 0;
       count_cluster_in[k] = 0;
       count_cluster_out[k] = 0;
       probe_beat_cycle[k] = 0;

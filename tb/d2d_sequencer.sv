@@ -190,6 +190,7 @@ module d2d_sequencer (
       cluster_drops[k] = 0;
       delivered[k] = 0;
       timeout_slack[k] = 0;
+      withdrawn_timeouts[k] = 0;
     end
     for (int p = 0; p < NUM_PORTS; p++)
       route_drops[p] = 0;
@@ -343,6 +344,7 @@ module d2d_sequencer (
       expected[COUNTER_ACK_CRC_ERRORS] = ack_crc_errors[k];
       expected[COUNTER_CLUSTER_DROPS] = cluster_drops[k];
       expected[COUNTER_FIFO_DROPS] = 0;
+      expected[COUNTER_TIMEOUTS] = withdrawn_timeouts[k];
       for (int d = 0; d < NUM_DESTINATIONS; d++) begin
         expected[COUNTER_SEQ_DROPS] += mirrors[d][k].seq_drops;
         expected[COUNTER_REPLAYS] += mirrors[d][k].replays;
@@ -643,7 +645,7 @@ module d2d_sequencer (
     for (int port = 0; port < NUM_PORTS; port++) begin
       int engine = port;
       int index = dest_behind(port);
-      int beat_at, egress_at, depth, ack_at, held_at, first;
+      int beat_at, egress_at, depth, ack_at, held_at, first, replays_before;
       d2d_ref_mirror mirror = mirrors[index][engine];
       d2d_ref_peer peer = peers[index][engine];
 
@@ -676,6 +678,18 @@ module d2d_sequencer (
                port_name(port), engine, beat_to_egress, ack_at, held_at, held_at - ack_at - depth);
       if (held_at - ack_at - depth > largest)
         largest = held_at - ack_at - depth;
+
+      // a NAK of base replays the whole window, so both halves of its 32 slots are read back
+      if (seq_distance(mirror.next, mirror.base) != WINDOW)
+        fail($sformatf("%s: %0d flits outstanding after the held-back flit, not 32", mirror.label(),
+                       seq_distance(mirror.next, mirror.base)));
+      replays_before = mirror.replays;
+      peer.send_ack_now(TYPE_NAK, mirror.base);
+      repeat (120) @(posedge clk);
+      if (mirror.replays != replays_before + 1 || mirror.replay_active)
+        fail($sformatf("%s: NAK(%0d) with 32 flits outstanding starts %0d replays, replay %s",
+                       mirror.label(), mirror.base, mirror.replays - replays_before,
+                       mirror.replay_active ? "unfinished" : "finished"));
       peer.hold_acks = 0;
       wait_quiet(3000);
     end
@@ -919,6 +933,86 @@ module d2d_sequencer (
     if (peers[d][0].replays == 0)
       fail("the peer's short timeout caused no replay");
     timeout_while_stamping();
+    replay_withdrawn(dest_behind(PORT_W, 0));
+    replay_withdrawn(dest_behind(PORT_W, 1));
+  endtask
+
+  // timer replays of every other destination expire while the replay of `stalled` waits for a
+  // stopped egress, then an ack advances each of those windows: the timer counts again from
+  // that ack, so none of them may replay before RETX_TIME
+  task automatic replay_withdrawn(int stalled);
+    int retx = 250;
+    int waiting[$];
+    int replays_before[NUM_DESTINATIONS][NUM_ENGINES];
+    int pause_at = 1 << 30;
+    int ack_at = 0;
+    bit late_check[NUM_ENGINES];
+    set_registers(0, 4, 16, retx, 64);
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      if (d != stalled)
+        waiting.push_back(d);
+    foreach (mirrors[d, k]) begin
+      peers[d][k].hold_acks = 1;
+      replays_before[d][k] = mirrors[d][k].replays;
+    end
+    // the stalled replays leave only when the egress runs again, late by the bench's doing
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      late_check[k] = mirrors[stalled][k].check_late_replay;
+      mirrors[stalled][k].check_late_replay = 0;
+      send_beats(k, stalled, 20);
+    end
+    for (int k = 0; k < NUM_ENGINES; k++)
+      wait_beats_sent(k, 400);
+    repeat (40) @(posedge clk);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      source_destinations[k] = waiting;
+      source_remaining[k] = 2 * waiting.size();
+    end
+    for (int k = 0; k < NUM_ENGINES; k++)
+      wait_beats_sent(k, 400);
+    repeat (40) @(posedge clk);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      d2d_ref_mirror mirror = mirrors[stalled][k];
+      if (mirror.last_progress + mirror.timer_cycles(retx - 1) - 40 < pause_at)
+        pause_at = mirror.last_progress + mirror.timer_cycles(retx - 1) - 40;
+      foreach (waiting[i]) begin
+        mirror = mirrors[waiting[i]][k];
+        if (seq_distance(mirror.next, mirror.base) < 2)
+          fail($sformatf("%s: %0d flits outstanding, not 2", mirror.label(),
+                         seq_distance(mirror.next, mirror.base)));
+        if (mirror.last_progress + mirror.timer_cycles(retx + 1) + 48 > ack_at)
+          ack_at = mirror.last_progress + mirror.timer_cycles(retx + 1) + 48;
+      end
+    end
+    while (cycle < pause_at)
+      @(posedge clk);
+    pause_egress[PORT_W] = 1;
+    // every waiting timer has expired by the latest time the specification allows
+    while (cycle < ack_at)
+      @(posedge clk);
+    for (int k = 0; k < NUM_ENGINES; k++)
+      foreach (waiting[i]) begin
+        peers[waiting[i]][k].send_ack_now(TYPE_ACK, mirrors[waiting[i]][k].base);
+        withdrawn_timeouts[k]++;
+      end
+    repeat (30) @(posedge clk);
+    pause_egress[PORT_W] = 0;
+    repeat (150) @(posedge clk);
+    foreach (peers[d, k])
+      peers[d][k].hold_acks = 0;
+    wait_quiet(4000);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      mirrors[stalled][k].check_late_replay = late_check[k];
+      if (mirrors[stalled][k].replays != replays_before[stalled][k] + 1)
+        fail($sformatf("%s: %0d replays for one expiry of its timer", mirrors[stalled][k].label(),
+                       mirrors[stalled][k].replays - replays_before[stalled][k]));
+      foreach (waiting[i])
+        if (mirrors[waiting[i]][k].replays != replays_before[waiting[i]][k])
+          fail($sformatf("%s: %0d replays after an ack advanced its window",
+                         mirrors[waiting[i]][k].label(),
+                         mirrors[waiting[i]][k].replays - replays_before[waiting[i]][k]));
+    end
+    set_registers(0, 4, 16, 128, 64);
   endtask
 
   // the shortest retransmit time with one flit at a time: the timer fires while the flit is
@@ -1469,6 +1563,7 @@ module d2d_sequencer (
     send_beats(engine, d, 10);
     wait_quiet(3000);
     latency_to_block_data[PORT_E] = 0;
+    peer_reset_drops_window();
 
     // a core reset whose SYNC overtakes old data, with one SYNC and one SYNC-ACK lost
     set_registers(0, 4, 16, 40, 64);
@@ -1490,6 +1585,50 @@ module d2d_sequencer (
       fail("a planned SYNC or SYNC-ACK loss never happened");
     sync_overtaken_by_data();
     stale_sync_after_reset();
+  endtask
+
+  // a peer's reset on every engine with 16 to 31 flits outstanding towards it: the block drops
+  // its window and LOST_FLITS rises by exactly that number
+  task automatic peer_reset_drops_window();
+    int counts[NUM_ENGINES] = '{16, 21, 27, 31};
+    int ports[NUM_ENGINES] = '{PORT_W, PORT_E, PORT_S, PORT_N};
+    int index[NUM_ENGINES];
+    int lost_before[NUM_ENGINES];
+    bit [31:0] counter_before[NUM_ENGINES];
+    bit [31:0] counter_after;
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      index[k] = dest_behind(ports[k]);
+      peers[index[k]][k].hold_acks = 1;
+      send_beats(k, index[k], counts[k]);
+    end
+    for (int k = 0; k < NUM_ENGINES; k++)
+      wait_beats_sent(k, 400);
+    repeat (60) @(posedge clk);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      d2d_ref_mirror mirror = mirrors[index[k]][k];
+      if (seq_distance(mirror.next, mirror.base) != counts[k])
+        fail($sformatf("%s: %0d flits outstanding before the peer's reset, not %0d", mirror.label(),
+                       seq_distance(mirror.next, mirror.base), counts[k]));
+      lost_before[k] = mirror.lost_flits;
+      reg_read(counter_address(k, COUNTER_LOST_FLITS), counter_before[k]);
+    end
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      d2d_ref_peer peer = peers[index[k]][k];
+      peer.hold_acks = 0;
+      peer.reset(10'(peer.epoch + 1));
+    end
+    wait_synced(2000);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      d2d_ref_mirror mirror = mirrors[index[k]][k];
+      if (mirror.lost_flits - lost_before[k] != counts[k])
+        fail($sformatf("%s: the peer's reset should drop %0d flits from the window, model says %0d",
+                       mirror.label(), counts[k], mirror.lost_flits - lost_before[k]));
+      reg_read(counter_address(k, COUNTER_LOST_FLITS), counter_after);
+      if (16'(counter_after - counter_before[k]) != 16'(counts[k]))
+        fail($sformatf("engine %0d: LOST_FLITS goes from %0d to %0d for a window of %0d flits", k,
+                       counter_before[k], counter_after, counts[k]));
+    end
+    wait_quiet(3000);
   endtask
 
   // the block's answer to a peer's reset is slow, so its timer repeats the SYNC, and the
