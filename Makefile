@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+LEVELS := d2d_engine d2d_router d2d_top
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_ENGINE := $(sort $(wildcard rtl/engine/*.sv))
+RTL_ROUTER := $(sort $(wildcard rtl/router/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_ALL := $(RTL_COMMON) $(RTL_ENGINE) $(RTL_ROUTER) $(RTL_TOP)
+SIM_MODELS := $(sort $(wildcard model/cells/*.v)) model/fakeram_256x128.v model/fakeregfile_64x64.v
+
+-include tools/tools.mk
+-include tools/eqcheck.mk
+-include flow/flow.mk
+-include checks/checks.mk
+-include model/murphi/model.mk
+-include tb/bench.mk
+
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test function checks-ci help
+
+# what CI runs
+test: lint unit bench function synth place early checks-ci eqcheck
+
+# the sign-off command's function checks at every level
+function:
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff-function/$$level \
+	    > build/signoff-function-$$level.log 2>&1 || status=1; \
+	  tail -n 25 build/signoff-function-$$level.log; \
+	done; exit $$status
+
+# the project's own checks that CI holds the placed design to
+checks-ci: $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-scan-,$(LEVELS)) check-fourstate-rtl
+
+help:
+	@echo "make test      lint, unit benches, top bench and the function sign-off checks (what CI runs)"
+	@echo "make synth     synthesis of every level"
+	@echo "make place     floorplan, power grid, scan and placement of every level"
+	@echo "make early     early sign-off of every level on its placed layout"
+	@echo "make model     protocol model checking"
+	@echo "make signoff   every level from a clean checkout, then the sign-off command and the project's checks"
