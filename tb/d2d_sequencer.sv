@@ -593,25 +593,32 @@ module d2d_sequencer (
       fail($sformatf("transit latency %0d cycles exceeds 11", transit_max_cycles));
   endtask
 
-  // route drop: an egress that stops, then misrouted flits beside legal ones
+  // route drop: egresses that stop, then misrouted flits beside legal ones
   task automatic test_route_drop();
+    int exit_of[NUM_PORTS] = '{PORT_S, PORT_W, PORT_N, PORT_E};
 
-    // an egress that stops draining: its credits run out and the input buffer behind fills
-    pause_egress[PORT_E] = 1;
-    for (int i = 0; i < 160; i++) begin
-      bit [3:0] target = destination_id(own_id, dest_behind(PORT_E, i % count_behind(PORT_E)));
-      inject_data[PORT_W].push_back(transit_flit(source_behind(PORT_W), target));
-      if (i % 8 == 0)
-        inject_ack[PORT_W].push_back(transit_ack_flit(source_behind(PORT_W), target));
+    // every d2d egress stops draining: its credits run out and the input buffer behind fills
+    for (int entry = 0; entry < NUM_PORTS; entry++) begin
+      int exit_port = exit_of[entry];
+      pause_egress[exit_port] = 1;
+      for (int i = 0; i < 160; i++) begin
+        bit [3:0] target = destination_id(own_id, dest_behind(exit_port, i % count_behind(exit_port)));
+        inject_data[entry].push_back(transit_flit(source_behind(entry), target));
+        if (i % 8 == 0)
+          inject_ack[entry].push_back(transit_ack_flit(source_behind(entry), target));
+      end
     end
     repeat (200) @(posedge clk);
-    if (adapter_data_credits[PORT_W] != 0 || inject_data[PORT_W].size() == 0)
-      fail($sformatf("port w still has %0d credits with its only exit stopped",
-                     adapter_data_credits[PORT_W]));
-    pause_egress[PORT_E] = 0;
+    for (int entry = 0; entry < NUM_PORTS; entry++)
+      if (adapter_data_credits[entry] != 0 || inject_data[entry].size() == 0)
+        fail($sformatf("port %s still has %0d credits with its only exit stopped",
+                       port_name(entry), adapter_data_credits[entry]));
+    for (int p = 0; p < NUM_PORTS; p++)
+      pause_egress[p] = 0;
     wait_quiet(3000);
 
-    // misrouted flits on both lanes: a coordinate of 3, a reversal, a turn from y to x
+    // misrouted flits on both lanes together, in runs: a coordinate of 3, a reversal, a turn
+    // from y to x
     for (int entry = 0; entry < NUM_PORTS; entry++) begin
       bit [3:0] targets[$];
       targets.push_back(4'b1101);
@@ -622,11 +629,12 @@ module d2d_sequencer (
         targets.push_back(destination_id(own_id, dest_behind(PORT_E)));
         targets.push_back(destination_id(own_id, dest_behind(PORT_W, 1)));
       end
-      foreach (targets[i]) begin
-        if (ingress_route(own_id, entry, targets[i]) != ROUTE_DROP)
+      for (int i = 0; i < 16; i++) begin
+        bit [3:0] target = targets[i % targets.size()];
+        if (ingress_route(own_id, entry, target) != ROUTE_DROP)
           fail("bench error: a misrouted flit is not dropped by the model");
-        inject_data[entry].push_back(transit_flit(source_behind(entry), targets[i]));
-        inject_ack[entry].push_back(transit_ack_flit(source_behind(entry), targets[i]));
+        inject_data[entry].push_back(transit_flit(source_behind(entry), target));
+        inject_ack[entry].push_back(transit_ack_flit(source_behind(entry), target));
       end
     end
     // a legal stream on every port beside them
@@ -634,6 +642,79 @@ module d2d_sequencer (
       for (int i = 0; i < 8; i++)
         inject_data[entry].push_back(transit_flit(source_behind(entry),
                                                   destination_id(own_id, dest_behind((entry + 2) % 4))));
+    wait_quiet(3000);
+  endtask
+
+  // a new link session at the north port: its buffer fills behind a stopped south egress while
+  // credits are still being granted, then drains while misrouted flits arrive, so that two
+  // places free up in one cycle
+  task automatic test_session_start();
+    bit [3:0] south_target = destination_id(own_id, dest_behind(PORT_S));
+    bit [3:0] misrouted[4] = '{4'b1101, 4'b0111, destination_id(own_id, dest_behind(PORT_N)),
+                               destination_id(own_id, dest_behind(PORT_E))};
+    pause_egress[PORT_S] = 1;
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        int start;
+        @(posedge up[PORT_N]);
+        start = count_rx[PORT_N];
+        for (int i = 0; i < 48; i++)
+          inject_data[PORT_N].push_back(transit_flit(source_behind(PORT_N), south_target));
+        for (int i = 0; i < 48; i++)
+          inject_data[PORT_N].push_back(transit_flit(source_behind(PORT_N), misrouted[i % 4]));
+        while (count_rx[PORT_N] < start + 48)
+          @(posedge clk);
+        pause_egress[PORT_S] = 0;
+      end
+    join
+    wait_synced(3000);
+    wait_quiet(3000);
+    if (adapter_data_credits[PORT_N] != BLOCK_DATA_CREDITS)
+      fail($sformatf("port n holds %0d data credits after a session that began with traffic, not %0d",
+                     adapter_data_credits[PORT_N], BLOCK_DATA_CREDITS));
+  endtask
+
+  // acks of each engine in turn towards the north port, held in rounds behind a stopped egress
+  // so that its ack input holds several; a stop of 48 cycles leaves that input room, so that
+  // the engine never has to hold back an ack
+  task automatic test_ack_backlog();
+    int index = dest_behind(PORT_N);
+    for (int k = 0; k < NUM_ENGINES; k++) begin
+      peers[index][k].flits_to_send = 1 << 30;
+      repeat (6) begin
+        repeat (40) @(posedge clk);
+        pause_egress[PORT_N] = 1;
+        repeat (48) @(posedge clk);
+        pause_egress[PORT_N] = 0;
+      end
+      peers[index][k].flits_to_send = 0;
+      wait_quiet(4000);
+    end
+  endtask
+
+  // two inputs that keep flits waiting for one engine: each is served within eight grants of
+  // that engine's output
+  task automatic test_output_fairness();
+    int north = dest_behind(PORT_N);
+    int east = dest_behind(PORT_E);
+    int start_north, start_east, got_north, got_east, bound;
+    peers[north][0].flits_to_send = 1 << 30;
+    peers[east][0].flits_to_send = 1 << 30;
+    repeat (200) @(posedge clk);
+    start_north = peers[north][0].to_block.arrived;
+    start_east = peers[east][0].to_block.arrived;
+    repeat (400) @(posedge clk);
+    got_north = peers[north][0].to_block.arrived - start_north;
+    got_east = peers[east][0].to_block.arrived - start_east;
+    bound = (got_north + got_east) / 8 - 1;
+    $display("engine 0 shared by ports n and e: %0d and %0d flits in 400 cycles", got_north,
+             got_east);
+    if (got_north < bound || got_east < bound)
+      fail($sformatf("engine 0 serves port n %0d and port e %0d times, each should have at least %0d",
+                     got_north, got_east, bound));
+    peers[north][0].flits_to_send = 0;
+    peers[east][0].flits_to_send = 0;
     wait_quiet(3000);
   endtask
 
@@ -1729,7 +1810,12 @@ module d2d_sequencer (
       "workload": test_workload();
       "transit": test_transit();
       "ack_return": test_ack_return();
-      "route_drop": test_route_drop();
+      "route_drop": begin
+        test_route_drop();
+        test_output_fairness();
+        test_ack_backlog();
+        test_session_start();
+      end
       "lost_acks": test_lost_acks();
       "timers": test_timers();
       "cluster_stall": test_cluster_stall();
