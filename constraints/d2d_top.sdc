@@ -65,9 +65,17 @@ set_output_delay {*}$ctl -min 0 $axil_out
 
 # phase and scan ports
 # the AXI4-Lite master samples ctl_phase on clk; it has the cluster ports' budget
-set_output_delay {*}$core -max 320 [get_ports {ctl_phase scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {ctl_phase scan_out*}]
-set_input_delay {*}$core -max 320 [get_ports scan_in*]
+set_output_delay {*}$core -max 320 [get_ports ctl_phase]
+set_output_delay {*}$core -min 0 [get_ports ctl_phase]
+# in functional mode scan_en is 0: the tester holds scan_in steady and does not sample
+# scan_out, so no data crosses these ports at the core clock. their paths stay timed,
+# with a tenth of the period outside (71 ps) in place of the cluster ports' 320 ps,
+# which the wires from the edge to the partitions' chain ends did not meet (-64 to
+# -24 ps at placement). shift mode keeps 320 ps.
+set scan_outside [expr {$shifting ? 320 : 71}]
+set_output_delay {*}$core -max $scan_outside [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max $scan_outside [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 
 # asynchronous inputs

@@ -20,6 +20,7 @@ set macro_row_halo {1.08 1.08}
 # a row of four along the east edge, pins (west edge, M4) facing the logic, below a
 # band of rows under the north edge for the cluster registers. the gaps give the pins
 # room for hold buffers and for wires that climb to M5 and M6 over the next SRAM.
+# gaps of 13.5 um overflowed more (18% of the engine above capacity against 6%).
 set sram_width 16.72
 set sram_height 84.0
 set sram_gap 8.1
@@ -38,9 +39,47 @@ proc place_level_macros {} {
   }
 }
 
+proc place_level_regions {} {}
+
 # keep-outs
 # cells in front of each SRAM's pins are held to half density, so that the pins keep
-# their tracks. the blockage stops short of the row ends, where the end caps stand.
+# their tracks. the blockage stops short of the row ends, where the end caps stand,
+# and leaves out the tap columns, since the legalizer rejects a fixed cell under a
+# blockage.
+proc add_partial_blockage {x0 y0 x1 y1 density} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pieces [list [list $x0 $x1]]
+  foreach name [instances_of $::tap_master] {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set tap_x0 [expr {double([$box xMin]) / $dbu}]
+    set tap_x1 [expr {double([$box xMax]) / $dbu}]
+    if {[$box yMax] <= $y0 * $dbu || [$box yMin] >= $y1 * $dbu} {
+      continue
+    }
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$tap_x1 <= $a || $tap_x0 >= $b} {
+        lappend cut $piece
+        continue
+      }
+      if {$tap_x0 > $a} {
+        lappend cut [list $a $tap_x0]
+      }
+      if {$tap_x1 < $b} {
+        lappend cut [list $tap_x1 $b]
+      }
+    }
+    set pieces $cut
+  }
+  foreach piece $pieces {
+    lassign $piece a b
+    if {$b - $a >= 0.5} {
+      create_blockage -region [list $a $y0 $b $y1] -max_density $density
+    }
+  }
+}
+
 proc add_level_blockages {} {
   global die_width die_height sram_width sram_height sram_gap sram_top_band sram_east_margin macro_row_halo
   set count [llength [instances_of fakeram_256x128]]
@@ -49,7 +88,7 @@ proc add_level_blockages {} {
   set y1 [expr {$die_height - $sram_top_band}]
   set x [expr {$die_width - $sram_east_margin - $count * $sram_width - ($count - 1) * $sram_gap}]
   for {set i 0} {$i < $count} {incr i} {
-    create_blockage -region [list [expr {$x - $sram_gap + $inset}] $y0 [expr {$x - $inset}] $y1] -max_density 50
+    add_partial_blockage [expr {$x - $sram_gap + $inset}] $y0 [expr {$x - $inset}] $y1 50
     set x [expr {$x + $sram_width + $sram_gap}]
   }
 }
@@ -62,9 +101,11 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M5}
 set pin_min_tracks 1
 
-# the router port keeps to the lowest 60 um, which face the router's centre between
-# its west (or east) SRAM stacks.
-set router_port_top 60.0
+# the router port keeps below the SRAM row, 4 um clear of it. with the lowest 60 um
+# its 1,664 pins took three quarters of the M4 and M6 tracks on that stretch, and the
+# router's rows behind them overflowed; over about 100 um they take 45%. (16 um clear
+# overflowed the router more.)
+set router_port_top [expr {$die_height - $sram_top_band - $sram_height - 4.0}]
 
 proc place_level_pins {} {
   global die_width router_port_top

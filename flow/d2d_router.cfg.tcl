@@ -5,9 +5,8 @@ set signal_layers M2-M6
 
 # floorplan
 # the band holds about 16,500 um2 of cells once the 30,500 flops are scan flops,
-# and 7,490 um2 of SRAM, at 55% of the core. the engine ports and the west and east
-# entries meet the middle of the long edges, and the north and south ports enter the
-# ends.
+# and 7,490 um2 of SRAM. the engine ports and the west and east entries meet the
+# middle of the long edges, and the north and south ports enter the ends.
 source [file join $flow_dir die_plan.tcl]
 set die_width $router_width
 set die_height $router_height
@@ -16,17 +15,19 @@ set tap_distance 25
 set macro_row_halo {1.08 1.08}
 
 # input buffer SRAMs
-# the north and south groups of eight stand at their ends, in two rows of four under
-# a strip of rows for the port registers. the west and east groups stand as stacks of
-# four along the long edges, above and below the middle of the band, where the
-# engine ports and the west and east entries arrive; the middle, about 140 um tall,
-# holds the crossbar, the allocators and the engine inputs. every pin edge (M4) faces
-# the logic or a gap wide enough for its wires to climb to M5 and M6: the west stacks
-# are mirrored (MY), and the end groups face their own centre.
+# all SRAMs stand at the two ends of the band, under a strip of rows for the port
+# registers, so that the crossbar, the allocators and the engine inputs have the
+# whole middle. the west and east stacks along the long edges cut the middle to 140
+# um, where the crossbar left every routing layer over capacity. each end holds two
+# rows of eight columns: a pair of the west port, two pairs of the north (or south)
+# port and a pair of the east port, the west and east ports with half their SRAMs at
+# each end (with the west and east pairs inwards, the north and south read data
+# overflowed more). the two columns of a pair turn their M4 pin edges towards the
+# gap between them, and the gaps between the pairs carry the wires of the upper row
+# past the lower one.
 set sram_width 8.36
 set sram_height 28.0
-set sram_gap 5.4
-set sram_centre_gap 10.8
+set sram_pair_gap 10.8
 set sram_end_band 12.15
 set sram_row_gap 1.08
 
@@ -39,34 +40,47 @@ proc place_sram_column {names x y_top orientation} {
   }
 }
 
-proc place_sram_end {port y_top} {
-  global die_width sram_width sram_gap sram_centre_gap
-  set srams [instances_of fakeregfile_64x64 [format {g_link\[%d\]} $port]]
-  set group_width [expr {4 * $sram_width + 2 * $sram_gap + $sram_centre_gap}]
-  set x [expr {($die_width - $group_width) / 2}]
-  foreach column {0 1 2 3} orientation {MY MY R0 R0} step [list $sram_gap $sram_centre_gap $sram_gap 0] {
-    place_sram_column [list [lindex $srams $column] [lindex $srams [expr {$column + 4}]]] \
-      $x $y_top $orientation
-    set x [expr {$x + $sram_width + $step}]
+# columns: eight lists of two SRAMs, upper row first
+proc place_sram_end {columns y_top} {
+  global die_width core_margin sram_width sram_pair_gap
+  set pair_width [expr {2 * $sram_width + $sram_pair_gap}]
+  set step [expr {($die_width - 2 * [lindex $core_margin 0] - 4 * $pair_width) / 5}]
+  set x [expr {[lindex $core_margin 0] + $step}]
+  foreach {west east} $columns {
+    place_sram_column $west $x $y_top MY
+    place_sram_column $east [expr {$x + $sram_width + $sram_pair_gap}] $y_top R0
+    set x [expr {$x + $pair_width + $step}]
   }
+}
+
+proc port_srams {port} {
+  return [instances_of fakeregfile_64x64 [format {g_link\[%d\]} $port]]
 }
 
 proc place_level_macros {} {
-  global die_width die_height core_margin sram_width sram_height sram_end_band sram_row_gap
-  place_sram_end 0 [expr {$die_height - $sram_end_band}]
-  place_sram_end 2 [expr {$sram_end_band + 2 * $sram_height + $sram_row_gap}]
-
-  set top [expr {$die_height - [lindex $core_margin 1]}]
-  set stack_height [expr {4 * $sram_height + 3 * $sram_row_gap}]
-  set bottom_top [expr {[lindex $core_margin 1] + $stack_height}]
-  set west_x [lindex $core_margin 0]
-  set east_x [expr {$die_width - [lindex $core_margin 0] - $sram_width}]
-  foreach {port x orientation} [list 3 $west_x MY 1 $east_x R0] {
-    set srams [instances_of fakeregfile_64x64 [format {g_link\[%d\]} $port]]
-    place_sram_column [lrange $srams 0 3] $x $top $orientation
-    place_sram_column [lrange $srams 4 7] $x $bottom_top $orientation
+  global die_height sram_height sram_end_band sram_row_gap
+  set west [port_srams 3]
+  set east [port_srams 1]
+  # the west and east ports put SRAMs 0 to 3 at the north end and 4 to 7 at the south
+  # end; the north and south ports stand SRAM k over SRAM k + 4
+  foreach {end_port y_top half} [list 0 [expr {$die_height - $sram_end_band}] 0 \
+      2 [expr {$sram_end_band + 2 * $sram_height + $sram_row_gap}] 4] {
+    set end_srams [port_srams $end_port]
+    set columns {}
+    foreach first [list $half [expr {$half + 2}]] {
+      lappend columns [lrange $west $first [expr {$first + 1}]]
+    }
+    foreach k {0 1 2 3} {
+      lappend columns [list [lindex $end_srams $k] [lindex $end_srams [expr {$k + 4}]]]
+    }
+    foreach first [list $half [expr {$half + 2}]] {
+      lappend columns [lrange $east $first [expr {$first + 1}]]
+    }
+    place_sram_end $columns $y_top
   }
 }
+
+proc place_level_regions {} {}
 
 proc add_level_blockages {} {}
 
@@ -157,7 +171,10 @@ set macro_grids {
 }
 
 # placement
-set place_density 0.66
+# the band's cells fill about 30% of the room left by the SRAMs: a target well under
+# the old 0.66 spreads the crossbar and the engine port registers over the middle
+# instead of packing them. 0.4 left no less overflow than 0.5, and 4 ps less slack.
+set place_density 0.5
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0
 set route_layer_adjustments {M2-M3 0.3 M4-M6 0.2}

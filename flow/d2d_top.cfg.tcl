@@ -26,6 +26,154 @@ proc place_level_macros {} {
   }
 }
 
+# relay banks
+# the status and configuration relay banks of each partition stand in a region beside
+# its pins, in the channel or strip that those pins face, so that the partition's
+# side of each path is short. the banks are found by name and their partitions by
+# their wires; a bank of the top's own logic is left to its wires. a region takes
+# half the channel, as the partitions on both sides of a channel may have one.
+set relay_patterns {u_status_relay_* u_config_relay_*}
+set relay_density 0.5
+set relay_depth [expr {$channel / 2}]
+
+proc relay_banks {} {
+  set banks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::relay_patterns {
+      if {[string match $pattern $name]} {
+        regexp {^[^./]+} $name bank
+        dict lappend banks $bank $inst
+      }
+    }
+  }
+  return $banks
+}
+
+# the partition pins on a bank's nets, by partition, looking through one cell
+# outside the bank, as the synthesized banks reach the pins through inverters and
+# multiplexers. nets of more than eight pins (clock, reset, enables) are skipped.
+proc net_neighbours {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
+    return {}
+  }
+  set others {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      lappend others $other
+    }
+  }
+  return $others
+}
+
+proc served_pins {insts} {
+  set bank [dict create]
+  foreach inst $insts {
+    dict set bank [$inst getName] 1
+  }
+  set pins [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      foreach other [net_neighbours $iterm] {
+        set cell [$other getInst]
+        if {[[$cell getMaster] isBlock]} {
+          dict lappend pins [$cell getName] $other
+          continue
+        }
+        if {[dict exists $bank [$cell getName]]} {
+          continue
+        }
+        foreach cell_iterm [$cell getITerms] {
+          foreach far [net_neighbours $cell_iterm] {
+            if {[[[$far getInst] getMaster] isBlock]} {
+              dict lappend pins [[$far getInst] getName] $far
+            }
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc place_level_regions {} {
+  global relay_density relay_depth
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+
+  # each bank goes to the partition that holds most of its partition pins, if that is
+  # more than half of them; a bank that feeds all partitions alike is left to its wires
+  set served [dict create]
+  dict for {bank insts} [relay_banks] {
+    set pins [served_pins $insts]
+    set partition ""
+    set total 0
+    dict for {name list} $pins {
+      incr total [llength $list]
+      if {$partition eq "" || [llength $list] > [llength [dict get $pins $partition]]} {
+        set partition $name
+      }
+    }
+    if {$partition eq "" || 2 * [llength [dict get $pins $partition]] <= $total} {
+      puts "relay bank $bank serves no single partition: its wires place it"
+      continue
+    }
+    dict lappend served $partition [list $bank $insts [dict get $pins $partition]]
+  }
+
+  dict for {partition banks} $served {
+    set insts {}
+    set pins {}
+    foreach bank $banks {
+      lappend insts {*}[lindex $bank 1]
+      lappend pins {*}[lindex $bank 2]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set area 0
+    foreach inst $insts {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set depth [expr {round($relay_depth * $dbu)}]
+    set length [expr {max(round($area / $relay_density / $depth), 10 * $dbu)}]
+
+    # the box stands outside the partition edge nearest the pins, centred on them
+    set box [[$block findInst $partition] getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+      [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set region [list [expr {[$box xMin] - $depth}] [expr {$y - $length / 2}] [$box xMin] [expr {$y + $length / 2}]] }
+      1 { set region [list [$box xMax] [expr {$y - $length / 2}] [expr {[$box xMax] + $depth}] [expr {$y + $length / 2}]] }
+      2 { set region [list [expr {$x - $length / 2}] [expr {[$box yMin] - $depth}] [expr {$x + $length / 2}] [$box yMin]] }
+      3 { set region [list [expr {$x - $length / 2}] [$box yMax] [expr {$x + $length / 2}] [expr {[$box yMax] + $depth}]] }
+    }
+    lassign $region x0 y0 x1 y1
+    set x0 [expr {max($x0, [$core xMin])}]
+    set y0 [expr {max($y0, [$core yMin])}]
+    set x1 [expr {min($x1, [$core xMax])}]
+    set y1 [expr {min($y1, [$core yMax])}]
+
+    set db_region [odb::dbRegion_create $block relay_$partition]
+    odb::dbBox_create $db_region $x0 $y0 $x1 $y1
+    foreach inst $insts {
+      $db_region addInst $inst
+    }
+    puts [format "relay banks of %s (%d cells): %.2f %.2f %.2f %.2f um" $partition [llength $insts] \
+      [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] \
+      [expr {double($y1) / $dbu}]]
+  }
+}
+
 proc add_level_blockages {} {}
 
 # pins

@@ -2,17 +2,23 @@
 # three columns: the engines in the corners, mirrored so that each one's cluster port
 # faces its die edge and its router port faces the router, and the router as a
 # vertical band between two channels. the engine outline holds its cells at 62% of
-# its core and the router's at 55%. the router band is two engines and the channel
-# between them tall, the die is 1.2:1, and what is left of its width goes to the
-# west and east strips for the port buffers and edge stations.
-set engine_width 160.92
-set engine_height 183.6
+# its core. the router band is two engines and the channel between them tall, the die
+# is 1.2:1, and what is left of its width goes to the west and east strips for the
+# port buffers and edge stations.
+# the band is 187 um wide. at 117.9 um, with its cells at 55%, 46% of it was above
+# routing capacity (M3 95%, M5 85%): the crossbar is bound by wires, and the north
+# and south buses run the length of the band. at 152.4 um 13% still was, at the
+# engine ports; at 187 um under 2%. heights change in steps of 8.64 um and widths in
+# steps of 1.728 um, so that rows and the M4 to M7 tracks keep their places relative
+# to each partition's origin.
+set engine_width 147.096
+set engine_height 200.88
 set channel 11.88
-set router_width 117.882
+set router_width 187.002
 set router_height [expr {2 * $engine_height + $channel}]
 set strip_north_south 10.125
 set chip_height [expr {$router_height + 2 * $strip_north_south}]
-set chip_width 479.196
+set chip_width 520.668
 set strip_west_east [expr {($chip_width - 2 * $engine_width - 2 * $channel - $router_width) / 2}]
 
 # lower left corners and orientations of the partitions

@@ -24,13 +24,14 @@ foreach {layer x_offset x_pitch y_offset y_pitch} {M5 0.009 0.048 0.009 0.048 M6
 }
 set_routing_layers -signal $signal_layers
 
-# macros
+# macros and regions
 place_level_macros
+place_level_regions
 
-# keep-outs and taps
-add_level_blockages
+# taps and keep-outs
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [lindex $macro_row_halo 0] -halo_width_y [lindex $macro_row_halo 1]
+add_level_blockages
 
 # pins
 place_level_pins

@@ -62,10 +62,18 @@ reason = "a strap of the package that does not change while either reset is rele
 
 # ports that the specification gives no budget
 [[timing.port]]
-name = ["ctl_phase", "scan_in*", "scan_out*"]
+name = ["ctl_phase"]
 modes = ["func"]
 input_ns = [0.0, 0.320]
 output_ns = [0.0, 0.320]
+
+# scan_en is 0 in functional mode, so no data crosses the scan ports at the core clock;
+# their paths stay timed with a tenth of the period outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.071]
+output_ns = [0.0, 0.071]
 
 # the shift mode keeps the functional port delays; this is the least of them
 [[timing.port]]
