@@ -256,18 +256,25 @@ faces its die edge and its router port faces the router.
    south edge:  clu2 pins      | S D2D pins       |      clu3 pins
 
 The west D2D port and the AXI4-Lite port are on the west edge, the east D2D port
-on the east edge, mid-edge. The router's 32 SRAMs sit in groups of eight near
-their ports: north at its north end, south at its south end, west and east as
-stacks of four along its long edges outside the central zone that holds the
-crossbar, the allocators and the engine-input buffers. The die is wider than tall,
+on the east edge, mid-edge. The die is wider than tall,
 so the band is vertical and its long buses use the vertical layers M3 and M5,
 which have more tracks per micrometre than M4 and M6. Channels between partitions
 are at most 12 um wide. The strips along the north and south edges hold the port
 buffers and stations.
 
-The starting outlines are 140 x 165 um for each engine (62% utilization) and
-111 x 332 um for the router (55%), in a die of about 425 x 352 um. They are
-redrawn from the first synthesis.
+The outlines are drawn from the synthesis counts. Each engine is 147.1 x 200.9 um,
+which holds its cells and SRAMs at 62% at the floorplan. The router band is
+187.0 um wide and as tall as two engines and the channel between them
+(413.6 um). At the first floorplan the band was 117.9 um wide with its cells at
+55%, and 46% of its area was over routing capacity, with the vertical layers at 85
+to 95% on average: the crossbar and the north and south buses are bound by
+vertical tracks, not by cell area. At 152.4 um 12.8% of the band was over
+capacity and at 187.0 um 1.7%, so the band is 187.0 um wide and its cells sit at
+about 32%. All 32 SRAMs stand at the band's two ends, eight for each port in two
+rows, so the crossbar has the whole middle of the band. The die is
+520.7 x 433.9 um (1.2:1). Heights change in steps of 8.64 um and widths in steps
+of 1.728 um, so that rows and the M4 to M7 tracks keep their places relative to
+each partition's origin.
 
 Routing layers are M1 to M6 in the partitions and M1 to M7 at the top, where M7,
 vertical, is the only layer over the partitions. M8 and M9 carry power.
@@ -334,7 +341,9 @@ Bus plan
      - about 200
      - from the register block by the west channel; to the east side through the
        north or south strip
-     - within the control clock's budget
+     - one bank of control-clock registers beside each partition, for status
+       towards the register block and for configuration and the tick towards
+       each engine
      - none
 
 Each engine's feedthrough carries 256 bits in each direction (``ft_i2r`` towards
