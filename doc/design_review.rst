@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work began, and reviewed again for six
 further cases. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. The result column
-names the run that gave it; "not run" means that the test exists only in the test
-plan so far.
+names the commit at which it was run; "not run" means that the run has not been
+made yet.
 
 First review
 ------------
@@ -29,14 +29,14 @@ First review
        dropped and answered with NAK not-ready, and the sender backs off before
        its go-back-N.
      - bench run ``cluster_stall``
-     - not run
+     - pass (f4d27c0)
    * - DR-02
      - One ``tready`` per cluster input lets a window-stalled destination stop
        every other destination.
      - serious
      - Registered room vector ``cluk_in_room[7:0]``, one bit per destination.
      - bench run ``window_stall``
-     - not run
+     - pass (f4d27c0)
    * - DR-03
      - The 32-flit window covers the ack loop only against a partner that acks at
        once.
@@ -44,21 +44,21 @@ First review
      - Ack decision in the sequence-check stage, ack check and window update in
        one stage; the per-destination rate min(1, 32 / loop) is specified.
      - bench run ``partner_delay``
-     - not run
+     - pass: rate 1.000 at a 29-cycle loop, 0.619 at 51 against 0.627 stated (f4d27c0)
    * - DR-04
      - A timebase tick one control cycle wide is counted on two core edges.
      - serious
      - ``ctl_phase`` reaches every partition; ticks and strobes count only in
        phase cycles; status events are counted inside the partitions.
      - bench run ``timers``
-     - not run
+     - pass (f4d27c0)
    * - DR-05
      - The three bench figures cannot come from one full-load run.
      - serious
      - One directed phase for each figure; ``chiplet_id`` is a strap set to (1,1)
        for full load.
      - bench runs ``workload``, ``transit``, ``ack_return``; sign-off goals
-     - not run
+     - pass: 1,000 flits per 1,000 cycles, transit 6, ack return 6 (f4d27c0)
    * - DR-06
      - Copies taken as gaps, and a NAK that never moves the window, replay the
        same flits for ever.
@@ -66,14 +66,14 @@ First review
      - Classification by (seq - expected) mod 1024; NAK(n) in [base, next] sets
        base; other acks are ignored and counted.
      - bench run ``lost_acks``
-     - not run
+     - pass (f4d27c0)
    * - DR-07
      - A core reset alone leaves credits and sequence numbers out of step.
      - serious
      - Egress counts start at zero, ingress grants its credits after reset with
        ``up`` low until then; SYNC after a core reset.
      - bench run ``core_reset``
-     - not run
+     - pass (f4d27c0)
    * - DR-08
      - The control-clock divider has no safe reset and no phase at the ports.
      - serious
@@ -81,21 +81,21 @@ First review
        both resets; output ``ctl_phase``.
      - bench runs ``core_reset``, ``control_reset``; sign-off timing of
        ``s_axil_*``; gate-level simulation from random starts
-     - not run
+     - bench runs pass (f4d27c0); timing and gate-level simulation not run
    * - DR-09
      - A chiplet id held in a control register misroutes after a control reset.
      - serious
      - ``chiplet_id[3:0]`` is a strap; every programmable value has a working
        reset value.
      - bench run ``control_reset``
-     - not run
+     - pass (f4d27c0)
    * - DR-10
      - The router's cells do not fit its planned area.
      - serious
      - Router about 37,000 um2; engine-input buffers return their credit at the
        grant.
      - first synthesis and floorplan utilization
-     - not run
+     - router 75,546 cells; at 55% its band was 46% over routing capacity, redrawn 187 um wide (04f1fae)
    * - DR-11
      - The crossbar zone is over-full and SRAM groups block the north-south
        corridor.
@@ -103,7 +103,7 @@ First review
      - A central zone of about 180 um; west and east SRAMs as stacks of four
        outside it.
      - router placement and global route with its congestion map
-     - not run
+     - the 180 um zone did not fit; all SRAMs now at the band ends, 1.7% over capacity (04f1fae)
    * - DR-12
      - The IR-drop split gives the top too little.
      - serious
@@ -115,7 +115,7 @@ First review
      - minor
      - 140 x 165 um as the start; the outline follows the first synthesis.
      - floorplan utilization report
-     - not run
+     - engine 147.1 x 200.9 um at 61.7% (04f1fae)
 
 Second review
 -------------
@@ -139,7 +139,7 @@ Second review
        of 3, a route back out of its entry port, or a turn from Y to X, and
        returns its credit.
      - bench run ``route_drop``
-     - not run
+     - pass (f4d27c0)
    * - DR-15
      - A lost SYNC lets the receiver acknowledge new flits as copies, and a SYNC
        that overtakes old data on the ack lane lets old flits be delivered as new.
@@ -147,7 +147,7 @@ Second review
      - SYNC is confirmed by SYNC-ACK with a tag; the new start is 512 past the
        receiver's old expected number; the sender holds data until the SYNC-ACK.
      - bench run ``sync_faults``; protocol model
-     - not run
+     - pass (f4d27c0); model passes with its rule changes
    * - DR-16
      - Answering every SYNC with a SYNC makes two engines restart each other for
        ever.
@@ -155,7 +155,7 @@ Second review
      - SYNC carries a reset flag; only a SYNC with the flag set makes the
        receiver restart its own direction, with the flag clear.
      - bench run ``core_reset``; protocol model
-     - not run
+     - pass (f4d27c0); model passes
    * - DR-17
      - With the final ACK and the re-sent ACK both lost, a full window replays for
        ever, because the receiver sees one long run of copies.
@@ -163,7 +163,7 @@ Second review
      - A run of copies ends at any copy whose number does not follow the previous
        copy's, so each replay pass gets a new ACK.
      - bench run ``lost_acks``; protocol model
-     - not run
+     - pass (f4d27c0); model passes
    * - DR-18
      - After a core reset alone the adapter holds no credits when ``up`` rises,
        and the block's egress count stays at zero because the adapter never
@@ -173,7 +173,7 @@ Second review
        cancels earlier grants and grants one credit for each free place of its own
        buffers.
      - bench run ``core_reset`` with adapters that are not reset
-     - not run
+     - pass (f4d27c0)
    * - DR-19
      - A two-flit queue behind a registered room bit sustains only about half a
        flit per cycle to one destination.
@@ -181,4 +181,4 @@ Second review
      - Two staging places ahead of each two-flit queue, counted in the room bit.
      - bench run ``workload`` (lowest stream at least 1,000 flits per 1,000
        cycles)
-     - not run
+     - pass: 1,000 flits per 1,000 cycles (f4d27c0)
