@@ -12,7 +12,6 @@ RTL_ALL := $(RTL_COMMON) $(RTL_ENGINE) $(RTL_ROUTER) $(RTL_TOP)
 SIM_MODELS := $(sort $(wildcard model/cells/*.v)) model/fakeram_256x128.v model/fakeregfile_64x64.v
 
 -include tools/tools.mk
--include tools/eqcheck.mk
 -include flow/flow.mk
 -include checks/checks.mk
 -include model/murphi/model.mk
@@ -23,7 +22,7 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: test function checks-ci help
 
 # what CI runs
-test: lint unit bench function synth place early checks-ci eqcheck
+test: tools-present lint unit bench function synth place early checks-ci equivalence
 
 # the sign-off command's function checks at every level
 function:
@@ -33,8 +32,18 @@ function:
 	  tail -n 25 build/signoff-function-$$level.log; \
 	done; exit $$status
 
-# the project's own checks that CI holds the placed design to
-checks-ci: $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-scan-,$(LEVELS)) check-fourstate-rtl
+# the project's own checks that CI holds the placed design to; the scan shift
+# simulation of the whole top takes about an hour to build, so it runs under checks
+checks-ci: $(addprefix check-floorplan-,$(LEVELS)) check-fourstate-rtl
+
+# every level from a clean checkout as far as the flow goes, the whole sign-off run
+# of each level, and every project check; failures here are the next work
+.PHONY: signoff
+signoff: place
+	@status=0; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff-$$level.log 2>&1 || status=1; \
+	  tail -n 40 build/signoff-$$level.log; \
+	done; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 help:
 	@echo "make test      lint, unit benches, top bench and the function sign-off checks (what CI runs)"

@@ -22,3 +22,16 @@ synth: synth-engine synth-router synth-top
 synth-engine: build/d2d_engine/synth/d2d_engine.v
 synth-router: build/d2d_router/synth/d2d_router.v
 synth-top: build/d2d_top/synth/d2d_top.v
+
+include tools/eqcheck.mk
+
+# the equivalence of the placed netlists with the RTL, as the project's make names it
+.PHONY: equivalence
+equivalence: eqcheck
+
+# the machine's design programs that the project runs
+.PHONY: tools-present
+tools-present:
+	@for program in verilator gatesyn laypnr openroad poppy eqcheck signoff klayout; do \
+	  command -v $$program >/dev/null || { echo "missing program: $$program"; exit 1; }; \
+	done

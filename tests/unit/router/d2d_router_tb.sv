@@ -625,7 +625,7 @@ module d2d_router_tb;
     end
   end
 
-  // test sequence helpers; they act just after a rising edge
+  // test sequence tasks; they act just after a rising edge
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
     #1;
