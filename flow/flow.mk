@@ -61,6 +61,16 @@ endef
 $(eval $(call layout_level,d2d_engine))
 $(eval $(call layout_level,d2d_router))
 $(eval $(call layout_level,d2d_top))
+
+# clock tree and global routes of a partition
+define layout_tree
+$(call layout_stage,$(1),cts,build/$(1)/layout/place.odb flow/corners.tcl)
+$(call layout_stage,$(1),groute,build/$(1)/layout/cts.odb flow/corners.tcl)
+endef
+
+$(eval $(call layout_tree,d2d_engine))
+$(eval $(call layout_tree,d2d_router))
+
 $(eval $(call layout_abstract,d2d_engine))
 $(eval $(call layout_abstract,d2d_router))
 

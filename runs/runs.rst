@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every layout run so far stopped at placement, timed at the slow corner with
-ideal clocks, scan flip-flops, clock gates, 5% derates and 21 ps setup
-uncertainty from the constraints. Hold, DRC and routing figures need a clock
-tree and routing, which no run has reached. Overflow is the share of the area
+Every layout run so far stopped at placement or, for the partitions' first
+clock trees, at global routing, timed at the slow corner (with ideal clocks
+before the tree), scan flip-flops, clock gates, 5% derates and 21 ps setup
+uncertainty from the constraints. Hold figures need a clock tree, and DRC
+figures detailed routing, which no run has reached. Overflow is the share of the area
 over capacity in global routing, or its estimate where marked.
 
 .. list-table::
@@ -98,6 +99,28 @@ over capacity in global routing, or its estimate where marked.
      - not run
      - 223,855
      - Router band and die redrawn
+   * - clock tree 1
+     - 04f1fae and the tree stage
+     - d2d_engine
+     - global route after the tree
+     - -525
+     - -38,100
+     - -14.2 (FF)
+     - 6.2%
+     - not run
+     - 28,802
+     - First clock trees of the partitions
+   * - clock tree 1
+     - 04f1fae and the tree stage
+     - d2d_router
+     - global route after the tree
+     - -66
+     - -70,100
+     - -9.2 (FF)
+     - 2.5%
+     - not run
+     - 76,059
+     - First clock trees of the partitions
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 

@@ -1,0 +1,59 @@
+# the slow corner for setup and the fast one for hold, in one session
+proc read_corner_libraries {} {
+  global platform_dir vt_flavours macro_libs
+  define_corners slow fast
+  read_layout_views
+  foreach {corner kit_corner} {slow SS fast FF} {
+    foreach vt $vt_flavours {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit_corner}_nldm_*]]
+        read_liberty -corner $corner [lindex $files 0]
+      }
+    }
+    foreach lib [dict get $macro_libs $kit_corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# the constraints' virtual control clock follows one corner's mean arrival, the slow
+# one's unless named. the mean is read from the timer, so estimate the wires first.
+proc read_tree_constraints {{corner slow}} {
+  set ::env(SIGNOFF_CORNER) $corner
+  read_constraints
+  # the kit's estimate puts clock wires at 51 ohm/um; the tree is routed on M5 (19)
+  set_wire_rc -clock -layer M5
+}
+
+proc load_corner_stage {stage} {
+  read_corner_libraries
+  read_db $::layout_dir/$stage.odb
+  set ::clock_tree_built [expr {$stage ne "place"}]
+  read_tree_constraints
+  set_routing_layers -signal $::signal_layers
+}
+
+proc report_corner_timing {stage} {
+  set file $::report_dir/$stage.timing.rpt
+  close [open $file w]
+  # each corner with the control clock at its own mean arrival, as sign-off times it
+  foreach corner {slow fast} {
+    read_tree_constraints $corner
+    foreach delay {max min} {
+      report_checks -scenes $corner -path_delay $delay -group_path_count 10 \
+        -fields {slew capacitance fanout} -digits 1 >> $file
+      puts "$corner $delay:"
+      report_checks -scenes $corner -path_delay $delay -format slack_only -digits 1
+    }
+  }
+  read_tree_constraints
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_clock_skew -setup -digits 1 > $::report_dir/$stage.clock.rpt
+  report_clock_skew -hold -digits 1 >> $::report_dir/$stage.clock.rpt
+  report_clock_latency -digits 1 >> $::report_dir/$stage.clock.rpt
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 >> $::report_dir/$stage.clock.rpt
+  }
+  puts [read [set in [open $::report_dir/$stage.clock.rpt]]][close $in]
+}

@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/corners.tcl
+
+# tree settings
+# low-threshold buffers keep the insertion delay short; the leaves behind each clock
+# gate (up to 512 flops on one gate) are clustered by count and span.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_macro_buffer BUFx4_ASAP7_75t_L
+# the wire from a tree buffer to an SRAM clock pin (25 fF) and one buffer took up to
+# 160 ps at the router's SRAMs, so the macro chains start at least 180 ps early
+set cts_macro_lead 180
+set cts_max_skew 30
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+# about 5 ps of hold margin stays inside the block for flat timing at the top
+set cts_hold_margin 5
+
+load_corner_stage place
+
+# macro clock pins
+# the tree builder would give the SRAMs a tree of their own, clocked well before the
+# registers. their clock pins leave the clock net while the tree is built. each then
+# hangs on the nearest inner buffer of its branch of the tree that is far enough
+# ahead of the registers' mean arrival, behind a chain of buffers beside the pin that
+# brings it to that mean. the registers' own leaf buffers may lie over 100 um away.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || ![regexp {clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+proc is_tree_buffer {inst} {
+  regexp {^BUFx} [[$inst getMaster] getName]
+}
+
+# buffers below a clock net, through buffers alone, that drive other buffers
+proc inner_buffers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_tree_buffer $inst]} {
+        continue
+      }
+      set out [output_net $inst]
+      if {$out eq "NULL"} {
+        continue
+      }
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [is_tree_buffer [$load getInst]]} {
+          lappend found $inst
+          break
+        }
+      }
+      lappend queue $out
+    }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2}]
+}
+
+proc hang_macro_clock_pins {pins buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set target [mean_clock_arrival clk_core slow]
+  set arrivals {}
+  set names {}
+  foreach pin $pins {
+    lassign $pin iterm net_name
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach inst [inner_buffers_below [$block findNet $net_name]] {
+      if {![dict exists $arrivals $inst]} {
+        set out [get_full_name [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+        dict set arrivals $inst [clock_arrival_at $out slow]
+      }
+      if {[dict get $arrivals $inst] > $target - $::cts_macro_lead} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    $iterm connect [output_net $best]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set names $name [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  # a buffer at a time before each pin, until it is within 10 ps of the mean
+  set pending [dict keys $names]
+  set count 0
+  while {[llength $pending] && $count < 16} {
+    foreach name $pending {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
+        -location [dict get $names $name] -buffer_name macro_clkbuf -net_name macro_clknet
+    }
+    incr count
+    estimate_parasitics -placement
+    set early {}
+    foreach name $pending {
+      set at_pin [clock_arrival_at $name slow]
+      if {$target - $at_pin > 10} {
+        lappend early $name
+      } else {
+        puts [format "%s: %.1f ps behind %d buffers, registers at %.1f ps" $name $at_pin $count $target]
+      }
+    }
+    set pending $early
+  }
+}
+
+# clock tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+set ::clock_tree_built 1
+hang_macro_clock_pins $macro_clock_pins $cts_macro_buffer
+detailed_placement
+
+# port budgets follow the tree's mean arrival
+estimate_parasitics -placement
+read_tree_constraints
+report_corner_timing cts_built
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_corner_timing cts
+report_path_causes $report_dir/cts.failing.tsv
+report_area_summary cts
+save_stage cts

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/corners.tcl
+
+load_corner_stage cts
+
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/groute.congestion.rpt
+estimate_parasitics -global_routing
+read_tree_constraints
+
+report_corner_timing groute
+report_path_causes $report_dir/groute.failing.tsv
+report_area_summary groute
+save_stage groute
