@@ -9,8 +9,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from scan_trace import trace_design
 from verilog_netlist import NetlistError, read_modules
 
-# targets of the specification; pin sides are in the level's own frame, the engine
-# drawn as the north-west copy (R0)
+# targets of the plan; pin sides are in the level's own frame, the engine drawn as the
+# north-west copy (R0). the router's band is drawn for its routing demand, not at the
+# requirements' starting 55%, which stays an open item of its own
+# (Dolomite-D2D plan, section "Floorplan")
 TARGETS = {
     "d2d_engine": {
         "utilization": 62.0, "macro": "fakeram_256x128", "macro_count": 4, "top_layer": 6, "chains": 8,
@@ -18,7 +20,7 @@ TARGETS = {
                   ("ft_r2e_in*", "east"), ("ft_i2r_in*", "west"), ("ft_r2e_out*", "west")],
     },
     "d2d_router": {
-        "utilization": 55.0, "macro": "fakeregfile_64x64", "macro_count": 32, "top_layer": 6, "chains": 8,
+        "utilization": 31.3, "macro": "fakeregfile_64x64", "macro_count": 32, "top_layer": 6, "chains": 8,
         "sides": [("d2d_n_*", "north"), ("d2d_s_*", "south"), ("d2d_w_*", "west"), ("eng0_*", "west"),
                   ("eng2_*", "west"), ("d2d_e_*", "east"), ("eng1_*", "east"), ("eng3_*", "east")],
     },
