@@ -253,7 +253,7 @@ proc place_facing_pins {places instance} {
 
 proc place_level_pins {} {
   global die_width engine_height channel south_y north_y router_x router_width west_x engine_width \
-    chip_height
+    chip_height east_x
   set engine_pins [read_pin_places $::env(ENGINE_LAYOUT)/pins.tcl]
   foreach instance {u_eng0 u_eng1 u_eng2 u_eng3} {
     place_facing_pins $engine_pins $instance
@@ -291,6 +291,15 @@ proc place_level_pins {} {
     [port_names {d2d_w_* s_axil_* rst_n ctl_rst_n chiplet_id* ctl_phase scan_en scan_mode}]]
   set_io_pin_constraint -region right:$low-$high -pin_names [concat $east_scan [port_names d2d_e_*]]
   set_io_pin_constraint -pin_names [get_ports clk] -region top:$router_x-[expr {$router_x + 20}]
+
+  # the cluster tlast outputs are tied in the top, so no engine pin places them: each
+  # goes to its cluster's edge above or below its engine
+  set west_span "$west_x-[expr {$west_x + $engine_width}]"
+  set east_span "$east_x-[expr {$east_x + $engine_width}]"
+  set_io_pin_constraint -region top:$west_span -pin_names clu0_out_tlast
+  set_io_pin_constraint -region top:$east_span -pin_names clu1_out_tlast
+  set_io_pin_constraint -region bottom:$west_span -pin_names clu2_out_tlast
+  set_io_pin_constraint -region bottom:$east_span -pin_names clu3_out_tlast
 }
 
 # power grid
