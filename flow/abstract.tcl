@@ -5,8 +5,10 @@ set kit_corner [dict get {slow SS typical TT fast FF} $view_corner]
 set abstract_dir $layout_dir/abstract
 file mkdir $abstract_dir
 
+set stage $::env(ABSTRACT_STAGE)
 read_libraries $kit_corner
-read_db $layout_dir/place.odb
+read_db $layout_dir/$stage.odb
+set ::clock_tree_built [expr {$stage ne "place"}]
 
 # view constraints
 # write_timing_model counts the clock port's driving cell into every arc, so the
@@ -25,7 +27,13 @@ foreach line [split $text "\n"] {
 close $out
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage in {droute final}} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $abstract_dir/${level}_$view_corner.spef
+  read_spef $abstract_dir/${level}_$view_corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$view_corner $abstract_dir/${level}_$view_corner.lib
 if {$view_corner eq "slow"} {

@@ -1,3 +1,8 @@
+# about 5 ps of hold margin stays inside each block, since flat timing at the top reads
+# hold inside a block a few ps worse than the block alone
+set hold_margin 5
+set final_setup_margin 5
+
 # the slow corner for setup and the fast one for hold, in one session
 proc read_corner_libraries {} {
   global platform_dir vt_flavours macro_libs
@@ -56,4 +61,11 @@ proc report_corner_timing {stage} {
     report_clock_latency -scenes $corner -digits 1 >> $::report_dir/$stage.clock.rpt
   }
   puts [read [set in [open $::report_dir/$stage.clock.rpt]]][close $in]
+}
+
+# extracted wires: the timer reads them from a SPEF of the stage
+proc read_extracted_parasitics {stage} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::layout_dir/$stage.spef
+  read_spef $::layout_dir/$stage.spef
 }

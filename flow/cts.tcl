@@ -13,8 +13,6 @@ set cts_macro_lead 180
 set cts_max_skew 30
 set cts_cluster_size 24
 set cts_cluster_diameter 40
-# about 5 ps of hold margin stays inside the block for flat timing at the top
-set cts_hold_margin 5
 
 load_corner_stage place
 
@@ -27,7 +25,7 @@ load_corner_stage place
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $cts_macro_chain_cells} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -143,7 +141,9 @@ proc hang_macro_clock_pins {pins buffer_cell} {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 set ::clock_tree_built 1
-hang_macro_clock_pins $macro_clock_pins $cts_macro_buffer
+if {[llength $macro_clock_pins]} {
+  hang_macro_clock_pins $macro_clock_pins $cts_macro_buffer
+}
 detailed_placement
 
 # port budgets follow the tree's mean arrival
@@ -153,7 +153,7 @@ report_corner_timing cts_built
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

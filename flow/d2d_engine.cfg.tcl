@@ -15,37 +15,53 @@ set die_height $engine_height
 set core_margin {1.08 1.08}
 set tap_distance 25
 set macro_row_halo {1.08 1.08}
+lassign $macro_row_halo macro_row_halo_x macro_row_halo_y
 
 # replay SRAMs
-# a row of four along the east edge, pins (west edge, M4) facing the logic, below a
-# band of rows under the north edge for the cluster registers. the gaps give the pins
-# room for hold buffers and for wires that climb to M5 and M6 over the next SRAM.
-# gaps of 13.5 um overflowed more (18% of the engine above capacity against 6%).
+# two columns of two along the west edge, from the north edge down, each turned (MY)
+# so that its M4 pin edge faces east. a row of four along the north edge sent about
+# 1,000 nets down through the 8 um gaps between the SRAMs and overflowed vertically;
+# in columns the pins leave sideways on M4 and M6, the west column's over the east
+# column on M6, and the whole east edge stays free for the router port. the band under
+# the columns carries the feedthroughs straight across.
 set sram_width 16.72
 set sram_height 84.0
-set sram_gap 8.1
-set sram_top_band 12.15
-set sram_east_margin 1.08
+set sram_column_gap 8.64
+set sram_stack_gap 2.16
+set sram_north_margin 1.08
+set sram_west_margin 1.08
+
+proc sram_columns {} {
+  global die_height sram_width sram_height sram_column_gap sram_stack_gap sram_north_margin sram_west_margin
+  set top [expr {$die_height - $sram_north_margin - $::macro_row_halo_y}]
+  set columns {}
+  foreach column {0 1} {
+    set x [expr {$sram_west_margin + $::macro_row_halo_x + $column * ($sram_width + $sram_column_gap)}]
+    lappend columns [list $x [expr {$top - 2 * $sram_height - $sram_stack_gap}] $top]
+  }
+  return $columns
+}
 
 proc place_level_macros {} {
-  global die_width die_height sram_width sram_height sram_gap sram_top_band sram_east_margin
+  global sram_height sram_stack_gap
   set srams [instances_of fakeram_256x128]
-  set count [llength $srams]
-  set x [expr {$die_width - $sram_east_margin - $count * $sram_width - ($count - 1) * $sram_gap}]
-  set y [expr {$die_height - $sram_top_band - $sram_height}]
-  foreach name $srams {
-    place_macro -macro_name $name -location [list $x $y] -orientation R0
-    set x [expr {$x + $sram_width + $sram_gap}]
+  # SRAM k holds bits 128k to 128k+127: the west column takes 0 and 1
+  set index 0
+  foreach column [sram_columns] {
+    lassign $column x y_low y_top
+    foreach y [list [expr {$y_top - $sram_height}] $y_low] {
+      place_macro -macro_name [lindex $srams $index] -location [list $x $y] -orientation MY
+      incr index
+    }
   }
 }
 
 proc place_level_regions {} {}
 
 # keep-outs
-# cells in front of each SRAM's pins are held to half density, so that the pins keep
-# their tracks. the blockage stops short of the row ends, where the end caps stand,
-# and leaves out the tap columns, since the legalizer rejects a fixed cell under a
-# blockage.
+# the rows between the columns hold the west column's pin escapes and the hold buffers
+# of its inputs, at half density. the blockage leaves out the tap columns, since the
+# legalizer rejects a fixed cell under a blockage.
 proc add_partial_blockage {x0 y0 x1 y1 density} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pieces [list [list $x0 $x1]]
@@ -81,51 +97,50 @@ proc add_partial_blockage {x0 y0 x1 y1 density} {
 }
 
 proc add_level_blockages {} {
-  global die_width die_height sram_width sram_height sram_gap sram_top_band sram_east_margin macro_row_halo
-  set count [llength [instances_of fakeram_256x128]]
-  set inset [expr {[lindex $macro_row_halo 0] + 0.54}]
-  set y0 [expr {$die_height - $sram_top_band - $sram_height}]
-  set y1 [expr {$die_height - $sram_top_band}]
-  set x [expr {$die_width - $sram_east_margin - $count * $sram_width - ($count - 1) * $sram_gap}]
-  for {set i 0} {$i < $count} {incr i} {
-    add_partial_blockage [expr {$x - $sram_gap + $inset}] $y0 [expr {$x - $inset}] $y1 50
-    set x [expr {$x + $sram_width + $sram_gap}]
-  }
+  global sram_width
+  lassign [lindex [sram_columns] 0] x y_low y_top
+  set inset [expr {$::macro_row_halo_x + 0.54}]
+  lassign [lindex [sram_columns] 1] x_east
+  add_partial_blockage [expr {$x + $sram_width + $inset}] $y_low [expr {$x_east - $inset}] $y_top 50
 }
 
 # pins
 # the router port and the feedthroughs run in fixed bit order, upwards from the
 # engine's south end, so that the router's pins can face them across the channel in
-# the same order. feedthrough bit i enters and leaves at the same height.
+# the same order. on the west edge the feedthroughs take the band under the SRAM
+# columns. on the east edge they share the lowest 110 um with the router port, near
+# the die's mid-height: with the feedthroughs in the 26 um band alone on both edges,
+# their 1,024 pins on each of the router's long edges left its vertical layers 4% over
+# capacity there, and the router port spread above them put its far pins in front of
+# the SRAMs at the band's ends. the cluster port and the reset take the north edge
+# east of the columns.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M5}
 set pin_min_tracks 1
-
-# the router port keeps below the SRAM row, 4 um clear of it. with the lowest 60 um
-# its 1,664 pins took three quarters of the M4 and M6 tracks on that stretch, and the
-# router's rows behind them overflowed; over about 100 um they take 45%. (16 um clear
-# overflowed the router more.)
-set router_port_top [expr {$die_height - $sram_top_band - $sram_height - 4.0}]
+set router_port_height 110.0
 
 proc place_level_pins {} {
-  global die_width router_port_top
-  set east_top $router_port_top
+  global die_width sram_width router_port_height
+  lassign [lindex [sram_columns] 0] x_west y_low
+  lassign [lindex [sram_columns] 1] x_east
+  set band_top [expr {$y_low - $::macro_row_halo_y - 0.5}]
+  set north_low [expr {$x_east + $sram_width + $::macro_row_halo_x + 2.0}]
 
   # a group must fit on one layer, so each bus is a group of its own
   foreach bus {ft_i2r_out ft_r2e_in r2e_flit r2e_ack e2r_flit e2r_ack} {
-    set_io_pin_constraint -pin_names [port_names "$bus\[*\]"] -region right:2-$east_top -group -order
+    set_io_pin_constraint -pin_names [port_names "$bus\[*\]"] -region right:1-$router_port_height -group -order
   }
   set_io_pin_constraint -pin_names {r2e_valid r2e_ack_valid e2r_credit e2r_ack_credit e2r_valid e2r_ack_valid} \
-    -region right:2-$east_top
+    -region right:1-$router_port_height
   foreach bus {ft_i2r_in ft_r2e_out} {
-    set_io_pin_constraint -pin_names [port_names "$bus\[*\]"] -region left:2-$east_top -group -order
+    set_io_pin_constraint -pin_names [port_names "$bus\[*\]"] -region left:1-$band_top -group -order
   }
 
-  set_io_pin_constraint -pin_names [get_ports clu_*] -region top:2-[expr {$die_width - 2}]
+  set_io_pin_constraint -pin_names [get_ports clu_*] -region top:$north_low-[expr {$die_width - 2}]
 
   # the reset reaches clu_in_tready, clu_in_room and clu_out_tvalid through gates
   # alone, so it enters beside them
-  set_io_pin_constraint -pin_names rst_sync_n -region top:2-[expr {$die_width - 2}]
+  set_io_pin_constraint -pin_names rst_sync_n -region top:$north_low-[expr {$die_width - 2}]
 
   set clock_x [expr {$die_width - 12}]
   set_io_pin_constraint -pin_names [get_ports {clk ctl_phase}] \
@@ -158,7 +173,14 @@ set macro_grids {
    connects {{-layers {M4 M5}} {-layers {M5 M6}}}}
 }
 
+# layout stream: no hardened blocks inside
+set gds_blocks {}
+
+# clock tree: the SRAMs hang on the register tree through chains of their own
+set cts_macro_chain_cells {fakeram_256x128}
+
 # placement
+set place_options {}
 set place_density 0.72
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0

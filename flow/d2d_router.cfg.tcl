@@ -170,10 +170,17 @@ set macro_grids {
    connects {{-layers {M4 M5}} {-layers {M5 M6}}}}
 }
 
+# layout stream: no hardened blocks inside
+set gds_blocks {}
+
+# clock tree: the SRAMs hang on the register tree through chains of their own
+set cts_macro_chain_cells {fakeregfile_64x64}
+
 # placement
 # the band's cells fill about 30% of the room left by the SRAMs: a target well under
 # the old 0.66 spreads the crossbar and the engine port registers over the middle
 # instead of packing them. 0.4 left no less overflow than 0.5, and 4 ps less slack.
+set place_options {}
 set place_density 0.5
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0

@@ -330,7 +330,15 @@ set macro_grids {
    connects {{-layers {M6 M7} -cut_pitch 0.078}}}
 }
 
+# layout stream: the partitions from their own routed streams
+set gds_blocks [dict create d2d_engine $::env(ENGINE_LAYOUT)/final.gds d2d_router $::env(ROUTER_LAYOUT)/final.gds]
+
+# clock tree: the partitions are sinks of the tree, balanced by the clock-tree
+# latency that their views give
+set cts_macro_chain_cells {}
+
 # placement
+set place_options {}
 set place_density 0.7
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0

@@ -45,11 +45,12 @@ picture-$(layout_short_$(1)): doc/images/$(1)_placed.png
 endef
 
 # abstract of a partition: its LEF, and a timing view for each corner, each written in
-# a session of its own
+# a session of its own, from the routed layout (or an earlier stage, for a first top)
+ABSTRACT_STAGE ?= final
 define layout_abstract
-build/$(1)/layout/abstract/$(1)_%.lib: build/$(1)/layout/place.odb flow/abstract.tcl
+build/$(1)/layout/abstract/$(1)_%.lib: build/$(1)/layout/$(ABSTRACT_STAGE).odb flow/abstract.tcl
 	mkdir -p build/$(1)/layout/abstract build/$(1)/layout/logs
-	$(call layout_env,$(1)) ABSTRACT_CORNER=$$* $(PNR_EXE) -exit flow/abstract.tcl \
+	$(call layout_env,$(1)) ABSTRACT_CORNER=$$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR_EXE) -exit flow/abstract.tcl \
 	  > build/$(1)/layout/logs/abstract_$$*.log 2>&1 || (tail -40 build/$(1)/layout/logs/abstract_$$*.log; exit 1)
 	test -s $$@
 
@@ -62,14 +63,24 @@ $(eval $(call layout_level,d2d_engine))
 $(eval $(call layout_level,d2d_router))
 $(eval $(call layout_level,d2d_top))
 
-# clock tree and global routes of a partition
-define layout_tree
+# clock tree, global and detailed routes, and the final layout with its stream
+define layout_route
 $(call layout_stage,$(1),cts,build/$(1)/layout/place.odb flow/corners.tcl)
 $(call layout_stage,$(1),groute,build/$(1)/layout/cts.odb flow/corners.tcl)
+$(call layout_stage,$(1),droute,build/$(1)/layout/groute.odb flow/corners.tcl)
+$(call layout_stage,$(1),final,build/$(1)/layout/droute.odb flow/corners.tcl)
+
+build/$(1)/layout/final.gds build/$(1)/layout/final.def build/$(1)/layout/final.v: build/$(1)/layout/final.odb
+route-$(layout_short_$(1)): build/$(1)/layout/final.odb
+.PHONY: route-$(layout_short_$(1))
 endef
 
-$(eval $(call layout_tree,d2d_engine))
-$(eval $(call layout_tree,d2d_router))
+$(eval $(call layout_route,d2d_engine))
+$(eval $(call layout_route,d2d_router))
+$(eval $(call layout_route,d2d_top))
+
+# the top's stream takes in the partitions' streams
+build/d2d_top/layout/final.odb: build/d2d_engine/layout/final.odb build/d2d_router/layout/final.odb
 
 $(eval $(call layout_abstract,d2d_engine))
 $(eval $(call layout_abstract,d2d_router))
@@ -84,6 +95,8 @@ build/d2d_top/layout/floorplan.odb: $(foreach level,d2d_engine d2d_router,\
 # every level
 place: place-engine place-router place-top
 
+route: route-engine route-router route-top
+
 early: early-engine early-router early-top
 
 define early_level
@@ -93,4 +106,4 @@ early-$(layout_short_$(1)): build/$(1)/layout/place.odb
 endef
 
 $(foreach level,d2d_engine d2d_router d2d_top,$(eval $(call early_level,$(level))))
-.PHONY: place early
+.PHONY: place route early

@@ -9,6 +9,17 @@ foreach {layers adjustment} $route_layer_adjustments {
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/groute.congestion.rpt
 estimate_parasitics -global_routing
 read_tree_constraints
+report_corner_timing groute_built
+
+# repair on the global routes, then route again what the repair touched
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_repaired.congestion.rpt
+estimate_parasitics -global_routing
 
 report_corner_timing groute
 report_path_causes $report_dir/groute.failing.tsv

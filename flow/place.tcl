@@ -10,7 +10,7 @@ source $flow_dir/scan_stitch.tcl
 buffer_ports -buffer_cell $port_buffer
 
 # timing-driven placement
-global_placement -timing_driven -skip_initial_place -density $place_density -random_seed 1
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed 1 {*}$place_options
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

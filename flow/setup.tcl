@@ -12,6 +12,14 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 set vt_flavours {R L SL}
 set tap_master TAPCELL_ASAP7_75t_R
+# fillers of each threshold flavour, since a row gap takes the flavour of its
+# neighbours; the decaps among them hold charge beside the rails
+set filler_cells {}
+foreach vt $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *DHL*}
 
 source $::env(LEVEL_CONFIG)
