@@ -8,9 +8,16 @@ proc report_path_causes {file} {
 
 # routing markers
 # mends what detailed routing left and stops on any that remain
-proc mend_routing_markers {} {
+# a further detailed_route call goes on from the wires left, so a knot that the windows
+# could not open gets one more pass before the stage stops
+proc mend_routing_markers {{route_options {}}} {
   set left [finish_route -verbose]
   puts "routing markers left: $left"
+  if {$left > 0 && [llength $route_options]} {
+    detailed_route {*}$route_options
+    set left [finish_route -verbose]
+    puts "routing markers left after a further pass: $left"
+  }
   if {$left > 0} {
     error "$left routing markers remain after detailed routing"
   }
@@ -40,4 +47,11 @@ proc write_level_gds {file} {
     lappend options -blocks $blocks
   }
   write_gds {*}$options $file
+}
+
+# repair on the routed layout
+# the last misses are a few ps, and the cores have room, so a percent of the period is
+# priced at 20 percent of cell area there in place of the default of about 3
+proc price_period_over_area {percent} {
+  set_opt_config -area_per_period $percent
 }
