@@ -53,6 +53,17 @@ if {$mode eq "shift"} {
 #
 #   e2r_*, r2e_*   router register and buffers 300, channel 88, engine 300.
 #                  both sides are registered, so the delay outside is 388 each way.
+#                  r2e_flit gives the router 40 of the engine's share: the engine
+#                  takes it into registers beside its pins (56 to spare at 300),
+#                  while the router's crossbar output registers stand between its
+#                  eight inputs (-48 at 300): router 340, channel 88, engine 260.
+#   handshakes     the valid bits of the router port in both directions, and the
+#                  routing fields (bits 11:0) of the flits and ack flits towards
+#                  the router, leave a register beside their pin: driver 170,
+#                  channel 40, receiver 478, so the delay outside is 210 at an
+#                  input and 518 at an output. their receivers gate clocks with
+#                  the valid bits and decode the routing fields at once, and a clock
+#                  gate is clocked about 200 ps before the registers behind it.
 #   ft_i2r_*       top edge station 150, engine feedthrough 228, channel 60, router 250.
 #   ft_r2e_*       router 250, channel 60, engine feedthrough 228, top edge station 150.
 #                  the feedthrough is combinational, so ft_*_in and ft_*_out together
@@ -62,21 +73,31 @@ if {$mode eq "shift"} {
 #                  one pair per partition beside its pins, and reach registers all
 #                  over the engine: top 200, engine 488.
 #   sync_epoch     the top's epoch register, shared by the engines: top 350, engine 338.
-#   control ports  cfg_*, tick and stat_* meet control-clock registers in the top's
-#                  register block by the west channel, up to 450 um away. repeated
-#                  wire takes about 45 ps per 100 um and the register 60 ps: top 350,
-#                  engine 338, against the virtual clk_ctl.
+#   control ports  cfg_*, tick and stat_* meet the top's control-clock relay banks,
+#                  which stand in the channel or strip beside the engine's pins:
+#                  top 200, engine 488, against the virtual clk_ctl.
 #   scan_in/out    the top's scan ports at the die edge: top 350, engine 338.
 #
 # every minimum delay is 0, so hold is met with no credit from the outside
 
 # router port
-set router_in [get_ports -filter "direction == input" {r2e_* e2r_credit e2r_ack_credit}]
-set router_out [get_ports -filter "direction == output" e2r_*]
+set router_in [get_ports {r2e_flit* r2e_ack[*]}]
+set router_out [get_ports {e2r_flit* e2r_ack[*]}]
 set_input_delay {*}$core -max 388 $router_in
 set_input_delay {*}$core -min 0 $router_in
+set_input_delay {*}$core -max 428 [get_ports r2e_flit*]
 set_output_delay {*}$core -max 388 $router_out
 set_output_delay {*}$core -min 0 $router_out
+# the handshake budgets take the place of those above on their ports
+set handshake_in [get_ports {r2e_valid r2e_ack_valid}]
+set handshake_out [get_ports {e2r_valid e2r_ack_valid}]
+for {set bit 0} {$bit < 12} {incr bit} {
+    lappend handshake_out {*}[get_ports [list e2r_flit\[$bit\] e2r_ack\[$bit\]]]
+}
+set_input_delay {*}$core -max 210 $handshake_in
+set_input_delay {*}$core -min 0 $handshake_in
+set_output_delay {*}$core -max 518 $handshake_out
+set_output_delay {*}$core -min 0 $handshake_out
 
 # feedthroughs
 set_input_delay {*}$core -max 150 [get_ports ft_i2r_in*]
@@ -106,9 +127,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # control ports
 set control_in [get_ports {cfg_* tick}]
-set_input_delay {*}$ctl -max 350 $control_in
+set_input_delay {*}$ctl -max 200 $control_in
 set_input_delay {*}$ctl -min 0 $control_in
-set_output_delay {*}$ctl -max 350 [get_ports stat_*]
+set_output_delay {*}$ctl -max 200 [get_ports stat_*]
 set_output_delay {*}$ctl -min 0 [get_ports stat_*]
 
 # static inputs

@@ -57,12 +57,24 @@ if {$mode eq "shift"} {
 #                     west or east channel 228, channel into the router 60, router 250.
 #   eng*_             engine register and buffers 300, channel 88, router 300; both
 #                     sides are registered, so the delay outside is 388 each way.
+#                     eng*_out_flit takes 40 of the engine's share: the crossbar
+#                     output registers stand between the eight inputs (-48 at 300),
+#                     while the engine takes the flits into registers beside its
+#                     pins (56 to spare at 300): router 340, channel 88, engine 260.
+#   handshakes        the valid bits of the engine ports in both directions, and the
+#                     routing fields (bits 11:0) of the flits and ack flits from the
+#                     engines, leave a register beside their pin: driver 170,
+#                     channel 40, receiver 478, so the delay outside is 210 at an
+#                     input and 518 at an output. their receivers gate clocks with
+#                     the valid bits and decode the routing fields at once, and a
+#                     clock gate is clocked about 200 ps before the registers behind
+#                     it (-77 and -48 ps at the clock tree with 388 outside).
 #   reset, phase      rst_sync_n and ctl_phase leave the top's last pipeline flip-flops,
 #                     one pair per partition beside its pins, and reach registers all
 #                     over the router: top 200, router 488.
-#   stat_*            the top's register block by the west channel, up to 300 um away;
-#                     repeated wire takes about 45 ps per 100 um and the register 60 ps:
-#                     top 350, router 338, against the virtual clk_ctl.
+#   stat_*            the top's control-clock relay bank, which stands in the channel
+#                     beside the router's pins: top 200, router 488, against the
+#                     virtual clk_ctl.
 #   scan_in/out       the top's scan ports at the die edge: top 350, router 338.
 #
 # every minimum delay is 0, so hold is met with no credit from the outside
@@ -84,12 +96,23 @@ set_output_delay {*}$core -max 438 $side_out
 set_output_delay {*}$core -min 0 $side_out
 
 # engine ports
-set engine_in [get_ports -filter "direction == input" eng*]
-set engine_out [get_ports -filter "direction == output" eng*]
+set engine_in [get_ports {eng*_in_flit* eng*_in_ack[*]}]
+set engine_out [get_ports {eng*_out_flit* eng*_out_ack[*]}]
 set_input_delay {*}$core -max 388 $engine_in
 set_input_delay {*}$core -min 0 $engine_in
 set_output_delay {*}$core -max 388 $engine_out
 set_output_delay {*}$core -min 0 $engine_out
+set_output_delay {*}$core -max 348 [get_ports eng*_out_flit*]
+# the handshake budgets take the place of those above on their ports
+set handshake_in [get_ports {eng*_in_valid eng*_in_ack_valid}]
+set handshake_out [get_ports {eng*_out_valid eng*_out_ack_valid}]
+for {set bit 0} {$bit < 12} {incr bit} {
+    lappend handshake_in {*}[get_ports [list eng*_in_flit\[$bit\] eng*_in_ack\[$bit\]]]
+}
+set_input_delay {*}$core -max 210 $handshake_in
+set_input_delay {*}$core -min 0 $handshake_in
+set_output_delay {*}$core -max 518 $handshake_out
+set_output_delay {*}$core -min 0 $handshake_out
 
 # reset, phase and scan
 set_input_delay {*}$core -max 200 [get_ports {rst_sync_n ctl_phase}]
@@ -100,7 +123,7 @@ set_output_delay {*}$core -max 350 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # status ports
-set_output_delay {*}$ctl -max 350 [get_ports stat_*]
+set_output_delay {*}$ctl -max 200 [get_ports stat_*]
 set_output_delay {*}$ctl -min 0 [get_ports stat_*]
 
 # static inputs

@@ -2,6 +2,8 @@
 # hold inside a block a few ps worse than the block alone
 set hold_margin 5
 set final_setup_margin 5
+set final_repair_rounds 2
+set final_area_per_period 20
 
 # the slow corner for setup and the fast one for hold, in one session
 proc read_corner_libraries {} {
@@ -67,5 +69,12 @@ proc report_corner_timing {stage} {
 proc read_extracted_parasitics {stage} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::layout_dir/$stage.spef
+  read_spef $::layout_dir/$stage.spef
+}
+
+# the reports read the constraints again, and a load set after the SPEF is timed wrongly
+# until the SPEF is read again
+proc report_extracted_timing {stage} {
+  report_corner_timing $stage
   read_spef $::layout_dir/$stage.spef
 }

@@ -2,11 +2,13 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
 
 # tree settings
-# low-threshold buffers keep the insertion delay short; the leaves behind each clock
-# gate (up to 512 flops on one gate) are clustered by count and span.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_macro_buffer BUFx4_ASAP7_75t_L
+# super-low-threshold buffers keep the insertion delay short, since every port path
+# pays the 5% derates on it twice (the router's tree took 366 to 387 ps in LVT); the
+# leaves behind each clock gate (up to 512 flops on one gate) are clustered by count
+# and span.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_macro_buffer BUFx4_ASAP7_75t_SL
 # the wire from a tree buffer to an SRAM clock pin (25 fF) and one buffer took up to
 # 160 ps at the router's SRAMs, so the macro chains start at least 180 ps early
 set cts_macro_lead 180

@@ -3,22 +3,28 @@ source $flow_dir/corners.tcl
 
 load_corner_stage droute
 read_extracted_parasitics droute
-report_corner_timing droute
+report_extracted_timing droute
 
-# one round of repair on extracted wires: setup, then hold with its margin, and the
-# changed nets routed again. the setup margin covers what the hold cells and the new
-# routes take back (0.5 ps missed on the engine without it)
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $final_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route -end_incremental
+# rounds of repair on extracted wires: setup, then hold with its margin, the changed
+# nets routed again and extracted anew. the setup margin covers what the hold cells and
+# the new routes take back (0.5 ps missed on the engine without it)
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/final.drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
-mend_routing_markers
+price_period_over_area $final_area_per_period
+for {set round 1} {$round <= $final_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $final_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  set route_options [list -output_drc $report_dir/final.drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1]
+  detailed_route {*}$route_options
+  mend_routing_markers $route_options
+  read_extracted_parasitics final_round$round
+  report_extracted_timing final_round$round
+}
 
 # fillers, decaps first, and their supplies
 filler_placement $filler_cells

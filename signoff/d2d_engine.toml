@@ -35,6 +35,18 @@ from = ["chiplet_id", "eng_index"]
 reason = "chiplet_id is a strap of the package and eng_index a tie-off in the top; neither changes while the reset is released"
 
 # port budgets, derived in constraints/d2d_engine.sdc from the floorplan
+# the valid bits of the router port and the routing fields (bits 11:0) of the flits and
+# ack flits towards the router: driver 170 ps, channel 40, receiver 478
+[[timing.port]]
+name = ["r2e_valid", "r2e_ack_valid", "e2r_valid", "e2r_ack_valid", "e2r_flit[0]",
+  "e2r_flit[1]", "e2r_flit[2]", "e2r_flit[3]", "e2r_flit[4]", "e2r_flit[5]", "e2r_flit[6]",
+  "e2r_flit[7]", "e2r_flit[8]", "e2r_flit[9]", "e2r_flit[10]", "e2r_flit[11]",
+  "e2r_ack[0]", "e2r_ack[1]", "e2r_ack[2]", "e2r_ack[3]", "e2r_ack[4]", "e2r_ack[5]",
+  "e2r_ack[6]", "e2r_ack[7]", "e2r_ack[8]", "e2r_ack[9]", "e2r_ack[10]", "e2r_ack[11]"]
+modes = ["func"]
+input_ns = [0.0, 0.210]
+output_ns = [0.0, 0.518]
+
 [[timing.port]]
 name = ["e2r_*", "r2e_*"]
 modes = ["func"]
@@ -73,8 +85,8 @@ output_ns = [0.0, 0.350]
 [[timing.port]]
 name = ["cfg_*", "tick", "stat_*"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 # the shift mode keeps the functional port delays; this is the least of them
 [[timing.port]]

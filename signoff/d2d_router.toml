@@ -47,6 +47,27 @@ modes = ["func"]
 input_ns = [0.0, 0.438]
 output_ns = [0.0, 0.438]
 
+# the valid bits of the engine ports and the routing fields (bits 11:0) of the flits and
+# ack flits from the engines: driver 170 ps, channel 40, receiver 478
+[[timing.port]]
+name = ["eng*_in_valid", "eng*_in_ack_valid", "eng*_out_valid", "eng*_out_ack_valid",
+  "eng*_in_flit[0]", "eng*_in_flit[1]", "eng*_in_flit[2]", "eng*_in_flit[3]",
+  "eng*_in_flit[4]", "eng*_in_flit[5]", "eng*_in_flit[6]", "eng*_in_flit[7]",
+  "eng*_in_flit[8]", "eng*_in_flit[9]", "eng*_in_flit[10]", "eng*_in_flit[11]",
+  "eng*_in_ack[0]", "eng*_in_ack[1]", "eng*_in_ack[2]", "eng*_in_ack[3]", "eng*_in_ack[4]",
+  "eng*_in_ack[5]", "eng*_in_ack[6]", "eng*_in_ack[7]", "eng*_in_ack[8]", "eng*_in_ack[9]",
+  "eng*_in_ack[10]", "eng*_in_ack[11]"]
+modes = ["func"]
+input_ns = [0.0, 0.210]
+output_ns = [0.0, 0.518]
+
+# the engines' flits leave the crossbar output registers, between the eight inputs:
+# router 340 ps, channel 88, engine 260
+[[timing.port]]
+name = ["eng*_out_flit"]
+modes = ["func"]
+output_ns = [0.0, 0.348]
+
 [[timing.port]]
 name = ["eng*"]
 modes = ["func"]
@@ -67,7 +88,7 @@ output_ns = [0.0, 0.350]
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.200]
 
 # the shift mode keeps the functional port delays; this is the least of them
 [[timing.port]]
