@@ -5,7 +5,9 @@ The plan was reviewed before design work began, and reviewed again for six
 further cases. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. The result column
 names the commit at which it was run; "not run" means that the run has not been
-made yet.
+made yet. The bench was run again after ``NUM_INJ_QUEUES`` changed from 8 to 3,
+on 012470a with that change and its bench changes, not yet committed (marked "3
+queues" below), and every bench run named in these tables passed.
 
 First review
 ------------
@@ -28,15 +30,32 @@ First review
      - The engine takes every flit. A flit that finds the output FIFO full is
        dropped and answered with NAK not-ready, and the sender backs off before
        its go-back-N.
-     - bench run ``cluster_stall``
-     - pass (f4d27c0)
+     - bench run ``cluster_stall``; then cluster 0 takes nothing while all eight
+       peers stream to engine 0, and each source gets exactly one NAK not-ready
+     - pass (f4d27c0); at 3 queues with the NAK not-ready count, one for each
+       source
    * - DR-02
      - One ``tready`` per cluster input lets a window-stalled destination stop
        every other destination.
      - serious
      - Registered room vector ``cluk_in_room[7:0]``, one bit per destination.
-     - bench run ``window_stall``
-     - pass (f4d27c0)
+       Destination d uses queue d mod ``NUM_INJ_QUEUES``, so below 8 queues a
+       window-stalled destination holds up the destinations that share its queue
+       and no other, as the requirements allow.
+     - bench run ``window_stall``: destination 0 stalled while the cluster offers
+       all eight; destinations 3 and 6 on its queue held with their room bits low,
+       then delivered in full once the window opens; the five destinations on the
+       other queues keep one flit per cycle. Then a beat for destination 3 is
+       presented against its low room bit: it is taken and waits, and
+       ``in_tready`` stays low for the next beat, to another queue, until the
+       window opens. Every bench run checks that the destinations on one queue
+       have equal room bits. Engine unit bench phase "window stall on a shared
+       queue" at 3, 2 and 8 queues.
+     - pass, 3 queues: 300 flits in 300 cycles to the other queues, 60 to each;
+       room bits of destinations 0, 3 and 6 low in all 300 cycles; the held
+       queue drained and delivered 314 cycles after the window opened; the beat
+       against the room bit waited with ``in_tready`` low. Unit bench: 300 flits
+       in 300 cycles at 3, 2 and 8 queues
    * - DR-03
      - The 32-flit window covers the ack loop only against a partner that acks at
        once.
@@ -44,21 +63,24 @@ First review
      - Ack decision in the sequence-check stage, ack check and window update in
        one stage; the per-destination rate min(1, 32 / loop) is specified.
      - bench run ``partner_delay``
-     - pass: rate 1.000 at a 29-cycle loop, 0.619 at 51 against 0.627 stated (f4d27c0)
+     - pass: rate 1.000 at a 29-cycle loop, 0.619 at 51 against 0.627 stated
+       (f4d27c0); the same at 3 queues
    * - DR-04
      - A timebase tick one control cycle wide is counted on two core edges.
      - serious
      - ``ctl_phase`` reaches every partition; ticks and strobes count only in
        phase cycles; status events are counted inside the partitions.
-     - bench run ``timers``
-     - pass (f4d27c0)
+     - bench run ``timers``; a steady stream of 162 flits from each peer gets
+       at most one ACK per ACK_COUNT flits and one from the timer
+     - pass (f4d27c0); at 3 queues with the streams, 41 ACKs for each
    * - DR-05
      - The three bench figures cannot come from one full-load run.
      - serious
      - One directed phase for each figure; ``chiplet_id`` is a strap set to (1,1)
        for full load.
      - bench runs ``workload``, ``transit``, ``ack_return``; sign-off goals
-     - pass: 1,000 flits per 1,000 cycles, transit 6, ack return 6 (f4d27c0)
+     - pass: 1,000 flits per 1,000 cycles, transit 6, ack return 6 (f4d27c0);
+       the same at 3 queues
    * - DR-06
      - Copies taken as gaps, and a NAK that never moves the window, replay the
        same flits for ever.
@@ -181,4 +203,4 @@ Second review
      - Two staging places ahead of each two-flit queue, counted in the room bit.
      - bench run ``workload`` (lowest stream at least 1,000 flits per 1,000
        cycles)
-     - pass: 1,000 flits per 1,000 cycles (f4d27c0)
+     - pass: 1,000 flits per 1,000 cycles (f4d27c0); the same at 3 queues

@@ -257,10 +257,24 @@ long as the window of that destination stays open. ``in_tready`` is high wheneve
 the engine is out of reset, except after a beat that broke the room rule; that
 beat waits, and ``in_tready`` stays low until its queue has a free place.
 
-Queues. Destination d uses queue ``d mod NUM_INJ_QUEUES``. Each queue holds two
-flits and has two staging places in front of it, all counted by the room bit. A
-queue is served in order, so a destination whose window is closed holds up the
-destinations that share its queue and no other.
+Queues. Destination d uses queue ``d mod NUM_INJ_QUEUES``. ``NUM_INJ_QUEUES`` is
+3 by default and may be set from 2 to 8. With 3 queues, destinations 0, 3 and 6
+share queue 0, destinations 1, 4 and 7 share queue 1, and destinations 2 and 5
+share queue 2. At 8 every destination has a queue of its own.
+
+Each queue holds two flits and has two staging places in front of it. The room
+bit describes the queue, not the destination: a beat for any destination on a
+queue counts against the room of every destination on that queue, and the room
+bits of the destinations on one queue are equal in every cycle.
+
+A queue is served in order. Its head flit may be picked only while its
+destination has fewer than 32 flits outstanding, is not waiting for a SYNC-ACK
+and is not in back-off (section "Transport protocol"), and the flits behind it
+wait until it leaves, although their own windows may be open. Once the queue is
+full, the room bits of all destinations on it are low. So a window-stalled
+destination holds up the destinations that share its queue and no other, and
+the destinations on the other queues keep their rate. When the window opens
+again, the head flit is picked and the queue moves on.
 
 A beat whose destination is not one of the eight destinations (a coordinate of 3,
 or the own id) or whose class is 3 is taken, discarded and counted in
@@ -576,7 +590,8 @@ The partitions share the top's core clock and reset. Each has one clock port
 ``clk`` and sees the reset as ``rst_sync_n`` and the phase as ``ctl_phase``, both
 delivered through two core-clock flip-flops in the top, equal for every partition.
 
-``d2d_engine`` (four instances, no parameter override; ``NUM_INJ_QUEUES`` default 8):
+``d2d_engine`` (four instances, no parameter override; ``NUM_INJ_QUEUES`` default 3,
+legal 2 to 8):
 
 .. list-table:: Engine ports
    :header-rows: 1
@@ -711,6 +726,8 @@ Requests that meet
   checked one per cycle in arrival order.
 * A replay read and an injection write on the replay SRAM: the replay has the
   port, the injection waits.
+* Beats for several destinations on one injection queue: they leave in the order
+  taken, and a head flit that may not be picked holds the flits behind it.
 * A NAK that arrives while its destination replays restarts that replay from the
   NAK's number.
 * Two inputs for one output: round-robin, one grant per output per cycle. Which

@@ -33,9 +33,11 @@ bench: $(BENCH_DIR)/obj/d2d_tb
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# unit benches of each level
+# unit benches of each level; the engine at its default NUM_INJ_QUEUES and at both ends of
+# the legal range
 unit:
-	bash tests/unit/engine/run.sh 8
+	bash tests/unit/engine/run.sh
 	bash tests/unit/engine/run.sh 2
+	bash tests/unit/engine/run.sh 8
 	bash tests/unit/router/run.sh
 	bash tests/unit/top/run.sh

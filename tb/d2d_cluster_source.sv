@@ -51,6 +51,19 @@ module d2d_cluster_source #(
       fail($sformatf("cluster %0d: in_tready low for a beat that keeps the room rule", ENGINE));
   end
 
+  // destination d uses queue d mod NUM_INJ_QUEUES, and the destinations on one queue share
+  // its room bit; the first cycle that breaks this is reported
+  bit room_split = 0;
+
+  always @(posedge clk) if (checks_on && !room_split) begin
+    for (int d = NUM_INJ_QUEUES; d < NUM_DESTINATIONS; d++)
+      if (!room_split && room[d] !== room[d % NUM_INJ_QUEUES]) begin
+        room_split = 1;
+        fail($sformatf("cluster %0d: room bits of destinations %0d and %0d on queue %0d differ (room %b)",
+                       ENGINE, d % NUM_INJ_QUEUES, d, d % NUM_INJ_QUEUES, room));
+      end
+  end
+
   // a beat is chosen from the room vector of the same cycle
   always @(negedge clk) begin
     if (!tvalid || taken) begin

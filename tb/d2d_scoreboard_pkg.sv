@@ -59,6 +59,9 @@ package d2d_scoreboard_pkg;
   localparam int ADAPTER_ACK_PLACES = 8;
   localparam int BLOCK_DATA_CREDITS = 64;
   localparam int BLOCK_ACK_CREDITS = 8;
+  // the engines' injection queues: NUM_INJ_QUEUES of d2d_engine, which the top does not
+  // override; destination d uses queue d mod NUM_INJ_QUEUES
+  localparam int NUM_INJ_QUEUES = 3;
 
   int cycle;
   int errors;
@@ -127,6 +130,7 @@ package d2d_scoreboard_pkg;
   int count_tx[NUM_PORTS];
   int count_rx_ack[NUM_PORTS];
   int count_tx_ack[NUM_PORTS];
+  int count_not_ready[NUM_ENGINES][NUM_DESTINATIONS];
 
   // probes for latency measurements
   int probe_ack_in_cycle[NUM_PORTS];
@@ -192,8 +196,10 @@ package d2d_scoreboard_pkg;
       count_cluster_in[k] = 0;
       count_cluster_out[k] = 0;
       probe_beat_cycle[k] = 0;
-      for (int d = 0; d < NUM_DESTINATIONS; d++)
+      for (int d = 0; d < NUM_DESTINATIONS; d++) begin
         probe_new_flit_cycle[k][d] = 0;
+        count_not_ready[k][d] = 0;
+      end
     end
   endfunction
 
@@ -446,6 +452,8 @@ package d2d_scoreboard_pkg;
         fail($sformatf("%s leaves by port %s", ack_text(ack), port_name(exit_port)));
         return;
       end
+      if (f.ack_type == TYPE_NAK_NOT_READY)
+        count_not_ready[f.engine][index]++;
       check(mirrors[index][f.engine].egress_ack(ack, cycle));
       return;
     end

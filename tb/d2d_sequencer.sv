@@ -774,6 +774,31 @@ module d2d_sequencer (
       peer.hold_acks = 0;
       wait_quiet(3000);
     end
+    // a NAK of base starts one replay for every other destination too, each from the engine
+    // of the port it lies behind
+    for (int index = 0; index < NUM_DESTINATIONS; index++) begin
+      int engine = peer_port(index);
+      int replays_before;
+      d2d_ref_mirror mirror = mirrors[index][engine];
+      d2d_ref_peer peer = peers[index][engine];
+      if (index == dest_behind(peer_port(index)))
+        continue;
+      peer.hold_acks = 1;
+      send_beats(engine, index, 8);
+      repeat (100) @(posedge clk);
+      if (seq_distance(mirror.next, mirror.base) != 8)
+        fail($sformatf("%s: %0d flits outstanding with acks held, not 8", mirror.label(),
+                       seq_distance(mirror.next, mirror.base)));
+      replays_before = mirror.replays;
+      peer.send_ack_now(TYPE_NAK, mirror.base);
+      repeat (60) @(posedge clk);
+      if (mirror.replays != replays_before + 1 || mirror.replay_active)
+        fail($sformatf("%s: NAK(%0d) with 8 flits outstanding starts %0d replays, replay %s",
+                       mirror.label(), mirror.base, mirror.replays - replays_before,
+                       mirror.replay_active ? "unfinished" : "finished"));
+      peer.hold_acks = 0;
+      wait_quiet(3000);
+    end
     $display("FIGURE beat_to_egress_cycles %0d", beat_to_egress);
     $display("FIGURE ack_return_cycles %0d", largest);
     if (largest > 9)
@@ -953,6 +978,30 @@ module d2d_sequencer (
     wait_quiet(3000);
   endtask
 
+  // a steady stream from each peer in turn is acknowledged once per ACK_COUNT flits; ACK_DELAY
+  // ticks never pass inside the stream, so the timer acknowledges only the last flits
+  task automatic ack_count_stream();
+    int flits = 4 * 40 + 2;
+    int limit = (flits + 3) / 4 + 1;
+    set_registers(0, 4, 16, 30, 12);
+    for (int index = 0; index < NUM_DESTINATIONS; index++) begin
+      int port = peer_port(index);
+      int acks_before = count_tx_ack[port];
+      int arrived_before = peers[index][3].to_block.arrived;
+      int start = cycle;
+      int took;
+      peers[index][3].flits_to_send = flits;
+      wait_delivered(peers[index][3].to_block, arrived_before + flits, 2000);
+      took = cycle - start;
+      wait_quiet(3000);
+      $display("ack count: %s, %0d flits delivered in %0d cycles, %0d acks", peers[index][3].to_block.name,
+               flits, took, count_tx_ack[port] - acks_before);
+      if (count_tx_ack[port] - acks_before > limit)
+        fail($sformatf("%s: %0d flits get %0d acks, ACK_COUNT 4 allows %0d",
+                       peers[index][3].to_block.name, flits, count_tx_ack[port] - acks_before, limit));
+    end
+  endtask
+
   // timers: ack delay, retransmit and back-off at programmed tick counts; late acks
   task automatic test_timers();
     int tick;
@@ -971,6 +1020,8 @@ module d2d_sequencer (
         fail($sformatf("ACK_DELAY of %0d ticks took %0d cycles", ack_delay, delay));
       repeat (7) @(posedge clk);
     end
+    ack_count_stream();
+    set_registers(2, 31, 10, 30, 12);
 
     // retransmit: a flit whose ack is lost is replayed after RETX_TIME ticks
     d = dest_behind(PORT_W);
@@ -1124,6 +1175,8 @@ module d2d_sequencer (
   // DR-01: a cluster stalls longer than the retransmit time while transit runs
   task automatic test_cluster_stall();
     int stall_start, stall_end, transit_start, transit_end, offered;
+    int not_ready_before[NUM_DESTINATIONS];
+    int not_ready_total;
     set_registers(0, 4, 16, 100, 32);
     fifo_drops_allowed[1] = 1;
     fifo_drops_allowed[2] = 1;
@@ -1141,6 +1194,8 @@ module d2d_sequencer (
     repeat (100) @(posedge clk);
     sink_ready_percent[1] = 0;
     stall_start = cycle;
+    for (int i = 0; i < count_behind(PORT_W); i++)
+      not_ready_before[i] = count_not_ready[1][dest_behind(PORT_W, i)];
     transit_start = transit_flits_out[PORT_E];
     offered = 0;
     // w to e transit at nine flits in ten cycles, n to s at one in two
@@ -1162,43 +1217,243 @@ module d2d_sequencer (
     if (transit_end - transit_start < offered)
       fail($sformatf("transit moved %0d of %0d flits during the stall", transit_end - transit_start,
                      offered));
+    // cluster 1 takes nothing, so no flit from any source reaches its fifo during the stall:
+    // one NAK not-ready for each source at most, and one at least in all
+    not_ready_total = 0;
+    for (int i = 0; i < count_behind(PORT_W); i++) begin
+      int sent = count_not_ready[1][dest_behind(PORT_W, i)] - not_ready_before[i];
+      not_ready_total += sent;
+      if (sent > 1)
+        fail($sformatf("engine 1 sends %0d NAKs not-ready to destination %0d during one stall",
+                       sent, dest_behind(PORT_W, i)));
+    end
+    $display("engine 1: %0d NAKs not-ready during the stall", not_ready_total);
+    if (not_ready_total == 0)
+      fail("engine 1 drops flits at a full fifo during the stall and sends no NAK not-ready");
     sink_ready_percent[1] = 100;
     for (int i = 0; i < count_behind(PORT_W); i++)
       peers[dest_behind(PORT_W, i)][1].flits_to_send = 0;
     peers[dest_behind(PORT_S)][2].flits_to_send = 0;
     wait_quiet(8000);
+    not_ready_every_source();
   endtask
 
-  // DR-02: one destination window-stalled, the others keep one flit per cycle
+  // cluster 0 takes nothing while every peer streams to engine 0: each source gets exactly one
+  // NAK not-ready, although its replays after the back-off find the fifo full again
+  task automatic not_ready_every_source();
+    int sent_before[NUM_DESTINATIONS];
+    fifo_drops_allowed[0] = 1;
+    for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+      mirrors[d][0].exact = 0;
+      sent_before[d] = count_not_ready[0][d];
+      peers[d][0].back_off = 20;
+    end
+    sink_ready_percent[0] = 0;
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      peers[d][0].flits_to_send = 1 << 30;
+    repeat (600) @(posedge clk);
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      if (count_not_ready[0][d] - sent_before[d] != 1)
+        fail($sformatf("engine 0 sends %0d NAKs not-ready to destination %0d while its cluster takes nothing",
+                       count_not_ready[0][d] - sent_before[d], d));
+    sink_ready_percent[0] = 100;
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      peers[d][0].flits_to_send = 0;
+    wait_quiet(8000);
+  endtask
+
+  // DR-02: one destination window-stalled while the cluster offers beats for all eight.
+  // Destination d uses queue d mod NUM_INJ_QUEUES and a queue is served in order, so the
+  // destinations that share the stalled one's queue are held up with it, their room bits low,
+  // while the destinations on the other queues keep the engine at one flit per cycle; once the
+  // window opens, the held destinations resume and every beat taken for them is delivered
   task automatic test_window_stall();
-    int start_in, start_out, blocked = 0;
+    localparam int MEASURE = 300;
     int stalled = dest_behind(PORT_W);
+    int stalled_queue = stalled % NUM_INJ_QUEUES;
+    int shared[$];
+    int others[$];
+    int start_in, moved, waited, least;
+    int start_new[NUM_DESTINATIONS];
+    int room_set[NUM_DESTINATIONS];
+    int held_beats[NUM_DESTINATIONS];
+    string line;
+
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      if (d % NUM_INJ_QUEUES == stalled_queue)
+        shared.push_back(d);
+      else
+        others.push_back(d);
     // a long retransmit time keeps replays of the stalled window out of the measurement
     set_registers(0, 4, 16, 4095, 64);
-    source_destinations[0].delete();
-    for (int i = 0; i < count_behind(PORT_W); i++)
-      source_destinations[0].push_back(dest_behind(PORT_W, i));
     peers[stalled][0].hold_acks = 1;
+    source_destinations[0].delete();
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      source_destinations[0].push_back(d);
     source_remaining[0] = -1;
-    repeat (200) @(posedge clk);
+
+    // the stalled window fills; then its queue fills behind the flit that waits for the window
+    waited = 0;
+    while (seq_distance(mirrors[stalled][0].next, mirrors[stalled][0].base) < WINDOW) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20 * WINDOW * NUM_DESTINATIONS) begin
+        fail($sformatf("%s: window not full after %0d cycles", mirrors[stalled][0].label(),
+                       waited));
+        break;
+      end
+    end
+    repeat (100) @(posedge clk);
     if (seq_distance(mirrors[stalled][0].next, mirrors[stalled][0].base) != WINDOW)
       fail("the stalled destination's window is not full");
+    foreach (shared[i])
+      if (mirrors[shared[i]][0].egress.pending() == 0)
+        fail($sformatf("%s: no beat waits in the stalled queue %0d", mirrors[shared[i]][0].label(),
+                       stalled_queue));
+
+    // measurement: the stalled queue moves nothing, the other queues one flit per cycle
     start_in = count_cluster_in[0];
-    start_out = count_tx[PORT_W];
-    for (int i = 0; i < 300; i++) begin
-      @(posedge clk);
-      if (in_room[0][stalled] === 1'b1)
-        blocked++;
+    for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+      start_new[d] = mirrors[d][0].new_flits;
+      room_set[d] = 0;
     end
-    $display("window stall: %0d beats and %0d flits out in 300 cycles", count_cluster_in[0] - start_in,
-             count_tx[PORT_W] - start_out);
-    if (count_cluster_in[0] - start_in < 300 || count_tx[PORT_W] - start_out < 300)
-      fail("the destinations beside a window-stalled one lose throughput");
-    if (blocked > 0)
-      fail($sformatf("room bit of the stalled destination set in %0d cycles", blocked));
-    source_remaining[0] = 0;
+    for (int i = 0; i < MEASURE; i++) begin
+      @(posedge clk);
+      foreach (shared[j])
+        if (in_room[0][shared[j]] !== 1'b0)
+          room_set[shared[j]]++;
+    end
+    moved = 0;
+    least = 1 << 30;
+    line = "";
+    foreach (others[i]) begin
+      int flits = mirrors[others[i]][0].new_flits - start_new[others[i]];
+      moved += flits;
+      least = flits < least ? flits : least;
+      line = {line, $sformatf(" %0d:%0d", others[i], flits)};
+    end
+    $display("window stall: destination %0d stalled, queue %0d shared by %0d destinations",
+             stalled, stalled_queue, shared.size());
+    $display("window stall: %0d beats in, %0d new flits to the other queues in %0d cycles (destination:flits%s)",
+             count_cluster_in[0] - start_in, moved, MEASURE, line);
+    if (count_cluster_in[0] - start_in < MEASURE || moved < MEASURE)
+      fail($sformatf("the destinations on the other queues lose throughput: %0d beats, %0d flits in %0d cycles",
+                     count_cluster_in[0] - start_in, moved, MEASURE));
+    // the cluster offers the destinations with room in turn, so each has its share
+    if (least < MEASURE / others.size() - 1)
+      fail($sformatf("a destination on another queue moves %0d flits in %0d cycles, its share is %0d",
+                     least, MEASURE, MEASURE / others.size()));
+    foreach (shared[i]) begin
+      int d = shared[i];
+      $display("window stall: destination %0d on the stalled queue: %0d new flits, room set in %0d cycles, %0d beats held",
+               d, mirrors[d][0].new_flits - start_new[d], room_set[d], mirrors[d][0].egress.pending());
+      if (mirrors[d][0].new_flits != start_new[d])
+        fail($sformatf("%s: %0d new flits from a queue held by a full window",
+                       mirrors[d][0].label(), mirrors[d][0].new_flits - start_new[d]));
+      if (room_set[d] > 0)
+        fail($sformatf("room bit of destination %0d on the stalled queue not low in %0d cycles",
+                       d, room_set[d]));
+      held_beats[d] = mirrors[d][0].egress.pending();
+    end
+
+    // the window opens while the cluster still offers every destination: the held ones resume
+    for (int d = 0; d < NUM_DESTINATIONS; d++)
+      start_new[d] = mirrors[d][0].new_flits;
     peers[stalled][0].hold_acks = 0;
+    repeat (MEASURE) @(posedge clk);
+    foreach (shared[i])
+      if (mirrors[shared[i]][0].new_flits - start_new[shared[i]] <= held_beats[shared[i]])
+        fail($sformatf("%s: %0d new flits in %0d cycles after the window opened, %0d were held",
+                       mirrors[shared[i]][0].label(),
+                       mirrors[shared[i]][0].new_flits - start_new[shared[i]], MEASURE,
+                       held_beats[shared[i]]));
+    source_remaining[0] = 0;
+    // every beat taken for the shared queue leaves and reaches its peer
+    waited = 0;
+    while (1) begin
+      bit done;
+      done = !source_busy[0];
+      foreach (shared[i])
+        if (mirrors[shared[i]][0].egress.pending() != 0 ||
+            peers[shared[i]][0].from_block.pending() != 0)
+          done = 0;
+      if (done)
+        break;
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        foreach (shared[i])
+          if (mirrors[shared[i]][0].egress.pending() != 0 ||
+              peers[shared[i]][0].from_block.pending() != 0)
+            fail($sformatf("%s: %0d beats not sent and %0d flits not delivered %0d cycles after the window opened",
+                           mirrors[shared[i]][0].label(), mirrors[shared[i]][0].egress.pending(),
+                           peers[shared[i]][0].from_block.pending(), waited + MEASURE));
+        break;
+      end
+    end
+    foreach (shared[i])
+      if (in_room[0][shared[i]] !== 1'b1)
+        fail($sformatf("room bit of destination %0d low after its queue drained", shared[i]));
+    $display("window stall: stalled queue drained and delivered %0d cycles after the window opened",
+             waited + MEASURE);
     wait_quiet(4000);
+    room_rule_broken(stalled, shared[1], others[0]);
+  endtask
+
+  // a beat presented against its low room bit is taken and waits in the input register, and
+  // in_tready stays low, also for a beat to another queue, until its queue has a free place
+  task automatic room_rule_broken(int stalled, int same_queue, int other_queue);
+    int taken_before, waited;
+    int indices[2] = '{same_queue, other_queue};
+
+    peers[stalled][0].hold_acks = 1;
+    send_beats(0, stalled, WINDOW + 4);
+    wait_beats_sent(0, 2000);
+    repeat (50) @(posedge clk);
+    if (seq_distance(mirrors[stalled][0].next, mirrors[stalled][0].base) != WINDOW ||
+        mirrors[stalled][0].egress.pending() != 4)
+      fail($sformatf("%s: %0d flits outstanding and %0d beats queued, not 32 and 4",
+                     mirrors[stalled][0].label(),
+                     seq_distance(mirrors[stalled][0].next, mirrors[stalled][0].base),
+                     mirrors[stalled][0].egress.pending()));
+    if (in_room[0][same_queue] !== 1'b0 || in_tready[0] !== 1'b1)
+      fail($sformatf("full queue %0d: room bit of destination %0d is %b and in_tready %b, not 0 and 1",
+                     stalled % NUM_INJ_QUEUES, same_queue, in_room[0][same_queue], in_tready[0]));
+
+    taken_before = count_cluster_in[0];
+    foreach (indices[i]) begin
+      flit_t beat;
+      for (int j = 0; j < 16; j++)
+        beat[32 * j +: 32] = $urandom();
+      beat[3:0] = destination_id(own_id, indices[i]);
+      beat[11:10] = 2'd0;
+      source_special[0].push_back(beat);
+    end
+    repeat (100) @(posedge clk);
+    $display("room rule broken: a beat for destination %0d on full queue %0d, then one for destination %0d: %0d taken, in_tready %b",
+             same_queue, stalled % NUM_INJ_QUEUES, other_queue, count_cluster_in[0] - taken_before,
+             in_tready[0]);
+    if (count_cluster_in[0] - taken_before != 1 || in_tready[0] !== 1'b0)
+      fail($sformatf("beats against the room rule: %0d taken and in_tready %b, not 1 and 0",
+                     count_cluster_in[0] - taken_before, in_tready[0]));
+
+    // the window opens: the waiting beat enters its queue, and in_tready rises for the next one
+    peers[stalled][0].hold_acks = 0;
+    waited = 0;
+    while (count_cluster_in[0] - taken_before != 2) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("the beat behind one that broke the room rule is not taken %0d cycles after the window opened",
+                       waited));
+        break;
+      end
+    end
+    wait_quiet(4000);
+    foreach (indices[i])
+      if (mirrors[indices[i]][0].egress.pending() != 0)
+        fail($sformatf("%s: %0d beats taken against the room rule or behind it never sent",
+                       mirrors[indices[i]][0].label(), mirrors[indices[i]][0].egress.pending()));
   endtask
 
   // DR-03: a partner that answers after this block's own depth plus a link latency
@@ -1693,10 +1948,11 @@ module d2d_sequencer (
       lost_before[k] = mirror.lost_flits;
       reg_read(counter_address(k, COUNTER_LOST_FLITS), counter_before[k]);
     end
+    // new tags with their high bits set, which each SYNC-ACK must return whole
     for (int k = 0; k < NUM_ENGINES; k++) begin
       d2d_ref_peer peer = peers[index[k]][k];
       peer.hold_acks = 0;
-      peer.reset(10'(peer.epoch + 1));
+      peer.reset(10'(peer.epoch + 10'h301));
     end
     wait_synced(2000);
     for (int k = 0; k < NUM_ENGINES; k++) begin

@@ -1,5 +1,5 @@
 module d2d_engine #(
-  parameter int NUM_INJ_QUEUES = 8
+  parameter int NUM_INJ_QUEUES = 3
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,

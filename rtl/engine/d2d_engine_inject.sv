@@ -1,5 +1,5 @@
 module d2d_engine_inject #(
-  parameter int NUM_INJ_QUEUES = 8
+  parameter int NUM_INJ_QUEUES = 3
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,
@@ -43,6 +43,8 @@ module d2d_engine_inject #(
   logic                         input_stall;
   logic                         input_push;
   logic                         stall_next;
+  logic [15:0]                  id_stall;
+  logic                         beat_stall;
 
   logic [NUM_INJ_QUEUES-1:0]    queue_push;
   logic [NUM_INJ_QUEUES-1:0]    queue_pop;
@@ -80,8 +82,14 @@ module d2d_engine_inject #(
 
   // ready is registered; it falls after a beat whose queue will be full, as input_stall does
   // ready and room follow the port's reset, one cycle ahead of the local reset
-  assign stall_next = accept ? ((beat_queue_select & queue_full_next) != '0)
-                             : (input_stall && queue_full_next[input_queue]);
+  // the beat's id selects a precomputed stall bit, so the id bits from the port pass
+  // only the select of one multiplexer on their way to ready
+  for (genvar id = 0; id < 16; id++) begin : g_id_stall
+    assign id_stall[id] = (id_queue[id] & queue_full_next) != '0;
+  end
+
+  assign beat_stall = (clu_in_tdata[11:10] != 2'd3) && id_stall[clu_in_tdata[3:0]];
+  assign stall_next = accept ? beat_stall : (input_stall && queue_full_next[input_queue]);
   assign clu_in_tready = ready;
 
   always_ff @(posedge clk) begin

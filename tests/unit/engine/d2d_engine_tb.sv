@@ -1,7 +1,8 @@
 `timescale 1ps / 1ps
 
 module d2d_engine_tb #(
-  parameter int NUM_INJ_QUEUES = 8
+  // the design's default, d2d_engine's own; run.sh sets another count only when asked
+  parameter int NUM_INJ_QUEUES = 3
 );
   localparam int DELAY = 3;
   localparam int ROUTER_CREDITS = 4;
@@ -184,6 +185,10 @@ module d2d_engine_tb #(
   int           serial = 0;
   logic         room_broken [2];
   bit           ignore_room;
+  // a source that skips the destinations whose room bit is low, as a cluster may
+  bit           source_skip [2];
+  // room bits that differ from the bit of their queue's lowest destination, over all phases
+  longint       room_splits = 0;
 
   always @(negedge clk) begin
     for (int e = 0; e < 2; e++) begin
@@ -196,6 +201,15 @@ module d2d_engine_tb #(
           source_raw_presenting[e] = 1'b1;
         end else if (rst_n[e] && source_left[e] > 0 && source_dests[e].size() != 0) begin
           logic [3:0] dest;
+          if (source_skip[e]) begin
+            for (int i = 0; i < source_dests[e].size(); i++) begin
+              dest = source_dests[e][(source_pointer[e] + i) % source_dests[e].size()];
+              if (clu_in_room[e][peer_index(ENGINE_ID[e], dest)]) begin
+                source_pointer[e] = source_pointer[e] + i;
+                break;
+              end
+            end
+          end
           dest = source_dests[e][source_pointer[e] % source_dests[e].size()];
           if (clu_in_room[e][peer_index(ENGINE_ID[e], dest)] || ignore_room) begin
             serial++;
@@ -287,6 +301,9 @@ module d2d_engine_tb #(
   int         responder_pending [2][16];
   longint     responder_last [2][16];
   bit         responder_hold;
+  bit         responder_hold_dest [2][16];
+  longint     new_sends [2][16];
+  longint     accepted_to [2][16];
   bit         responder_tag_valid [2][16];
   logic [9:0] responder_tag [2][16];
   logic [9:0] responder_next [2][16];
@@ -341,6 +358,7 @@ module d2d_engine_tb #(
       first_image_valid[e][dest][seq] = 1'b1;
       sent_valid[e][dest] = 1'b1;
       sent_max[e][dest] = seq;
+      new_sends[e][dest]++;
       if (first_send_cycle[e][dest] < 0) begin
         first_send_cycle[e][dest] = cycle;
       end
@@ -455,9 +473,15 @@ module d2d_engine_tb #(
     ctl_phase <= !ctl_phase;
 
     for (int e = 0; e < 2; e++) begin
+      for (int d = NUM_INJ_QUEUES; d < 8; d++) begin
+        if (clu_in_room[e][d] !== clu_in_room[e][d % NUM_INJ_QUEUES]) begin
+          room_splits++;
+        end
+      end
       if (rst_n[e] && clu_in_tvalid[e] && clu_in_tready[e]) begin
         if (!source_raw_presenting[e]) begin
           sent[e][clu_in_tdata[e][3:0]].push_back(clu_in_tdata[e]);
+          accepted_to[e][clu_in_tdata[e][3:0]]++;
           source_left[e]--;
           source_pointer[e]++;
         end else begin
@@ -504,7 +528,7 @@ module d2d_engine_tb #(
     // responders ack every fourth flit, or eight cycles after the last one
     for (int e = 0; e < 2; e++) begin
       for (int d = 0; d < 16; d++) begin
-        if (!responder_hold && responder_pending[e][d] != 0 && (responder_pending[e][d] >= 4 || cycle - responder_last[e][d] >= 8)) begin
+        if (!responder_hold && !responder_hold_dest[e][d] && responder_pending[e][d] != 0 && (responder_pending[e][d] >= 4 || cycle - responder_last[e][d] >= 8)) begin
           ack_line[e].push_back('{cycle + DELAY, make_ack(ENGINE_ID[e], 4'(d), 3'd0, 1'b0, responder_expected[e][d] - 10'd1, 10'd0)});
           responder_pending[e][d] = 0;
         end
@@ -559,6 +583,9 @@ module d2d_engine_tb #(
         first_send_cycle[e][d] = -1;
         last_send_cycle[e][d] = -1;
         last_replay_cycle[e][d] = -1000;
+        responder_hold_dest[e][d] = 1'b0;
+        new_sends[e][d] = 0;
+        accepted_to[e][d] = 0;
         responder_valid[e][d] = 1'b0;
         responder_pending[e][d] = 0;
         responder_tag_valid[e][d] = 1'b0;
@@ -576,6 +603,7 @@ module d2d_engine_tb #(
       source_pointer[e] = 0;
       source_left[e] = 0;
       source_presenting[e] = 1'b0;
+      source_skip[e] = 1'b0;
       source_accepted[e] = 0;
       sink_stall[e] = 1'b0;
       delivered[e] = 0;
@@ -789,6 +817,111 @@ module d2d_engine_tb #(
     check("latency: ack at r2e_ack to the held flit at e2r_valid is 5 cycles", ack_latency == 5);
     responder_hold = 1'b0;
     drain(3000);
+  endtask
+
+  // one destination window-stalled while the source offers all eight and skips those without
+  // room: destination index d uses queue d mod NUM_INJ_QUEUES, so the destinations on the
+  // stalled one's queue wait with their room bits low, the other queues keep one flit per cycle,
+  // and once the window opens the waiting destinations resume and every flit is delivered
+  task automatic phase_shared_queue();
+    localparam int MEASURE = 300;
+    logic [3:0] stalled;
+    int         stalled_queue;
+    logic [3:0] shared [$];
+    logic [3:0] others [$];
+    longint     start_new [16];
+    int         room_set [16];
+    longint     start_accepted;
+    longint     moved;
+    longint     least;
+    int         waited;
+    start_phase($sformatf("window stall on a shared queue, %0d queues", NUM_INJ_QUEUES));
+    stalled = 4'd0;
+    stalled_queue = peer_index(ENGINE_ID[0], stalled) % NUM_INJ_QUEUES;
+    retx_time = 12'd4095;
+    source_dests[0].delete();
+    for (int d = 0; d < 11; d++) begin
+      if (d != 3 && d != 7 && d != int'(ENGINE_ID[0])) begin
+        source_dests[0].push_back(4'(d));
+        if (peer_index(ENGINE_ID[0], 4'(d)) % NUM_INJ_QUEUES == stalled_queue) begin
+          shared.push_back(4'(d));
+        end else begin
+          others.push_back(4'(d));
+        end
+      end
+    end
+    source_skip[0] = 1'b1;
+    responder_hold_dest[0][stalled] = 1'b1;
+    source_left[0] = 100000;
+    waited = 0;
+    while (!(sent_valid[0][stalled] && 10'(sent_max[0][stalled] - first_seq[0][stalled]) == 10'd31) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    check("shared queue: 32 flits outstanding to the stalled destination",
+          sent_valid[0][stalled] && 10'(sent_max[0][stalled] - first_seq[0][stalled]) == 10'd31);
+    foreach (shared[i]) begin
+      check($sformatf("shared queue: %0d beats for destination id %0d wait in queue %0d",
+                      accepted_to[0][shared[i]] - new_sends[0][shared[i]], shared[i], stalled_queue),
+            accepted_to[0][shared[i]] > new_sends[0][shared[i]]);
+    end
+    start_accepted = source_accepted[0];
+    for (int d = 0; d < 16; d++) begin
+      start_new[d] = new_sends[0][d];
+      room_set[d] = 0;
+    end
+    for (int i = 0; i < MEASURE; i++) begin
+      @(posedge clk);
+      foreach (shared[j]) begin
+        if (clu_in_room[0][peer_index(ENGINE_ID[0], shared[j])] !== 1'b0) begin
+          room_set[shared[j]]++;
+        end
+      end
+    end
+    moved = 0;
+    least = 1 << 30;
+    foreach (others[i]) begin
+      longint flits;
+      flits = new_sends[0][others[i]] - start_new[others[i]];
+      moved += flits;
+      least = flits < least ? flits : least;
+    end
+    $display("FIGURE flits_per_300_cycles_other_queues %0d", moved);
+    check($sformatf("shared queue: %0d beats taken and %0d flits sent to the other queues in %0d cycles",
+                    source_accepted[0] - start_accepted, moved, MEASURE),
+          source_accepted[0] - start_accepted == MEASURE && moved >= MEASURE);
+    check($sformatf("shared queue: each destination on another queue sends %0d flits or more, the least %0d",
+                    MEASURE / others.size() - 1, least),
+          least >= MEASURE / others.size() - 1);
+    foreach (shared[i]) begin
+      check($sformatf("shared queue: destination id %0d sends no new flit while its queue is held", shared[i]),
+            new_sends[0][shared[i]] == start_new[shared[i]]);
+      check($sformatf("shared queue: room bit of destination id %0d low while its queue is held (%0d cycles set)",
+                      shared[i], room_set[shared[i]]), room_set[shared[i]] == 0);
+    end
+    // the window opens while the source still offers every destination
+    for (int d = 0; d < 16; d++) begin
+      start_new[d] = new_sends[0][d];
+    end
+    responder_hold_dest[0][stalled] = 1'b0;
+    repeat (MEASURE) @(posedge clk);
+    // more new flits than the four places of a queue, so beats taken after the stall also left
+    foreach (shared[i]) begin
+      check($sformatf("shared queue: destination id %0d resumes after the window opens (%0d new flits)", shared[i],
+                      new_sends[0][shared[i]] - start_new[shared[i]]),
+            new_sends[0][shared[i]] - start_new[shared[i]] > 4);
+    end
+    source_left[0] = 0;
+    drain(3000);
+    check_clean("shared queue");
+    foreach (shared[i]) begin
+      check($sformatf("shared queue: room bit of destination id %0d set after the queue drained", shared[i]),
+            clu_in_room[0][peer_index(ENGINE_ID[0], shared[i])] === 1'b1);
+    end
+    check_counter("shared queue", 0, STAT_REPLAYS, 0);
+    check_counter("shared queue", 0, STAT_TIMEOUTS, 0);
+    retx_time = 12'd128;
   endtask
 
   // beats presented without room: the one that finds its queue full waits in the input register
@@ -1280,6 +1413,7 @@ module d2d_engine_tb #(
     phase_full_rate_several();
     phase_latency();
     phase_room_broken();
+    phase_shared_queue();
     phase_crc_error();
     phase_lost_acks();
     phase_back_off_gap();
@@ -1296,6 +1430,8 @@ module d2d_engine_tb #(
     check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
+    check($sformatf("room: destinations on one queue have equal room bits in every cycle (%0d bits differ)", room_splits),
+          room_splits == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -3,7 +3,9 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/engine/unit"
-queues="${1:-8}"
+# the queue count defaults to the design's own default in rtl/engine/d2d_engine.sv
+queues="${1:-$(sed -n 's/^ *parameter int NUM_INJ_QUEUES = \([0-9]*\).*/\1/p' "$root/rtl/engine/d2d_engine.sv")}"
+[ -n "$queues" ] || { echo "run.sh: no NUM_INJ_QUEUES default in rtl/engine/d2d_engine.sv"; exit 1; }
 mkdir -p "$out"
 cd "$root"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \

@@ -1,6 +1,6 @@
 // bench model under the name d2d_engine, never built together with rtl/engine
 module d2d_engine #(
-  parameter int NUM_INJ_QUEUES = 8
+  parameter int NUM_INJ_QUEUES = 3
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,
