@@ -162,11 +162,12 @@ module d2d_top (
   logic [3:0][11:0]        engine_back_off;
   logic [3:0]              engine_tick;
   logic [3:0][8:0][15:0]   engine_counters;
-  logic [3:0][8:0][15:0]   engine_counters_held;
+  logic [3:0][15:0]        engine_counter_word;
   logic [3:0][15:0]        route_drops;
   logic [3:0]              link_up;
-  logic [3:0][15:0]        route_drops_held;
+  logic [15:0]             route_drop_word;
   logic [3:0]              link_up_held;
+  logic [3:0]              status_select;
 
   logic [3:0][511:0]       e2r_flit;
   logic [3:0]              e2r_valid;
@@ -276,61 +277,86 @@ module d2d_top (
 
   // status relays
   // each bank sits beside its source and takes the core values on the control clock,
-  // so that the run to the register block is a control-to-control path
+  // so that the run to the register block is a control-to-control path, and sends it
+  // the one word that its read address selects
   assign link_up = {d2d_w_up, d2d_s_up, d2d_e_up, d2d_n_up};
 
   d2d_top_status_relay #(
-    .WIDTH ($bits(engine_counters[0]))
+    .WIDTH (16),
+    .WORDS (9)
   ) u_status_relay_eng0 (
     .clk         (clk_ctl),
     .rst_n       (rst_ctl_n),
     .status_core (engine_counters[0]),
-    .status_held (engine_counters_held[0])
+    .word_select (status_select),
+    .status_word (engine_counter_word[0])
   );
 
   d2d_top_status_relay #(
-    .WIDTH ($bits(engine_counters[1]))
+    .WIDTH (16),
+    .WORDS (9)
   ) u_status_relay_eng1 (
     .clk         (clk_ctl),
     .rst_n       (rst_ctl_n),
     .status_core (engine_counters[1]),
-    .status_held (engine_counters_held[1])
+    .word_select (status_select),
+    .status_word (engine_counter_word[1])
   );
 
   d2d_top_status_relay #(
-    .WIDTH ($bits(engine_counters[2]))
+    .WIDTH (16),
+    .WORDS (9)
   ) u_status_relay_eng2 (
     .clk         (clk_ctl),
     .rst_n       (rst_ctl_n),
     .status_core (engine_counters[2]),
-    .status_held (engine_counters_held[2])
+    .word_select (status_select),
+    .status_word (engine_counter_word[2])
   );
 
   d2d_top_status_relay #(
-    .WIDTH ($bits(engine_counters[3]))
+    .WIDTH (16),
+    .WORDS (9)
   ) u_status_relay_eng3 (
     .clk         (clk_ctl),
     .rst_n       (rst_ctl_n),
     .status_core (engine_counters[3]),
-    .status_held (engine_counters_held[3])
+    .word_select (status_select),
+    .status_word (engine_counter_word[3])
   );
 
   d2d_top_status_relay #(
-    .WIDTH ($bits(link_up) + $bits(route_drops))
+    .WIDTH (16),
+    .WORDS (4),
+    .SELECT_WIDTH (2)
   ) u_status_relay_router (
     .clk         (clk_ctl),
     .rst_n       (rst_ctl_n),
-    .status_core ({link_up, route_drops}),
-    .status_held ({link_up_held, route_drops_held})
+    .status_core (route_drops),
+    .word_select (status_select[1:0]),
+    .status_word (route_drop_word)
   );
 
   d2d_top_status_relay #(
-    .WIDTH ($bits(sync_epoch))
+    .WIDTH ($bits(link_up)),
+    .SELECT_WIDTH (1)
+  ) u_status_relay_link (
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .status_core (link_up),
+    .word_select (1'b0),
+    .status_word (link_up_held)
+  );
+
+  d2d_top_status_relay #(
+    .WIDTH ($bits(sync_epoch)),
+    .SELECT_WIDTH (1)
   ) u_status_relay_epoch (
     .clk         (clk_ctl),
     .rst_n       (rst_ctl_n),
     .status_core (sync_epoch),
-    .status_held (sync_epoch_held)
+    .word_select (1'b0),
+    .status_word (sync_epoch_held)
   );
 
   // registers
@@ -357,8 +383,9 @@ module d2d_top (
     .chiplet_id      (chiplet_id),
     .sync_epoch      (sync_epoch_held),
     .link_up         (link_up_held),
-    .engine_counters (engine_counters_held),
-    .route_drops     (route_drops_held),
+    .engine_counter_word (engine_counter_word),
+    .route_drop_word (route_drop_word),
+    .status_select   (status_select),
     .timebase_div    (timebase_div),
     .ack_count       (cfg_ack_count),
     .ack_delay       (cfg_ack_delay),

@@ -25,8 +25,9 @@ module d2d_top_regs
   input  logic [3:0]            chiplet_id,
   input  logic [9:0]            sync_epoch,
   input  logic [3:0]            link_up,
-  input  logic [3:0][8:0][15:0] engine_counters,
-  input  logic [3:0][15:0]      route_drops,
+  input  logic [3:0][15:0]      engine_counter_word,
+  input  logic [15:0]           route_drop_word,
+  output logic [3:0]            status_select,
 
   output logic [7:0]            timebase_div,
   output logic [4:0]            ack_count,
@@ -79,7 +80,7 @@ module d2d_top_regs
   logic [11:0] retx_time_merged;
   logic [11:0] back_off_merged;
 
-  logic [8:0][15:0] engine_selected;
+  logic [15:0]      engine_selected;
 
   // write address and data, either order
   always_ff @(posedge clk) begin
@@ -198,19 +199,21 @@ module d2d_top_regs
   end
 
   // read decode, where an address that is not a multiple of four is unmapped
-  assign engine_selected = engine_counters[read_address[7:6]];
+  // the status relays select the word by read_address[5:2] beside their partitions
+  assign status_select = read_address[5:2];
+  assign engine_selected = engine_counter_word[read_address[7:6]];
 
   always_comb begin
     read_value = '0;
     read_error = 1'b0;
     if (read_address[11:8] == 4'h1) begin
       if (read_address[5:2] <= 4'd8 && read_address[1:0] == 2'b00) begin
-        read_value[15:0] = engine_selected[read_address[5:2]];
+        read_value[15:0] = engine_selected;
       end else begin
         read_error = 1'b1;
       end
     end else if (read_address[11:4] == 8'h20 && read_address[1:0] == 2'b00) begin
-      read_value[15:0] = route_drops[read_address[3:2]];
+      read_value[15:0] = route_drop_word;
     end else begin
       case (read_address)
         ADDRESS_ID: read_value = ID_VALUE;

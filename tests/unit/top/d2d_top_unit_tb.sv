@@ -347,6 +347,16 @@ module d2d_top_unit_tb;
   int relayed_ticks = 0;
   int relay_reset_edges = 0;
 
+  // what the status relay banks hold, each beside its partition
+  logic [3:0][8:0][15:0] relay_counters;
+  logic [3:0][15:0] relay_drops;
+  logic [3:0] relay_link;
+
+  assign relay_counters = {dut.u_status_relay_eng3.status_held, dut.u_status_relay_eng2.status_held,
+                           dut.u_status_relay_eng1.status_held, dut.u_status_relay_eng0.status_held};
+  assign relay_drops = dut.u_status_relay_router.status_held;
+  assign relay_link = dut.u_status_relay_link.status_held;
+
   function automatic logic [40:0] register_config();
     return {dut.u_regs.ack_count, dut.u_regs.ack_delay, dut.u_regs.retx_time, dut.u_regs.back_off, dut.u_timebase.tick};
   endfunction
@@ -363,11 +373,11 @@ module d2d_top_unit_tb;
       status_samples++;
       if (control_reset_before) begin
         relay_reset_edges++;
-        if (dut.u_regs.engine_counters != '0 || dut.u_regs.route_drops != '0 || dut.u_regs.link_up != '0 || dut.u_regs.sync_epoch != '0) begin
+        if (relay_counters != '0 || relay_drops != '0 || relay_link != '0 || dut.u_regs.sync_epoch != '0) begin
           status_relay_errors++;
         end
       end else begin
-        if (dut.u_regs.engine_counters != {dut.u_eng3.stat_cluster_drops, dut.u_eng3.stat_fifo_drops, dut.u_eng3.stat_bad_acks,
+        if (relay_counters != {dut.u_eng3.stat_cluster_drops, dut.u_eng3.stat_fifo_drops, dut.u_eng3.stat_bad_acks,
                                            dut.u_eng3.stat_lost_flits, dut.u_eng3.stat_timeouts, dut.u_eng3.stat_replays,
                                            dut.u_eng3.stat_seq_drops, dut.u_eng3.stat_ack_crc_errors, dut.u_eng3.stat_crc_errors,
                                            dut.u_eng2.stat_cluster_drops, dut.u_eng2.stat_fifo_drops, dut.u_eng2.stat_bad_acks,
@@ -381,15 +391,15 @@ module d2d_top_unit_tb;
                                            dut.u_eng0.stat_seq_drops, dut.u_eng0.stat_ack_crc_errors, dut.u_eng0.stat_crc_errors}) begin
           status_relay_errors++;
         end
-        if (dut.u_regs.route_drops != {dut.u_router.stat_route_drops_w, dut.u_router.stat_route_drops_s,
+        if (relay_drops != {dut.u_router.stat_route_drops_w, dut.u_router.stat_route_drops_s,
                                        dut.u_router.stat_route_drops_e, dut.u_router.stat_route_drops_n}
-            || dut.u_regs.link_up != up || dut.u_regs.sync_epoch != dut.u_epoch.sync_epoch) begin
+            || relay_link != up || dut.u_regs.sync_epoch != dut.u_epoch.sync_epoch) begin
           status_relay_errors++;
         end
       end
-      counters_at_edge = dut.u_regs.engine_counters;
-      drops_at_edge = dut.u_regs.route_drops;
-      link_at_edge = dut.u_regs.link_up;
+      counters_at_edge = relay_counters;
+      drops_at_edge = relay_drops;
+      link_at_edge = relay_link;
       epoch_at_edge = dut.u_regs.sync_epoch;
       // configuration: each engine sees the register block's values of the edge before,
       // or the reset values after a control reset edge
@@ -411,8 +421,8 @@ module d2d_top_unit_tb;
       relay_history = 1'b1;
     end else if (monitor_on && !scan_mode) begin
       // between edges the register block's inputs and the engines' configuration hold
-      if (dut.u_regs.engine_counters != counters_at_edge || dut.u_regs.route_drops != drops_at_edge
-          || dut.u_regs.link_up != link_at_edge || dut.u_regs.sync_epoch != epoch_at_edge) begin
+      if (relay_counters != counters_at_edge || relay_drops != drops_at_edge
+          || relay_link != link_at_edge || dut.u_regs.sync_epoch != epoch_at_edge) begin
         status_hold_errors++;
       end
       if (relay_history && engine_config != engine_config_at_edge) begin
