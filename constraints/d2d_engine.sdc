@@ -51,7 +51,8 @@ if {$mode eq "shift"} {
 # router port facing the router across a 12 um channel near mid-height. the split of
 # 688 ps per interface, with the engine's share last:
 #
-#   e2r_*, r2e_*   router register and buffers 300, channel 88, engine 300.
+#   e2r_*, r2e_*   router register and buffers 300, channel 88, engine 300, the credit
+#                  returns e2r_credit and e2r_ack_credit among them.
 #                  both sides are registered, so the delay outside is 388 each way.
 #                  r2e_flit gives the router 40 of the engine's share: the engine
 #                  takes it into registers beside its pins (56 to spare at 300),
@@ -81,7 +82,7 @@ if {$mode eq "shift"} {
 # every minimum delay is 0, so hold is met with no credit from the outside
 
 # router port
-set router_in [get_ports {r2e_flit* r2e_ack[*]}]
+set router_in [get_ports {r2e_flit* r2e_ack[*] e2r_credit e2r_ack_credit}]
 set router_out [get_ports {e2r_flit* e2r_ack[*]}]
 set_input_delay {*}$core -max 388 $router_in
 set_input_delay {*}$core -min 0 $router_in
@@ -129,6 +130,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set control_in [get_ports {cfg_* tick}]
 set_input_delay {*}$ctl -max 200 $control_in
 set_input_delay {*}$ctl -min 0 $control_in
+# in shift mode the control inputs come from registers on the core's own clock, so
+# their hold is also checked against it here, where the flow repairs hold
+if {$mode ne "shift"} {
+    set_input_delay {*}$core -min 0 -add_delay $control_in
+}
 set_output_delay {*}$ctl -max 200 [get_ports stat_*]
 set_output_delay {*}$ctl -min 0 [get_ports stat_*]
 

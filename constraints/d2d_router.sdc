@@ -55,7 +55,8 @@ if {$mode eq "shift"} {
 #                     which covers the 160 um run inside the router to the crossbar zone.
 #   d2d_w_*, d2d_e_*  top edge station 150, engine feedthrough or top wire along the
 #                     west or east channel 228, channel into the router 60, router 250.
-#   eng*_             engine register and buffers 300, channel 88, router 300; both
+#   eng*_             engine register and buffers 300, channel 88, router 300, the
+#                     credit returns eng*_in_credit and eng*_in_ack_credit among them; both
 #                     sides are registered, so the delay outside is 388 each way.
 #                     eng*_out_flit takes 40 of the engine's share: the crossbar
 #                     output registers stand between the eight inputs (-48 at 300),
@@ -97,7 +98,7 @@ set_output_delay {*}$core -min 0 $side_out
 
 # engine ports
 set engine_in [get_ports {eng*_in_flit* eng*_in_ack[*]}]
-set engine_out [get_ports {eng*_out_flit* eng*_out_ack[*]}]
+set engine_out [get_ports {eng*_out_flit* eng*_out_ack[*] eng*_in_credit eng*_in_ack_credit}]
 set_input_delay {*}$core -max 388 $engine_in
 set_input_delay {*}$core -min 0 $engine_in
 set_output_delay {*}$core -max 388 $engine_out

@@ -5,9 +5,9 @@ The plan was reviewed before design work began, and reviewed again for six
 further cases. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. The result column
 names the commit at which it was run; "not run" means that the run has not been
-made yet. The bench was run again after ``NUM_INJ_QUEUES`` changed from 8 to 3,
-on 012470a with that change and its bench changes, not yet committed (marked "3
-queues" below), and every bench run named in these tables passed.
+made yet. ``NUM_INJ_QUEUES`` changed from 8 to 3 in d01bd71, and the bench was
+run again on 283af43 (marked "3 queues" below): every bench run named in these
+tables passed.
 
 First review
 ------------

@@ -57,7 +57,11 @@ Transport engine
 
 Injection. A cluster beat enters the cluster input register and then the FIFO of
 its queue: two staging places and the two-flit queue. The room vector counts all
-four places and the beats in flight towards them. A round-robin pick chooses one
+four places and the beats in flight towards them. The engine has
+``NUM_INJ_QUEUES`` queues, 3 by default and legal from 2 to 8, and destination d
+uses queue d mod ``NUM_INJ_QUEUES``. Below 8 queues destinations share a queue,
+and a window-stalled destination holds up the others on its queue and no other
+(Dolomite-D2D interface, section "Cluster ports"). A round-robin pick chooses one
 queue per cycle among those whose head destination has window room, is not
 waiting for a SYNC-ACK and is not backing off, and only while the replay SRAM
 port is free and a credit towards the router is available. The picked flit is
@@ -262,19 +266,36 @@ which have more tracks per micrometre than M4 and M6. Channels between partition
 are at most 12 um wide. The strips along the north and south edges hold the port
 buffers and stations.
 
-The outlines are drawn from the synthesis counts. Each engine is 147.1 x 200.9 um,
-which holds its cells and SRAMs at 62% at the floorplan. The router band is
-187.0 um wide and as tall as two engines and the channel between them
-(413.6 um). At the first floorplan the band was 117.9 um wide with its cells at
+The outlines are drawn from the synthesis counts. Each engine is 136.7 x 200.9 um.
+It was first drawn 147.1 um wide for eight injection queues, which held its cells
+and SRAMs at 62% at the floorplan. At the default of three queues its cells need
+less area, and the engine is 10.4 um narrower, at 50.6% at the floorplan and 55.4%
+once routed. The four replay SRAMs stand in two columns of two on the engine's edge
+away from the router, turned so that their pin edges face inwards. The band of
+about 28 um below the columns carries the feedthroughs straight across the engine,
+and the whole edge towards the router stays free for the router port.
+
+The router band is 187.0 um wide and as tall as two engines and the channel between
+them (413.6 um). At the first floorplan the band was 117.9 um wide with its cells at
 55%, and 46% of its area was over routing capacity, with the vertical layers at 85
 to 95% on average: the crossbar and the north and south buses are bound by
 vertical tracks, not by cell area. At 152.4 um 12.8% of the band was over
 capacity and at 187.0 um 1.7%, so the band is 187.0 um wide and its cells sit at
 about 32%. All 32 SRAMs stand at the band's two ends, eight for each port in two
-rows, so the crossbar has the whole middle of the band. The die is
-520.7 x 433.9 um (1.2:1). Heights change in steps of 8.64 um and widths in steps
-of 1.728 um, so that rows and the M4 to M7 tracks keep their places relative to
-each partition's origin.
+rows, so the crossbar has the whole middle of the band.
+
+The strips along the die edges hold the port buffers and the edge stations, about
+1,160 flip-flops for each D2D port. At 7.9 um (west and east) and 10.1 um (north
+and south) the stations spread 70 um along their strips and the strips overflowed
+at global routing, so the west and east strips are 27.3 um and the north and south
+strips 17.7 um wide. The die is 538.8 x 449.0 um (1.2:1, 241,900 um2). Heights
+change in steps of 8.64 um and widths in steps of 1.728 um, so that rows and the
+M4 to M7 tracks keep their places relative to each partition's origin.
+
+The clock enters the north edge above the router's west end. The control clock's
+divider and multiplexer stand in the crossing of the west channel and the channel
+between the engines, near the middle of the control-clock registers, which sit in
+banks beside each partition's configuration and status pins.
 
 Routing layers are M1 to M6 in the partitions and M1 to M7 at the top, where M7,
 vertical, is the only layer over the partitions. M8 and M9 carry power.

@@ -172,6 +172,31 @@ proc place_level_regions {} {
       [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] \
       [expr {double($y1) / $dbu}]]
   }
+  place_clock_root
+}
+
+# clock root
+# the divider and the control clock's multiplexer stand where the west channel meets
+# the channel between the engines, about the middle of the control registers. the
+# control clock then spreads from there, and the core clock's tree, which the partitions'
+# latency already holds back, does not wait for a control tree that starts at an edge.
+proc place_clock_root {} {
+  global west_x engine_width router_x south_y engine_height north_y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [list [expr {round(($west_x + $engine_width) * $dbu)}] [expr {round(($south_y + $engine_height) * $dbu)}] \
+    [expr {round($router_x * $dbu)}] [expr {round($north_y * $dbu)}]]
+  set region [odb::dbRegion_create $block clock_root]
+  odb::dbBox_create $region {*}$box
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_clock_root.* [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts [format "clock root (%d cells) in the channel crossing at %.2f %.2f um" $count \
+    [expr {($west_x + $engine_width)}] [expr {($south_y + $engine_height)}]]
 }
 
 proc add_level_blockages {} {}

@@ -11,14 +11,22 @@
 # engine ports; at 187 um under 2%. heights change in steps of 8.64 um and widths in
 # steps of 1.728 um, so that rows and the M4 to M7 tracks keep their places relative
 # to each partition's origin.
-set engine_width 147.096
+# the engine was first drawn for eight injection queues; at three it is 10.4 um
+# narrower, and the strips take the width. at 7.9 um the west and east edge stations
+# spread 70 um along their strips and overflowed them vertically at global route.
+set engine_width 136.728
 set engine_height 200.88
 set channel 11.88
 set router_width 187.002
 set router_height [expr {2 * $engine_height + $channel}]
-set strip_north_south 10.125
+# the north and south strips hold the edge stations of the north and south ports
+# between the die pins and the router's ends. at 10.1 um their wires to the router
+# overflowed the strips' horizontal tracks; at 17.7 um the stations lie in two rows
+# of pin width. the die stays 1.2:1, on the placement sites.
+set strip_north_south 17.685
 set chip_height [expr {$router_height + 2 * $strip_north_south}]
-set chip_width 520.668
+set site_width 0.054
+set chip_width [expr {round(1.2 * $chip_height / $site_width) * $site_width}]
 set strip_west_east [expr {($chip_width - 2 * $engine_width - 2 * $channel - $router_width) / 2}]
 
 # lower left corners and orientations of the partitions

@@ -29,6 +29,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by location after global placement"
 
+# inputs that the engine does not read
+[[allow]]
+what = "unread_input"
+names = [
+  "clu_in_tdata[4]", "clu_in_tdata[5]", "clu_in_tdata[6]", "clu_in_tdata[7]",
+  "clu_in_tdata[8]", "clu_in_tdata[9]", "clu_in_tdata[12]", "clu_in_tdata[13]",
+  "clu_in_tdata[14]", "clu_in_tdata[15]", "clu_in_tdata[16]", "clu_in_tdata[17]",
+  "clu_in_tdata[18]", "clu_in_tdata[19]", "clu_in_tdata[20]", "clu_in_tdata[21]",
+  "clu_in_tdata[32]", "clu_in_tdata[33]", "clu_in_tdata[34]", "clu_in_tdata[35]",
+  "clu_in_tdata[36]", "clu_in_tdata[37]", "clu_in_tdata[38]", "clu_in_tdata[39]",
+  "clu_in_tdata[40]", "clu_in_tdata[41]", "clu_in_tdata[42]", "clu_in_tdata[43]",
+  "clu_in_tdata[44]", "clu_in_tdata[45]", "clu_in_tdata[46]", "clu_in_tdata[47]",
+  "clu_in_tdata[48]", "clu_in_tdata[49]", "clu_in_tdata[50]", "clu_in_tdata[51]",
+  "clu_in_tdata[52]", "clu_in_tdata[53]", "clu_in_tdata[54]", "clu_in_tdata[55]",
+  "clu_in_tdata[56]", "clu_in_tdata[57]", "clu_in_tdata[58]", "clu_in_tdata[59]",
+  "clu_in_tdata[60]", "clu_in_tdata[61]", "clu_in_tdata[62]", "clu_in_tdata[63]"]
+reason = "the engine writes the source id and engine index (bits 9:4), the sequence number (21:12) and the CRC-32 (63:32) of each data flit it sends, so the cluster's values of those header fields are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["clu_in_tlast"]
+reason = "every cluster beat is one whole flit, so tlast carries nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every level declares the full scan port set; the engine has no clock multiplexer or reset bypass, which is what scan_mode selects in the top"
+
 [[crossing]]
 scheme = "static"
 from = ["chiplet_id", "eng_index"]

@@ -35,6 +35,17 @@ from = ["chiplet_id"]
 reason = "chiplet_id is a strap of the package that does not change while the reset is released"
 
 # port budgets, derived in constraints/d2d_router.sdc from the floorplan
+# inputs that the router does not read
+[[allow]]
+what = "unread_input"
+names = ["ctl_phase"]
+reason = "the router acts on no control strobe and no timebase tick; its status is the route-drop counters, which count inside the router and are taken on the control clock by the top's relay bank"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every level declares the full scan port set; the router has no clock multiplexer or reset bypass, which is what scan_mode selects in the top"
+
 [[timing.port]]
 name = ["d2d_n_*", "d2d_s_*"]
 modes = ["func"]

@@ -11,12 +11,12 @@ from verilog_netlist import NetlistError, read_modules
 
 # targets of the plan; pin sides are in the level's own frame, the engine drawn as the
 # north-west copy (R0). the router's band is drawn for its routing demand, not at the
-# requirements' starting 55%, and the engine keeps the outline drawn for eight
-# injection queues, which at three holds its cells at 47%, not 62%; both stay open
-# items of their own (Dolomite-D2D plan, section "Floorplan")
+# requirements' starting 55%, and the engine, narrowed for three injection queues,
+# holds its cells at 50.6%, not 62%; both stay open items of their own
+# (Dolomite-D2D plan, section "Floorplan")
 TARGETS = {
     "d2d_engine": {
-        "utilization": 46.9, "macro": "fakeram_256x128", "macro_count": 4, "top_layer": 6, "chains": 8,
+        "utilization": 50.6, "macro": "fakeram_256x128", "macro_count": 4, "top_layer": 6, "chains": 8,
         "sides": [("clu_*", "north"), ("e2r_*", "east"), ("r2e_*", "east"), ("ft_i2r_out*", "east"),
                   ("ft_r2e_in*", "east"), ("ft_i2r_in*", "west"), ("ft_r2e_out*", "west")],
     },
