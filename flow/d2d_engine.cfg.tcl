@@ -151,12 +151,14 @@ proc place_level_pins {} {
 
 # power grid
 # M1 rails with M2 under them, M3 and M5 vertical and M4 and M6 horizontal straps,
-# supply pins on M6. the SRAMs take M5 straps across their M4 supply pins. with M6
-# straps of 0.288 um the engine's own drop on VSS was 0.85% against its share of
-# 0.75%, between the SRAM columns, so they are 0.416 um, the next legal width.
+# supply pins on M6. the SRAMs take M5 straps across their M4 supply pins. the
+# engine's own drop was 0.85% against its share of 0.75%, at the SRAM clock buffers
+# at the west end of the short rows between the SRAM columns, 3 um along the M1 rail
+# from the nearest strap. M3 straps every 5.4 um put one beside them; the wider M6
+# straps alone changed nothing there.
 set supply_pin_layers {M6}
 set core_straps {
-  {M3 0.09 0.072 10.8 2.7}
+  {M3 0.09 0.072 5.4 2.7}
   {M4 0.12 0.072 10.8 2.7}
   {M5 0.12 0.072 5.4 0.3}
   {M6 0.416 0.096 5.4 0.5}

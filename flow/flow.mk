@@ -42,6 +42,14 @@ doc/images/$(1)_placed.png: build/$(1)/layout/place.odb flow/picture.tcl
 
 picture-$(layout_short_$(1)): doc/images/$(1)_placed.png
 .PHONY: picture-$(layout_short_$(1))
+
+doc/images/$(1)_routed.png: build/$(1)/layout/final.odb flow/picture.tcl
+	mkdir -p doc/images build/$(1)/layout/logs
+	$(call layout_env,$(1)) QT_QPA_PLATFORM=offscreen PICTURE=$$@ PICTURE_STAGE=final $(PICTURE_EXE) -exit flow/picture.tcl \
+	  > build/$(1)/layout/logs/picture_routed.log 2>&1 || (tail -20 build/$(1)/layout/logs/picture_routed.log; exit 1)
+
+picture-routed-$(layout_short_$(1)): doc/images/$(1)_routed.png
+.PHONY: picture-routed-$(layout_short_$(1))
 endef
 
 # abstract of a partition: its LEF, and a timing view for each corner, each written in

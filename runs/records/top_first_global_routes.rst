@@ -36,6 +36,13 @@ detailed routing, since none ended without overflow.
      - 32,087
      - 0.8%
      - 327% at (145.9, 230.3) um
+   * - 4
+     - as run 3, with the status word select of commit 283af43, on the
+       partitions of commit 4a1b709
+     - 478 to 926 ps
+     - 34,958
+     - 1.0%
+     - 357% at (150.5, 230.3) um
 
 Run 1. The west and east edge stations (about 1,160 flip-flops each) could not
 fit beside their pins in 7.9 um strips and spread from 140 to 280 um in height;
@@ -53,7 +60,15 @@ the relay banks beside each partition to the register block at the west edge
 the scan and register-port wires. The RTL change of commit 283af43 makes each
 relay bank send the register block one 16-bit word, chosen by the read address
 beside the bank, in place of the whole bank; it takes about 280 wires out of that
-channel. Its global route has not been run in this record.
+channel.
+
+Run 4. The overflow did not fall. Sorted by the cells that they join, most of the
+overflowed edges in the west channel belong to nets of the repair's buffers
+(rebuffer, hold and slew buffers with plain logic: about 30,000 of 98,000), then
+the relay banks' inputs from the engines' status pins (the banks stand in the
+channel beside those pins), the router's west port and the west station. The
+repair's buffers follow from the clock below: the setup TNS after the tree was
+-6.3 ns and the hold TNS -116 ns.
 
 Clock. The core tree's latency to the top's own registers follows that of the
 partitions' registers, whose pins are reached at 368 ps (router) and 454 to
@@ -63,7 +78,8 @@ stations then sit at 758 to 769 ps, the control-clock registers at about 800 ps
 from the registers' mean arrival with a minimum delay of 0, so every input
 station misses hold by about 90 ps before repair, and the tree's 5% derates on
 close to 800 ps cost each port path about 40 ps. Hold repair at the tree took the
-hold TNS from -178 ns to -104 ns in run 3. A shorter top tree (a central clock
+hold TNS from -178 ns to -104 ns in run 3. In run 4 the partitions' new trees
+moved the top's latency to 478 to 926 ps. A shorter top tree (a central clock
 entry, or trunks on the upper layers) is the next step for the top's hold and
 its port paths; it has not been tried.
 
