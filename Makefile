@@ -13,6 +13,7 @@ SIM_MODELS := $(sort $(wildcard model/cells/*.v)) model/fakeram_256x128.v model/
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include checks/checks.mk
 -include model/murphi/model.mk
 -include tb/bench.mk
@@ -37,9 +38,10 @@ function:
 checks-ci: $(addprefix check-floorplan-,$(LEVELS)) check-fourstate-rtl
 
 # every level from a clean checkout as far as the flow goes, the whole sign-off run
-# of each level, and every project check; failures here are the next work
+# of each level, and every project check; failures here are the next work. the top
+# stops at placement until its global route closes, so its run reports no layout.
 .PHONY: signoff
-signoff: place
+signoff: abstract-engine abstract-router place-top
 	@status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff-$$level.log 2>&1 || status=1; \
 	  tail -n 40 build/signoff-$$level.log; \

@@ -12,7 +12,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 check_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/d2d_top.json'))['files']))")
 bench_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/d2d_top.json'))['bench']['files']))")
 
-.PHONY: checks checks-fail-demo
+.PHONY: checks checks-fail-demo checks-fail-demo-timing
 
 # The checks only read what synthesis and layout leave. None of them names a netlist or a
 # layout as a prerequisite, so that a check never starts a flow step; a missing input
@@ -41,7 +41,7 @@ from_def = mkdir -p $(dir $(2)); def=build/$(1)/layout/place.def; \
       > $(basename $(2)).log 2>&1 || { rm -f $(2); tail -20 $(basename $(2)).log; }; \
   fi
 place_netlist = $(call from_def,$(1),$(CHECKS)/netlists/$(1)_place.v,checks/def_netlist.tcl,NETLIST=$(CHECKS)/netlists/$(1)_place.v)
-place_spef = $(call from_def,$(1),$(CHECKS)/parasitics/$(1)_place.spef,checks/timing/level_parasitics.tcl,\
+place_spef = $(call from_def,$(1),$(CHECKS)/parasitics/$(1)_place.spef,checks/timing/place_parasitics.tcl,\
   SPEF=$(CHECKS)/parasitics/$(1)_place.spef MACRO_LIBS="$(macro_libs_$(1))")
 place_netlists = $(foreach level,$(CHECK_LEVELS),$(CHECKS)/netlists/$(level)_place.v)
 synth_netlists = $(foreach level,$(CHECK_LEVELS),build/$(level)/synth/$(level).v)
@@ -71,19 +71,31 @@ $(eval $(call fourstate_check,fourstate_rtl,$(fourstate_rtl_files),$(CHECKS)/fou
 $(eval $(call fourstate_check,fourstate_netlist,$(fourstate_netlist_files),$(CHECKS)/fourstate_netlist.txt))
 $(eval $(call fourstate_check,fourstate_unreset_valid,$(fourstate_bad_files),$(CASES)/fourstate_unreset_valid.txt))
 
-# scan shift through every chain of a placed level: level, owners of the chains, levels read
+# scan shift through every chain of a level, on the final netlists that the routed
+# layouts wrote (check-scan-LEVEL) or on the placed ones (check-scan-LEVEL-place):
+# level, owners of the chains, levels read
+scan_netlist_final = build/$(1)/layout/final.v
+scan_netlist_place = $(CHECKS)/netlists/$(1)_place.v
+scan_inputs_final =
+scan_inputs_place = $(call place_netlist,$(1));
+scan_target_final = check-scan-$(1)
+scan_target_place = check-scan-$(1)-place
+scan_name_final = $(1)
+scan_name_place = $(1)_place
+
 define scan_check
-.PHONY: check-scan-$(1)
-check-scan-$(1): $(CHECK_CELLS)
-	$(foreach level,$(3),$$(call place_netlist,$(level));)
-	python3 -B checks/scan/scan_shift.py --top $(1) $(if $(2),--owners $(2)) --work $(CHECKS)/scan/$(1) \
-	  --result $(CHECKS)/scan_$(1).txt --model $(CHECK_CELLS) $(addprefix --model ,$(CHECK_MACRO_MODELS)) \
-	  $(foreach level,$(3),--netlist $(CHECKS)/netlists/$(level)_place.v)
+.PHONY: $(call scan_target_$(4),$(1))
+$(call scan_target_$(4),$(1)): $(CHECK_CELLS)
+	$(foreach level,$(3),$$(call scan_inputs_$(4),$(level)))
+	python3 -B checks/scan/scan_shift.py --top $(1) $(if $(2),--owners $(2)) --jobs $$(CHECK_THREADS) \
+	  --work $(CHECKS)/scan/$(call scan_name_$(4),$(1)) --result $(CHECKS)/scan_$(call scan_name_$(4),$(1)).txt \
+	  --model $(CHECK_CELLS) $(addprefix --model ,$(CHECK_MACRO_MODELS)) \
+	  $(foreach level,$(3),--netlist $(call scan_netlist_$(4),$(level)))
 endef
 
-$(eval $(call scan_check,d2d_engine,,d2d_engine))
-$(eval $(call scan_check,d2d_router,,d2d_router))
-$(eval $(call scan_check,d2d_top,u_eng0 u_eng1 u_eng2 u_eng3 u_router -,$(CHECK_LEVELS)))
+$(foreach stage,final place,$(eval $(call scan_check,d2d_engine,,d2d_engine,$(stage))))
+$(foreach stage,final place,$(eval $(call scan_check,d2d_router,,d2d_router,$(stage))))
+$(foreach stage,final place,$(eval $(call scan_check,d2d_top,u_eng0 u_eng1 u_eng2 u_eng3 u_router -,$(CHECK_LEVELS),$(stage))))
 
 # floorplan and scan targets of a placed level: level, levels read for the chains
 define floorplan_check
@@ -109,93 +121,245 @@ check-slvt-share:
 	  $(addprefix --netlist ,$(stage_netlists)) --result $(CHECKS)/slvt_share.txt
 
 # flat timing across the levels
-# Placed levels get parasitics estimated from placement and ideal clocks; routed levels
-# take the netlists and parasitics that sign-off extracted, with propagated clocks.
+# Each session loads one corner, in one mode, with the top's constraints and every
+# partition flat under its instances (read_spef -path for each). Routed levels take each
+# level's final netlist with the parasitics that sign-off extracted, if its report shows
+# that it read the final.def that is there now; else the final.v and final.spef that the
+# flow's final stage wrote from one database (the kit has one set of extraction rules, so
+# one file serves every corner). Placed levels take netlists and parasitics estimated
+# from place.def, with ideal clocks.
+CHECK_THREADS ?= 4
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+CLOCK_CORNERS := SS TT FF
 flat_instances := u_eng0 u_eng1 u_eng2 u_eng3 u_router
 flat_levels := d2d_engine d2d_engine d2d_engine d2d_engine d2d_router
-flat_netlists_place = $(place_netlists)
-flat_spefs_place = $(join $(addsuffix :,$(flat_instances)),$(foreach level,$(flat_levels),$(CHECKS)/parasitics/$(level)_place.spef)) \
-  -:$(CHECKS)/parasitics/d2d_top_place.spef
-flat_netlists_final = $(foreach level,$(CHECK_LEVELS),build/signoff/$(level)/layout/final.v)
-flat_spefs_final = $(join $(addsuffix :,$(flat_instances)),$(foreach level,$(flat_levels),build/signoff/$(level)/parasitics/$$corner.spef)) \
-  -:build/signoff/d2d_top/parasitics/$$corner.spef
+flat_clocks_place := ideal
+flat_clocks_final := propagated
 
-# one timing session: script, stage, corner, checks, clocks, parasitics
-timing_run = mkdir -p $(CHECKS)/timing/$(2); corner=$(3); \
-  CORNER=$(3) TIMING_CHECKS="$(4)" CLOCKS=$(5) PARASITICS="$(6)" SDC=constraints/d2d_top.sdc \
-  NETLISTS="$(flat_netlists_$(2))" SPEF_FILES="$(subst :, ,$(flat_spefs_$(2)))" REPORTS=$(CHECKS)/timing/$(2) \
-  RESULT=$(CHECKS)/timing/$(2)/$(basename $(notdir $(1)))_$(3).txt \
-  sta -no_init -no_splash -threads 4 -exit $(1) > $(CHECKS)/timing/$(2)/$(basename $(notdir $(1)))_$(3).log 2>&1
+# netlists and parasitics of one session: stage, corner, sources file, result
+flat_sources_place = printf '%s\n' "top d2d_top" "note placed netlists, parasitics estimated from placement" \
+  $(foreach level,$(CHECK_LEVELS),"netlist $(level) $(CHECKS)/netlists/$(level)_place.v") \
+  $(foreach pair,$(join $(flat_instances),$(addprefix :,$(flat_levels))),\
+    "parasitics $(subst :, $(CHECKS)/parasitics/,$(pair))_place.spef") \
+  "parasitics - $(CHECKS)/parasitics/d2d_top_place.spef" > $(3)
+flat_sources_final = python3 -B checks/timing/level_sources.py --top d2d_top --corner $(2) \
+  --level d2d_engine=u_eng0,u_eng1,u_eng2,u_eng3 --level d2d_router=u_router --level d2d_top=- \
+  --sources $(3) --result $(4)
+
+# the run as a session's result names it: when, and on which commit
+run_label = $$(date -u '+%Y-%m-%d %H:%M UTC'), commit $$(git rev-parse --short HEAD)$$(git diff-index --quiet HEAD -- \
+  || echo ' with uncommitted edits')
+
+# one timing session, its reports in a folder of the script's name: script, stage,
+# corner, mode, result
+flat_session = mkdir -p $(dir $(5))$(basename $(notdir $(1))); \
+  rm -f $(5) $(dir $(5))$(basename $(notdir $(1)))/*_$(4)_$(3).rpt; \
+  $(call flat_sources_$(2),$(2),$(3),$(basename $(5)).sources,$(5)) && \
+  CORNER=$(3) SIGNOFF_MODE=$(4) TIMING_CHECKS="setup hold" CLOCKS=$(flat_clocks_$(2)) SDC=constraints/d2d_top.sdc \
+  SOURCES=$(basename $(5)).sources REPORTS=$(dir $(5))$(basename $(notdir $(1))) RESULT=$(5) \
+  RUN_LABEL="$(run_label)" sta -no_init -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(basename $(5)).log 2>&1
 
 # results of several sessions as one: result file, session results
 join_results = for part in $(2); do cat $$part 2>/dev/null || echo "FAULT no result $$part"; done > $(1); \
   if grep -q "^FAULT" $(1); then echo FAIL >> $(1); cat $(1); exit 1; else echo PASS >> $(1); cat $(1); fi
 
-.PHONY: check-flat-timing-place check-flat-timing check-clock-levels
-check-flat-timing-place:
-	rm -f $(CHECKS)/timing/place/*.txt
+flat_results = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+  $(CHECKS)/timing/$(1)/flat_timing_$(mode)_$(corner).txt))
+clock_results = $(foreach corner,$(CLOCK_CORNERS),$(CHECKS)/timing/final/clock_levels_func_$(corner).txt)
+
+# each session is a target of its own, so that make -j runs sessions side by side;
+# keep CHECK_THREADS times the jobs at four
+.PHONY: check-flat-inputs-place check-flat-inputs-final
+check-flat-inputs-place:
 	$(foreach level,$(CHECK_LEVELS),$(call place_netlist,$(level)); $(call place_spef,$(level));)
-	-$(call timing_run,checks/timing/flat_timing.tcl,place,SS,setup hold,ideal,estimated from placement)
-	-$(call timing_run,checks/timing/flat_timing.tcl,place,FF,hold,ideal,estimated from placement)
-	$(call join_results,$(CHECKS)/flat_timing_place.txt,$(foreach corner,SS FF,$(CHECKS)/timing/place/flat_timing_$(corner).txt))
+# routed levels need nothing made first: level_sources.py picks each level's files
+check-flat-inputs-final:
 
-check-flat-timing:
-	rm -f $(CHECKS)/timing/final/flat_timing_*.txt
-	-$(call timing_run,checks/timing/flat_timing.tcl,final,SS,setup hold,propagated,extracted by sign-off)
-	-$(call timing_run,checks/timing/flat_timing.tcl,final,FF,hold,propagated,extracted by sign-off)
-	$(call join_results,$(CHECKS)/flat_timing.txt,$(foreach corner,SS FF,$(CHECKS)/timing/final/flat_timing_$(corner).txt))
+# a session: script, stage, corner, mode
+define flat_session_target
+.PHONY: check-$(basename $(notdir $(1)))-$(2)-$(4)-$(3)
+check-$(basename $(notdir $(1)))-$(2)-$(4)-$(3): check-flat-inputs-$(2)
+	-$$(call flat_session,$(1),$(2),$(3),$(4),$(CHECKS)/timing/$(2)/$(basename $(notdir $(1)))_$(4)_$(3).txt)
+endef
 
-# clock latency and skew across the levels, on the routed clock trees
-check-clock-levels:
-	rm -f $(CHECKS)/timing/final/clock_levels_*.txt
-	-$(call timing_run,checks/timing/clock_levels.tcl,final,TT,,propagated,extracted by sign-off)
-	$(call join_results,$(CHECKS)/clock_levels.txt,$(CHECKS)/timing/final/clock_levels_TT.txt)
+$(foreach stage,place final,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+  $(eval $(call flat_session_target,checks/timing/flat_timing.tcl,$(stage),$(corner),$(mode))))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call flat_session_target,checks/timing/clock_levels.tcl,final,$(corner),func)))
+
+.PHONY: check-flat-timing-place check-flat-timing check-clock-levels
+check-flat-timing-place: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-flat_timing-place-$(mode)-$(corner)))
+	$(call join_results,$(CHECKS)/flat_timing_place.txt,$(call flat_results,place))
+
+check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-flat_timing-final-$(mode)-$(corner)))
+	$(call join_results,$(CHECKS)/flat_timing.txt,$(call flat_results,final))
+
+# insertion delay of each level's registers and the skew between the levels, on the
+# routed clock trees
+check-clock-levels: $(foreach corner,$(CLOCK_CORNERS),check-clock_levels-final-func-$(corner))
+	$(call join_results,$(CHECKS)/clock_levels.txt,$(clock_results))
+
+# excerpts of the routed checks' results for runs/excerpts/, once the checks have run
+.PHONY: excerpts-flat-timing excerpts-flat-timing-place excerpts-clock-levels excerpts-scan
+excerpts-flat-timing:
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),python3 -B checks/timing/excerpt.py flat \
+	  --result $(CHECKS)/timing/final/flat_timing_$(mode)_$(corner).txt --target check-flat-timing \
+	  --out runs/excerpts/flat_timing_$(mode)_$(corner).txt &&)) true
+excerpts-flat-timing-place:
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),python3 -B checks/timing/excerpt.py flat \
+	  --result $(CHECKS)/timing/place/flat_timing_$(mode)_$(corner).txt --target check-flat-timing-place \
+	  --out runs/excerpts/flat_timing_place_$(mode)_$(corner).txt &&)) true
+excerpts-clock-levels:
+	python3 -B checks/timing/excerpt.py clock $(addprefix --result ,$(clock_results)) --target check-clock-levels \
+	  --out runs/excerpts/clock_levels.txt
+excerpts-scan:
+	python3 -B checks/scan/excerpt.py $(foreach level,$(CHECK_LEVELS),--result $(CHECKS)/scan_$(level).txt) \
+	  --run "$(run_label)" --out runs/excerpts/scan_final.txt
+
+# feed points of the top's bump array
+# VDD and VSS bumps each stand on a 40 um grid, the VSS grid half a pitch off in both
+# directions, so the nearest bumps of the two nets are 20 um apart along each axis. Pads
+# of 16 um keep 4 um between them. The M9 straps are thin, so each bump is given as points
+# that tile the strap under its whole pad rather than as one point.
+# grid, configuration, further options
+top_grid := build/d2d_top/layout/pdn.def
+bump_sources = python3 -B flow/bump_sources.py --def $(1) --config $(2) \
+  --pitch 40 --pad 16 --feed-layer M9 --cross-layer M8 $(3)
+
+.PHONY: bump-sources check-bump-sources
+bump-sources:
+	$(call bump_sources,$(top_grid),signoff/d2d_top.toml)
+	signoff validate signoff/d2d_top.toml
+
+check-bump-sources:
+	mkdir -p $(POWER)
+	$(call bump_sources,$(top_grid),signoff/d2d_top.toml,--check) > $(POWER)/bump_sources.txt 2>&1; \
+	  status=$$?; cat $(POWER)/bump_sources.txt; exit $$status
 
 # idle against full-load standard-cell power
-# The workload run of the top bench on RTL gives the two windows; each window is then run
-# again on the netlists, which write its activity. Both are priced at the typical corner
-# with pin loads only, each level alone and each partition copy with its own activity.
+# The workload run of the top bench on RTL marks the two windows; each window is then run
+# again on the routed netlists of every level, which write its activity. Both are priced
+# at the typical corner with the parasitics that the flow extracted from each level's
+# final layout (final.spef), each level alone and each partition copy with its own
+# activity. POWER_LAYOUTS names another folder that holds the levels' layouts in the same
+# places. POWER_STAGE=synth takes the synthesized netlists with pin loads only instead, as
+# a trial before the layouts are routed; its results go to a folder of their own and
+# never count as the check's.
 POWER := $(CHECKS)/power
+POWER_LAYOUTS ?= build
+POWER_STAGE ?= final
+ifeq ($(filter final synth,$(POWER_STAGE)),)
+$(error POWER_STAGE is final or synth, not $(POWER_STAGE))
+endif
+POWER_RUN := $(POWER)$(if $(filter synth,$(POWER_STAGE)),/synth)
 
-level_netlist = $(if $(filter place,$(netlist_stage)),$(CHECKS)/netlists/$(1)_place.v,build/$(1)/synth/$(1).v)
-power_levels = d2d_top $(call level_netlist,d2d_top) constraints/d2d_top.sdc - \
-  d2d_engine $(call level_netlist,d2d_engine) constraints/d2d_engine.sdc {u_eng0 u_eng1 u_eng2 u_eng3} \
-  d2d_router $(call level_netlist,d2d_router) constraints/d2d_router.sdc u_router
-block_libs_typical = $(wildcard build/d2d_engine/layout/abstract/d2d_engine_typical.lib build/d2d_router/layout/abstract/d2d_router_typical.lib)
+power_block_libs = $(foreach level,d2d_engine d2d_router,$(POWER_LAYOUTS)/$(level)/layout/abstract/$(level)_typical.lib)
+power_inputs_final = $(foreach level,$(CHECK_LEVELS),$(POWER_LAYOUTS)/$(level)/layout/final.v \
+  $(POWER_LAYOUTS)/$(level)/layout/final.spef) $(power_block_libs)
+power_inputs_synth = $(foreach level,$(CHECK_LEVELS),build/$(level)/synth/$(level).v)
+power_inputs = $(CHECK_CELLS) $(power_inputs_$(POWER_STAGE))
+
+# The routed levels are read from copies, so that a layout run that writes them anew in
+# the meantime changes nothing here. Parasitics newer than their netlist mean that the
+# flow is writing that level now. The simulator gets each netlist without its fillers,
+# decaps and taps, which have no pins: with them the idle window's run outgrew the free
+# memory (18.6 GB, killed). Without them a window's run still takes 10 to 15 GB.
+power_copy = $(POWER)/layouts
+power_copy_layouts = rm -rf $(power_copy); \
+  for level in $(CHECK_LEVELS); do \
+    from=$(POWER_LAYOUTS)/$$level/layout; to=$(power_copy)/$$level/layout; \
+    [ ! $$from/final.spef -nt $$from/final.v ] || \
+      $(call power_stop,$$from/final.spef is newer than $$from/final.v: the layout is being written); \
+    mkdir -p $$to/abstract; cp -p $$from/final.v $$from/final.spef $$to/; \
+    grep -vE '^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);$$' $$to/final.v > $$to/final_sim.v; \
+    if [ $$level != d2d_top ]; then cp -p $$from/abstract/$${level}_typical.lib $$to/abstract/; fi; \
+  done
+power_libs_final = $(foreach level,d2d_engine d2d_router,$(power_copy)/$(level)/layout/abstract/$(level)_typical.lib)
+power_copy_synth = rm -rf $(POWER_RUN)/netlists; mkdir -p $(POWER_RUN)/netlists; \
+  cp -p $(power_inputs_synth) $(POWER_RUN)/netlists/; \
+  for lib in $(power_block_libs); do [ ! -f $$lib ] || cp -p $$lib $(POWER_RUN)/netlists/; done
+power_libs_synth = $(addprefix $(POWER_RUN)/netlists/,$(notdir $(power_block_libs)))
+
+power_netlist_final = $(power_copy)/$(1)/layout/final.v
+power_spef_final = $(power_copy)/$(1)/layout/final.spef
+power_netlist_synth = $(POWER_RUN)/netlists/$(1).v
+power_sim_netlist_final = $(power_copy)/$(1)/layout/final_sim.v
+power_sim_netlist_synth = $(power_netlist_synth)
+power_spef_synth = -
+power_netlist = $(call power_netlist_$(POWER_STAGE),$(1))
+power_spef = $(call power_spef_$(POWER_STAGE),$(1))
+power_levels = d2d_top $(call power_netlist,d2d_top) $(call power_spef,d2d_top) constraints/d2d_top.sdc - \
+  d2d_engine $(call power_netlist,d2d_engine) $(call power_spef,d2d_engine) constraints/d2d_engine.sdc \
+  {u_eng0 u_eng1 u_eng2 u_eng3} \
+  d2d_router $(call power_netlist,d2d_router) $(call power_spef,d2d_router) constraints/d2d_router.sdc u_router
+
+# The timer prices a window in one thread, with parasitics in about two minutes for an
+# engine copy and nine for the router, so the parts are priced in four sessions side by
+# side and summed in a fifth: part, its levels, its windows.
+power_part_top = d2d_top $(call power_netlist,d2d_top) $(call power_spef,d2d_top) constraints/d2d_top.sdc -
+power_part_engine_a = d2d_engine $(call power_netlist,d2d_engine) $(call power_spef,d2d_engine) \
+  constraints/d2d_engine.sdc {u_eng0 u_eng1}
+power_part_engine_b = d2d_engine $(call power_netlist,d2d_engine) $(call power_spef,d2d_engine) \
+  constraints/d2d_engine.sdc {u_eng2 u_eng3}
+power_part_router_idle = d2d_router $(call power_netlist,d2d_router) $(call power_spef,d2d_router) \
+  constraints/d2d_router.sdc u_router
+power_part_router_load = $(power_part_router_idle)
+power_windows_router_idle := idle
+power_windows_router_load := load
+power_sessions := engine_a+top engine_b router_idle router_load
+power_parts = $(subst +, ,$(power_sessions))
 
 # The timer's SAIF reader takes an escaped dot or dollar in an instance name literally and
 # then finds no such instance, so the backslashes are removed: SAIF file
 timer_names = sed 's/\\\$$/$$/g; s/\\\././g' $(1) > $(basename $(1))_timer.saif
 
-# pricing of both windows: levels, scope, idle activity, load activity, window lengths, result
-power_run = CORNER=TT LEVELS="$(1)" SCOPE=$(2) IDLE_SAIF=$(3) LOAD_SAIF=$(4) WINDOWS_NS="$(5)" RESULT=$(6) \
-  BLOCK_LIBS="$(block_libs_typical)" sta -no_init -no_splash -threads 4 -exit checks/power/idle_power.tcl \
-  > $(basename $(6)).log 2>&1
+# pricing of both windows: levels, scope, idle activity, load activity, window lengths, result,
+# partition views (default: those under POWER_LAYOUTS)
+power_run = CORNER=TT LEVELS="$(1)" SCOPE=$(strip $(2)) IDLE_SAIF=$(strip $(3)) LOAD_SAIF=$(strip $(4)) \
+  WINDOWS_NS="$(5)" RESULT=$(strip $(6)) \
+  BLOCK_LIBS="$(or $(strip $(7)),$(power_block_libs))" sta -no_init -no_splash -threads 1 -exit checks/power/idle_power.tcl \
+  > $(basename $(strip $(6))).log 2>&1
+
+# a fault that stops the check before pricing: shell words of the message
+power_stop = { printf 'FAULT %s\nFAIL\n' "$(1)" | tee $(POWER_RUN)/idle_power.txt; exit 1; }
 
 .PHONY: check-idle-power
 check-idle-power: $(CHECK_CELLS)
-	mkdir -p $(POWER)
-	rm -f $(POWER)/*.saif $(CHECKS)/idle_power.txt
-	$(make_stage_netlists)
-	printf '%s\n' $(wildcard model/cells/*.v) $(CHECK_MACRO_MODELS) $(check_rtl) $(bench_files) > $(POWER)/rtl.f
-	printf '%s\n' $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(stage_netlists) $(bench_files) > $(POWER)/netlist.f
-	-$(call workload_activity,$(POWER)/rtl.f,$(POWER)/workload.log,$(POWER)/workload.saif,0,0)
-	windows=$$(python3 -B checks/power/windows.py $(POWER)/workload.log $(POWER)/workload.saif 2>&1) \
-	  || { printf 'FAULT %s\nFAIL\n' "$$windows" | tee $(CHECKS)/idle_power.txt; exit 1; }; \
+	mkdir -p $(POWER_RUN)
+	rm -f $(POWER_RUN)/*.saif $(POWER_RUN)/*.log $(POWER_RUN)/part_*.txt $(POWER_RUN)/idle_power.txt
+	missing=$$(for file in $(power_inputs); do [ -f $$file ] || echo $$file; done); \
+	  [ -z "$$missing" ] || $(call power_stop,no input $$(echo $$missing))
+	$(if $(filter final,$(POWER_STAGE)),$(power_copy_layouts),$(power_copy_synth))
+	printf '%s\n' $(wildcard model/cells/*.v) $(CHECK_MACRO_MODELS) $(check_rtl) $(bench_files) > $(POWER_RUN)/rtl.f
+	printf '%s\n' $(CHECK_CELLS) $(CHECK_MACRO_MODELS) \
+	  $(foreach level,$(CHECK_LEVELS),$(call power_sim_netlist_$(POWER_STAGE),$(level))) \
+	  $(bench_files) > $(POWER_RUN)/netlist.f
+	-$(call workload_activity,$(POWER_RUN)/rtl.f,$(POWER_RUN)/workload.log,$(POWER_RUN)/workload.saif,0,0)
+	windows=$$(python3 -B checks/power/windows.py $(POWER_RUN)/workload.log $(POWER_RUN)/workload.saif 2>&1) \
+	  || $(call power_stop,$$windows); \
 	set -- $$windows; \
-	$(call workload_activity,$(POWER)/netlist.f,$(POWER)/idle.log,$(POWER)/idle.saif,$$1,$$2); \
-	$(call workload_activity,$(POWER)/netlist.f,$(POWER)/load.log,$(POWER)/load.saif,$$3,$$4); \
-	$(call timer_names,$(POWER)/idle.saif); $(call timer_names,$(POWER)/load.saif); \
-	$(call power_run,$(power_levels),d2d_tb/dut,$(POWER)/idle_timer.saif,$(POWER)/load_timer.saif,$$5 $$6,\
-	  $(CHECKS)/idle_power.txt); \
+	$(call workload_activity,$(POWER_RUN)/netlist.f,$(POWER_RUN)/idle.log,$(POWER_RUN)/idle.saif,$$1,$$2); \
+	$(call workload_activity,$(POWER_RUN)/netlist.f,$(POWER_RUN)/load.log,$(POWER_RUN)/load.saif,$$3,$$4); \
+	for window in idle load; do \
+	  same=$$(python3 -B checks/power/windows.py --same $(POWER_RUN)/workload.log $(POWER_RUN)/$$window.log $$window 2>&1) \
+	    || $(call power_stop,$$same); \
+	done; \
+	$(call timer_names,$(POWER_RUN)/idle.saif); $(call timer_names,$(POWER_RUN)/load.saif); \
+	$(foreach session,$(power_sessions),{ $(foreach part,$(subst +, ,$(session)),\
+	  PART=1 PRICE_WINDOWS="$(or $(power_windows_$(part)),idle load)" $(call power_run,$(power_part_$(part)),d2d_tb/dut,\
+	  $(POWER_RUN)/idle_timer.saif,$(POWER_RUN)/load_timer.saif,$$5 $$6,$(POWER_RUN)/part_$(part).txt,\
+	  $(power_libs_$(POWER_STAGE)));) } &) wait; \
+	PARTS="$(foreach part,$(power_parts),$(POWER_RUN)/part_$(part).txt)" $(call power_run,$(power_levels),d2d_tb/dut,\
+	  $(POWER_RUN)/idle_timer.saif,$(POWER_RUN)/load_timer.saif,$$5 $$6,$(POWER_RUN)/idle_power.txt); \
 	status=$$?; \
-	cat $(CHECKS)/idle_power.txt 2>/dev/null || { printf 'FAULT no power report\nFAIL\n' > $(CHECKS)/idle_power.txt; status=1; }; \
+	cat $(POWER_RUN)/idle_power.txt 2>/dev/null || { printf 'FAULT no power report\nFAIL\n' > $(POWER_RUN)/idle_power.txt; status=1; }; \
+	[ "$$(tail -n 1 $(POWER_RUN)/idle_power.txt)" = PASS ] || status=1; \
 	exit $$status
 
 # the project's own checks
 checks: check-fourstate-rtl check-fourstate-netlist $(addprefix check-scan-,$(CHECK_LEVELS)) \
   $(addprefix check-floorplan-,$(CHECK_LEVELS)) check-slvt-share check-flat-timing check-clock-levels \
-  check-idle-power
+  check-idle-power check-bump-sources
 
 # each check on a bad input must fail
 # The timing and power cases run on the synthesized netlists of every level.
@@ -203,15 +367,20 @@ expect_failure = if $(1); then echo "NOT CAUGHT: $(2)"; exit 1; else echo "caugh
 scan_case_check = python3 -B checks/scan/scan_shift.py --top scan_case --work $(CASES)/$(1) \
   --result $(CASES)/$(1).txt --model $(CHECK_CELLS) --netlist $(CHECK_CASES)/$(1).v
 
-checks-fail-demo: $(CHECK_CELLS)
+# sources of a timing case, on synthesized netlists: name, levels, further lines
+case_sources = mkdir -p $(CASES)/timing; printf '%s\n' "top d2d_top" "note synthesized netlists" \
+  $(foreach level,$(2),"netlist $(level) build/$(level)/synth/$(level).v") $(3) > $(CASES)/timing/$(1).sources
+
+# a timing case in functional mode: corner, clocks, constraints, sources name, result name, script
+case_session = CORNER=$(1) SIGNOFF_MODE=func TIMING_CHECKS="setup hold" CLOCKS=$(2) SDC=$(3) \
+  SOURCES=$(CASES)/timing/$(4).sources REPORTS=$(CASES)/timing RESULT=$(CASES)/$(5).txt \
+  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/timing/$(6).tcl > $(CASES)/$(5).log 2>&1
+
+checks-fail-demo: $(CHECK_CELLS) checks-fail-demo-timing checks-fail-demo-scan
 	mkdir -p $(CASES)
 	@$(call expect_failure,$(MAKE) --no-print-directory check-fourstate-unreset-valid >/dev/null,\
 	  four-state run with an unreset valid)
 	grep -q "^UNKNOWN d2d_n_tx_valid" $(CASES)/fourstate_unreset_valid.txt
-	@$(call expect_failure,$(call scan_case_check,scan_gated_clock) >/dev/null,scan chain behind a closed clock gate)
-	grep -q "^chain 1 delay .* mismatches [1-9]" $(CASES)/scan_gated_clock.txt
-	@$(call expect_failure,$(call scan_case_check,scan_broken_chain) >/dev/null,scan chain cut after its first flop)
-	grep -q "chain from scan_in\[0\] stops after f0" $(CASES)/scan_broken_chain.txt
 	@$(call expect_failure,python3 -B checks/floorplan/floorplan_check.py --level d2d_engine \
 	  --config $(CHECK_CASES)/floorplan_bad_engine.cfg.tcl --floorplan-def $(CHECK_CASES)/floorplan_bad_engine.def \
 	  --placed-def $(CHECK_CASES)/floorplan_bad_engine.def $(addprefix --lef ,$(kit_lefs) $(macro_lefs_d2d_engine)) \
@@ -222,21 +391,73 @@ checks-fail-demo: $(CHECK_CELLS)
 	@$(call expect_failure,python3 -B checks/slvt_share.py --top d2d_top --stage case \
 	  --netlist $(CHECK_CASES)/slvt_heavy.v --result $(CASES)/slvt_heavy.txt >/dev/null,netlist with 75% SLVT)
 	grep -q "SLVT is 75.00%" $(CASES)/slvt_heavy.txt
-	@$(call expect_failure,CORNER=SS TIMING_CHECKS="setup hold" CLOCKS=ideal PARASITICS=none \
-	  SDC=$(CHECK_CASES)/flat_timing_slow_bus.sdc NETLISTS="$(synth_netlists)" SPEF_FILES="" REPORTS=$(CASES)/timing \
-	  RESULT=$(CASES)/flat_timing_slow_bus.txt sta -no_init -no_splash -threads 4 -exit checks/timing/flat_timing.tcl \
-	  > $(CASES)/flat_timing_slow_bus.log 2>&1,flat timing with a 2 pF load on an engine bus)
-	grep -q "bus engine0 setup slack" $(CASES)/flat_timing_slow_bus.txt
-	@$(call expect_failure,CORNER=TT CLOCKS=propagated PARASITICS=none SDC=constraints/d2d_top.sdc \
-	  NETLISTS="$(synth_netlists)" SPEF_FILES="" RESULT=$(CASES)/clock_levels_no_tree.txt \
-	  sta -no_init -no_splash -threads 4 -exit checks/timing/clock_levels.tcl > $(CASES)/clock_levels_no_tree.log 2>&1,\
-	  clock levels of netlists without clock trees)
-	grep -q "no clock tree" $(CASES)/clock_levels_no_tree.txt
 	printf '%s\n' $(fourstate_netlist_files) > $(CASES)/fourstate_netlist.f
 	$(call fourstate_run,$(CASES)/fourstate_netlist.f,$(CASES)/fourstate_activity.log,\
 	  --activity $(CASES)/fourstate.saif --activity-scope fourstate_tb.dut --activity-from 0)
-	@$(call expect_failure,$(call power_run,d2d_top build/d2d_top/synth/d2d_top.v constraints/d2d_top.sdc -,\
+	@$(call expect_failure,$(call power_run,d2d_top build/d2d_top/synth/d2d_top.v - constraints/d2d_top.sdc -,\
 	  fourstate_tb/dut,$(CASES)/fourstate.saif,$(CASES)/fourstate.saif,$$(grep -o 'DURATION [0-9]*' \
 	  $(CASES)/fourstate.saif | awk '{print $$2 / 10000, $$2 / 10000}'),$(CASES)/idle_power_same_window.txt),\
 	  idle power of the top priced from one window as both idle and load)
 	grep -q "idle power is 100.00% of full load" $(CASES)/idle_power_same_window.txt
+	mkdir -p $(POWER)/cases
+	@$(call expect_failure,$(call power_run,d2d_engine build/d2d_engine/synth/d2d_engine.v \
+	  $(POWER)/cases/no_such.spef constraints/d2d_engine.sdc u_eng0,fourstate_tb/dut,$(CASES)/fourstate.saif,\
+	  $(CASES)/fourstate.saif,1 1,$(POWER)/cases/idle_power_no_parasitics.txt),idle power of an engine without parasitics)
+	grep -q "no $(POWER)/cases/no_such.spef for d2d_engine" $(POWER)/cases/idle_power_no_parasitics.txt
+	@$(call expect_failure,$(call power_run,d2d_engine build/d2d_engine/synth/d2d_engine.v \
+	  build/d2d_engine/layout/final.spef constraints/d2d_engine.sdc u_eng0,fourstate_tb/dut,$(CASES)/fourstate.saif,\
+	  $(CASES)/fourstate.saif,1 1,$(POWER)/cases/idle_power_foreign_parasitics.txt),\
+	  idle power of a synthesized engine with the routed engine's parasitics)
+	grep -q "drivers of loaded nets in d2d_engine have no parasitics" $(POWER)/cases/idle_power_foreign_parasitics.txt
+	@$(call expect_failure,python3 -B checks/power/windows.py $(CHECK_CASES)/workload_no_idle.log \
+	  $(CHECK_CASES)/workload_no_idle.saif > $(POWER)/cases/workload_no_idle.txt 2>&1,workload run without an idle window)
+	grep -q "printed no idle_start_ns, idle_end_ns" $(POWER)/cases/workload_no_idle.txt
+	@$(call expect_failure,$(call bump_sources,$(CHECK_CASES)/bump_grid_ground_off.def,\
+	  $(POWER)/cases/bump_grid_ground_off.toml) > $(POWER)/cases/bump_grid_ground_off.txt 2>&1,\
+	  VSS straps 10 um off the half pitch of the bump array)
+	grep -q "VSS bump at 11.08, 11.08 um has no VSS strap on M9" $(POWER)/cases/bump_grid_ground_off.txt
+	perl -0pe 's/(\["M9", [\d.]+, )([\d.]+)\]/$$1 . ($$2 + 1) . "]"/e' signoff/d2d_top.toml \
+	  > $(POWER)/cases/bump_sources_moved.toml
+	! cmp -s signoff/d2d_top.toml $(POWER)/cases/bump_sources_moved.toml
+	@$(call expect_failure,$(call bump_sources,$(top_grid),$(POWER)/cases/bump_sources_moved.toml,--check) \
+	  > $(POWER)/cases/bump_sources_moved.txt 2>&1,bump feed points with one point moved off the grid)
+	grep -q "are not those of the grid" $(POWER)/cases/bump_sources_moved.txt
+
+# the scan cases, also on their own
+.PHONY: checks-fail-demo-scan
+checks-fail-demo-scan: $(CHECK_CELLS)
+	mkdir -p $(CASES)
+	@$(call expect_failure,$(call scan_case_check,scan_gated_clock) >/dev/null,scan chain behind a closed clock gate)
+	grep -q "^chain 1 delay .* mismatches [1-9]" $(CASES)/scan_gated_clock.txt
+	@$(call expect_failure,$(call scan_case_check,scan_broken_chain) >/dev/null,scan chain cut after its first flop)
+	grep -q "chain from scan_in\[0\] stops after f0" $(CASES)/scan_broken_chain.txt
+
+# the timing cases, also on their own
+checks-fail-demo-timing:
+	mkdir -p $(CASES)
+	$(call case_sources,synthesized,$(CHECK_LEVELS))
+	@$(call expect_failure,$(call case_session,SS,ideal,$(CHECK_CASES)/flat_timing_slow_bus.sdc,synthesized,flat_timing_slow_bus,flat_timing),\
+	  flat timing with a 2 pF load on an engine bus)
+	grep -q "bus engine0 setup slack" $(CASES)/flat_timing_slow_bus.txt
+	$(call case_sources,no_router,d2d_engine d2d_top)
+	@$(call expect_failure,$(call case_session,SS,ideal,constraints/d2d_top.sdc,no_router,flat_timing_no_router,flat_timing),\
+	  flat timing without the router's netlist)
+	grep -q "d2d_router is not defined and stands as an empty box" $(CASES)/flat_timing_no_router.txt
+	$(call case_sources,foreign,$(CHECK_LEVELS),"parasitics - $(CHECK_CASES)/flat_timing_foreign.spef")
+	@$(call expect_failure,$(call case_session,SS,ideal,constraints/d2d_top.sdc,foreign,flat_timing_foreign,flat_timing),\
+	  flat timing with parasitics of another netlist)
+	grep -q "flat_timing_foreign.spef under - does not match its netlist" $(CASES)/flat_timing_foreign.txt
+	grep -q "drivers of loaded nets have no parasitics" $(CASES)/flat_timing_foreign.txt
+	rm -rf $(CASES)/stale_signoff && mkdir -p $(CASES)/stale_signoff
+	cp -r $(CHECK_CASES)/stale_signoff/layouts $(CASES)/stale_signoff/
+	cd $(CASES)/stale_signoff/layouts/d2d_engine/layout && touch -d "2026-01-01 10:00" final.spef \
+	  && touch -d "2026-01-01 11:00" droute.odb && touch -d "2026-01-01 12:00" final.odb final.def final.v
+	@$(call expect_failure,python3 -B checks/timing/level_sources.py --top d2d_engine --corner SS \
+	  --level d2d_engine=- --layouts $(CASES)/stale_signoff/layouts --signoff $(CHECK_CASES)/stale_signoff/signoff \
+	  --sources $(CASES)/stale_signoff.sources --result $(CASES)/stale_signoff.txt >/dev/null,\
+	  sign-off parasitics of another layout and flow parasitics older than the routed database)
+	grep -q "report.json is of another" $(CASES)/stale_signoff.txt
+	grep -q "final.spef is older than .*droute.odb" $(CASES)/stale_signoff.txt
+	@$(call expect_failure,$(call case_session,TT,propagated,constraints/d2d_top.sdc,synthesized,clock_levels_no_tree,clock_levels),\
+	  clock levels of netlists without clock trees)
+	grep -q "no clock tree" $(CASES)/clock_levels_no_tree.txt

@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import subprocess
 import sys
 from pathlib import Path
@@ -15,6 +16,7 @@ arguments.add_argument("--model", action="append", default=[], help="cell or mac
 arguments.add_argument("--work", required=True, help="folder for the table and the simulator's build")
 arguments.add_argument("--result", required=True)
 arguments.add_argument("--netlist", action="append", required=True)
+arguments.add_argument("--jobs", type=int, default=4, help="the simulator build's parallel jobs")
 options = arguments.parse_args()
 
 work = Path(options.work)
@@ -45,6 +47,8 @@ if "scan_in" not in top.ports or "scan_out" not in top.ports:
 
 report, faults, table_values, chained_count = trace_design(top, modules, options.owners)
 report.append(f"scan trace of {', '.join(options.netlist)}")
+for netlist in options.netlist:
+    report.append(f"netlist {netlist} sha256 {hashlib.sha256(Path(netlist).read_bytes()).hexdigest()}")
 if faults:
     finish("SCAN FAIL: the chains do not match the netlist")
 
@@ -52,7 +56,7 @@ if faults:
 table = work / "chains.hex"
 table.write_text("".join(f"{value:08x}\n" for value in table_values))
 bench = Path(__file__).resolve().parent / "scan_tb.sv"
-build = ["verilator", "--binary", "--timing", "-j", "4", "-O1", "-CFLAGS", "-O1",
+build = ["verilator", "--binary", "--timing", "-j", str(options.jobs), "-O1", "-CFLAGS", "-O1",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING", "-Wno-MULTIDRIVEN",
          "--x-initial", "unique", "--x-assign", "unique", "--Mdir", str(work / "obj"),
          "--top-module", "scan_tb", f"-DSCAN_DUT={options.top}", f"-GCHAINS={len(table_values)}",

@@ -2,21 +2,32 @@ source [file join [file dirname [info script]] load_flat.tcl]
 
 set figures {}
 set faults {}
-set reports $::env(REPORTS)
-file mkdir $reports
+
+# a slack this large means that no path was timed
+set untimed 1e29
 
 # whole design, every level at once
-report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/setup_$corner.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_$corner.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/electrical_$corner.rpt
+report_checks -path_delay max -group_path_count 20 -digits 1 > ${flat::reports}/setup_${flat::session}.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > ${flat::reports}/hold_${flat::session}.rpt
+report_check_types -max_slew -max_capacitance -violators > ${flat::reports}/electrical_${flat::session}.rpt
+# the single worst path of each kind over every group, with the clock network delays
+foreach {kind delay} {setup max hold min} {
+  report_checks -path_delay $delay -format full_clock -fields {fanout capacitance slew} -digits 1 \
+    > ${flat::reports}/worst_${kind}_${flat::session}.rpt
+}
 foreach {kind delay} {setup max hold min} {
   set slack [worst_slack -$delay]
-  lappend figures "${kind}_slack_ps_$corner [format %.1f $slack]"
+  if {$slack > $untimed} {
+    lappend faults "no $kind path is timed"
+    continue
+  }
+  lappend figures "${kind}_slack_ps_${flat::session} [format %.1f $slack]"
   if {[lsearch $::env(TIMING_CHECKS) $kind] >= 0 && $slack < 0} {
-    lappend faults "flat $kind slack at $corner is [format %.1f $slack] ps"
+    lappend faults "flat $kind slack in ${flat::mode} at ${flat::corner} is [format %.1f $slack] ps"
   }
 }
-lappend figures "setup_tns_ps_$corner [format %.1f [total_negative_slack -max]]"
+lappend figures "setup_tns_ps_${flat::session} [format %.1f [total_negative_slack -max]]"
+lappend figures "hold_tns_ps_${flat::session} [format %.1f [total_negative_slack -min]]"
 
 # bus plan: worst slack of the paths through each bus
 set buses {
@@ -34,6 +45,7 @@ set buses {
   cluster3 {u_eng3/clu_*}
   control {u_eng*/cfg_* u_eng*/tick u_eng*/stat_* u_router/stat_*}
 }
+set bus_report [open ${flat::reports}/buses_${flat::session}.rpt w]
 foreach {bus patterns} $buses {
   set pins [get_pins -quiet $patterns]
   if {[llength $pins] == 0} {
@@ -46,22 +58,16 @@ foreach {bus patterns} $buses {
       lappend faults "bus $bus has no timed $kind path"
       continue
     }
-    set slack [get_property [lindex $paths 0] slack]
-    lappend figures "bus_${bus}_${kind}_slack_ps_$corner [format %.1f $slack]"
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts $bus_report "bus $bus $kind slack [format %.1f $slack] ps from\
+      [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    lappend figures "bus_${bus}_${kind}_slack_ps_${flat::session} [format %.1f $slack]"
     if {[lsearch $::env(TIMING_CHECKS) $kind] >= 0 && $slack < 0} {
-      lappend faults "bus $bus $kind slack at $corner is [format %.1f $slack] ps"
+      lappend faults "bus $bus $kind slack in ${flat::mode} at ${flat::corner} is [format %.1f $slack] ps"
     }
   }
 }
+close $bus_report
 
-set out [open $::env(RESULT) w]
-puts $out "parasitics: $::env(PARASITICS); clocks: $::env(CLOCKS); corner $corner"
-foreach figure $figures {
-  puts $out "FIGURE $figure"
-}
-foreach fault $faults {
-  puts $out "FAULT $fault"
-}
-puts $out [expr {[llength $faults] ? "FAIL" : "PASS"}]
-close $out
-exit [expr {[llength $faults] ? 1 : 0}]
+write_result ${flat::heading} $figures $faults
