@@ -81,8 +81,14 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 # asynchronous inputs
 set resets [get_ports {rst_n ctl_rst_n}]
 # the resets are asserted at any time and released through two-flop synchronizers; each
-# path from them gets one core cycle, and hold does not apply
-set_max_delay 709 -ignore_clock_latency -from $resets
+# path from them gets one core cycle, and hold does not apply. in shift mode they reach
+# every flip-flop from the pins through the bypass and are held while the chains
+# shift, so they get one shift cycle there
+if {$mode eq "shift"} {
+    set_max_delay 5000 -ignore_clock_latency -from $resets
+} else {
+    set_max_delay 709 -ignore_clock_latency -from $resets
+}
 set_false_path -hold -from $resets
 # chiplet_id is a strap that stays steady while either reset is released; it gets one
 # core cycle to the partitions' pins and one more inside them, and hold does not apply
