@@ -1,12 +1,11 @@
 Runs
 ====
 
-Every layout run so far stopped at placement or, for the partitions' first
-clock trees, at global routing, timed at the slow corner (with ideal clocks
-before the tree), scan flip-flops, clock gates, 5% derates and 21 ps setup
-uncertainty from the constraints. Hold figures need a clock tree, and DRC
-figures detailed routing, which no run has reached. Overflow is the share of the area
-over capacity in global routing, or its estimate where marked.
+Layout runs, timed at the slow corner (with ideal clocks before the tree), with
+scan flip-flops, clock gates, 5% derates and 21 ps setup uncertainty from the
+constraints. For routed runs, WNS, TNS and hold are the sign-off command's, from
+its whole run; before routing they are the flow's own. Overflow is the share of
+the area over capacity in global routing, or its estimate where marked.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +120,50 @@ over capacity in global routing, or its estimate where marked.
      - not run
      - 76,059
      - First clock trees of the partitions
+   * - route 1
+     - 5d73f3f
+     - d2d_engine
+     - routed, GDS
+     - met (sign-off)
+     - 0
+     - met at SS, TT, FF, both modes
+     - 0.7% (45 tracks)
+     - 0 (router); sign-off drc in runs/excerpts
+     - 26,741
+     - Routed partitions
+   * - route 1
+     - 4a1b709
+     - d2d_router
+     - routed, GDS
+     - -53.4 (sign-off, port output); -26.0 inside
+     - see runs/excerpts
+     - met at SS, TT, FF, both modes
+     - 4.1% (3,404 tracks)
+     - 0 (router, after a second pass)
+     - 76,059
+     - Routed partitions
+   * - global route 3
+     - 4a1b709 without 283af43
+     - d2d_top
+     - global route
+     - flow's report only
+     - not read
+     - not read
+     - 0.8% (32,087 tracks)
+     - not run
+     - 239,803
+     - First global routes of the top
+   * - global route 4
+     - 4a1b709
+     - d2d_top
+     - global route
+     - -397.6 (divider, flow's report)
+     - -60,945 (flow)
+     - -64,054 (flow)
+     - 1.0% (34,958 tracks)
+     - not run
+     - 239,803
+     - First global routes of the top
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 

@@ -81,6 +81,10 @@ close to 800 ps cost each port path about 40 ps. Hold repair at the tree took th
 hold TNS from -178 ns to -104 ns in run 3. In run 4 the partitions' new trees
 moved the top's latency to 478 to 926 ps. A shorter top tree (a central clock
 entry, or trunks on the upper layers) is the next step for the top's hold and
-its port paths; it has not been tried.
+its port paths; it has not been tried. The worst setup path after global routing
+in run 4 (-397.6 ps, the flow's report) runs from ``divider_clear`` into the
+control-clock divider, which the tree builder treats as a divider and clocks near
+the root, about 700 ps ahead of the registers that drive it; the divider's
+control flip-flops must be clocked with it.
 
 Not checked in these runs: detailed routing, extraction and sign-off of the top.
