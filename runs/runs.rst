@@ -128,7 +128,7 @@ the area over capacity in global routing, or its estimate where marked.
      - 0
      - met at SS, TT, FF, both modes
      - 0.7% (45 tracks)
-     - 0 (router); sign-off drc in runs/excerpts
+     - 0 (router and sign-off deck)
      - 26,741
      - Routed partitions
    * - route 1
@@ -136,7 +136,7 @@ the area over capacity in global routing, or its estimate where marked.
      - d2d_router
      - routed, GDS
      - -53.4 (sign-off, port output); -26.0 inside
-     - see runs/excerpts
+     - -210 (30 endpoints)
      - met at SS, TT, FF, both modes
      - 4.1% (3,404 tracks)
      - 0 (router, after a second pass)
