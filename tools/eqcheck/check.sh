@@ -26,8 +26,17 @@ done
 # clk is the only clock input, and with the second clock the guard against pulses is off.
 boxes=()
 control_rule=on
+golden_x=free
 case $level in
-  d2d_engine) libraries+=("$kit/fakeram_256x128.lib") ;;
+  d2d_engine)
+    libraries+=("$kit/fakeram_256x128.lib")
+    # at three injection queues the two-bit queue number of a held beat indexes a
+    # three-entry vector (queue_full_next[input_queue] in d2d_engine_inject), and the
+    # RTL reads x at the number 3, which the queue number never takes. with that x
+    # free the search found no relation within 1,500 s, on the synthesized netlist
+    # too; taken as a don't-care, as synthesis takes it, the check ends in 90 s.
+    golden_x=dont_care
+    ;;
   d2d_router) libraries+=("$kit/fakeregfile_64x64.lib") ;;
   d2d_top)
     boxes=(--blackbox d2d_engine --blackbox d2d_router)
@@ -59,7 +68,7 @@ gatesyn ref --top "$level" "${library_options[@]}" "${boxes[@]}" --remove-port s
 # job
 liberty=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@TOP@|$level|g" -e "s|@LIBERTY@|${liberty%, }|" \
-  -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@HINTS@|$(realpath "$hints")|" \
+  -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@HINTS@|$(realpath "$hints")|" \
   -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" tools/eqcheck/job.yaml > "$work/job.yaml"
 
 # the checker takes its inputs one folder below the one it runs in; only exit 0 passes,
