@@ -140,9 +140,24 @@ proc hang_macro_clock_pins {pins buffer_cell} {
 }
 
 # clock tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
-set ::clock_tree_built 1
+# a level that draws its own trunk (build_clock_trunk in its configuration) has the
+# tree builder build only below the trunk's hubs, and then balances the hubs
+set cts_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter]
+if {[llength [info procs build_clock_trunk]]} {
+  # the trees behind the clock gates first, so that the hubs' trees take their
+  # latency into account
+  set tree_nets [build_clock_trunk]
+  clock_tree_synthesis {*}$cts_options -clk_nets [dict get $tree_nets gated]
+  clock_tree_synthesis {*}$cts_options -clk_nets [dict get $tree_nets hubs]
+  set ::clock_tree_built 1
+  read_tree_constraints
+  balance_clock_hubs
+  time_clock_divider
+} else {
+  clock_tree_synthesis {*}$cts_options
+  set ::clock_tree_built 1
+}
 if {[llength $macro_clock_pins]} {
   hang_macro_clock_pins $macro_clock_pins $cts_macro_buffer
 }

@@ -97,6 +97,67 @@ proc served_pins {insts} {
   return $pins
 }
 
+# the logic of a bank's own cone: cells whose every input comes from the bank, from
+# logic already taken, or from a broadcast net (more than four loads, as the read
+# address's word select). the status banks' word multiplexers are such logic; left to
+# their wires they drifted towards the register block, and the 144 held bits of each
+# west engine's bank ran along the channel to them.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc bank_logic {insts} {
+  set inside [dict create]
+  foreach inst $insts {
+    dict set inside [$inst getName] 1
+  }
+  set frontier $insts
+  set added {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$out getNet] getITerms] {
+          set cell [$iterm getInst]
+          set name [$cell getName]
+          if {![$iterm isInputSignal] || [dict exists $inside $name] || [[$cell getMaster] isBlock] \
+              || ![string match _* $name]} {
+            continue
+          }
+          set taken 1
+          foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+              continue
+            }
+            set net [$input getNet]
+            set driver [net_driver $net]
+            if {($driver ne "" && [dict exists $inside [$driver getName]]) || [llength [$net getITerms]] > 4} {
+              continue
+            }
+            set taken 0
+            break
+          }
+          if {$taken} {
+            dict set inside $name 1
+            lappend added $cell
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $added
+}
+
 proc place_level_regions {} {
   global relay_density relay_depth
   set block [ord::get_db_block]
@@ -120,7 +181,9 @@ proc place_level_regions {} {
       puts "relay bank $bank serves no single partition: its wires place it"
       continue
     }
-    dict lappend served $partition [list $bank $insts [dict get $pins $partition]]
+    set logic [bank_logic $insts]
+    puts "relay bank $bank: [llength $insts] registers, [llength $logic] cells of its own logic"
+    dict lappend served $partition [list $bank [concat $insts $logic] [dict get $pins $partition]]
   }
 
   dict for {partition banks} $served {
@@ -176,27 +239,56 @@ proc place_level_regions {} {
 }
 
 # clock root
-# the divider and the control clock's multiplexer stand where the west channel meets
-# the channel between the engines, about the middle of the control registers. the
-# control clock then spreads from there, and the core clock's tree, which the partitions'
-# latency already holds back, does not wait for a control tree that starts at an edge.
+# the divider and the control clock's multiplexer stand in the north strip beside the
+# clock pin, so that the divider takes its clock from the root buffer of the core
+# clock's trunk: the control clock's tree after the multiplexer spans the die as the
+# core clock's does, and only a divider clocked that early lets the control registers
+# meet the core registers (in the west channel crossing, behind the trunk, they came
+# 790 ps after them). the registers that clear the divider after the control reset
+# take the divider's early clock with it. ctl_phase, which the core clock's tree
+# clocks, stays out of the region, free to stand near its output pin and its loads.
+set clock_root_width 20.0
 proc place_clock_root {} {
-  global west_x engine_width router_x south_y engine_height north_y
+  global chip_width chip_height strip_north_south clock_root_width
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set box [list [expr {round(($west_x + $engine_width) * $dbu)}] [expr {round(($south_y + $engine_height) * $dbu)}] \
-    [expr {round($router_x * $dbu)}] [expr {round($north_y * $dbu)}]]
+  set x0 [expr {$chip_width / 2 - $clock_root_width / 2}]
+  set y0 [expr {$chip_height - $strip_north_south + 1.0}]
+  set box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x0 + $clock_root_width) * $dbu)}] [expr {round(($chip_height - 1.08) * $dbu)}]]
   set region [odb::dbRegion_create $block clock_root]
   odb::dbBox_create $region {*}$box
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match u_clock_root.* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match u_clock_root.* $name] && ![string match u_clock_root.ctl_phase* $name]} {
       $region addInst $inst
       incr count
     }
   }
-  puts [format "clock root (%d cells) in the channel crossing at %.2f %.2f um" $count \
-    [expr {($west_x + $engine_width)}] [expr {($south_y + $engine_height)}]]
+  puts [format "clock root (%d cells) in the north strip at %.2f %.2f um" $count $x0 $y0]
+}
+
+# the nets from the divider to the control clock's buffer carry the control clock:
+# no repair may buffer them
+proc protect_level_nets {} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst u_clock_root.u_ctl_buffer.u_buffer] findITerm A]
+  for {set step 0} {$step < 4} {incr step} {
+    set net [$iterm getNet]
+    $net setDoNotTouch 1
+    puts "kept from repair: [$net getName]"
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set iterm [$driver findITerm A]
+  }
 }
 
 proc add_level_blockages {} {}
@@ -207,8 +299,8 @@ proc add_level_blockages {} {}
 # ports the places of the engines' own, and the north and south ports those of the
 # router's ends, each turned as its partition is placed. the rest of the west and
 # east ports, the register port, resets, straps and scan sit at the height of the
-# channel between the engines on the west and east edges; the clock enters the north
-# edge above the router.
+# channel between the engines on the west and east edges; the clock enters the middle
+# of the north edge, beside the clock root.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_min_tracks 1
@@ -278,7 +370,7 @@ proc place_facing_pins {places instance} {
 
 proc place_level_pins {} {
   global die_width engine_height channel south_y north_y router_x router_width west_x engine_width \
-    chip_height east_x
+    chip_height chip_width east_x
   set engine_pins [read_pin_places $::env(ENGINE_LAYOUT)/pins.tcl]
   foreach instance {u_eng0 u_eng1 u_eng2 u_eng3} {
     place_facing_pins $engine_pins $instance
@@ -315,7 +407,7 @@ proc place_level_pins {} {
   set_io_pin_constraint -region left:$low-$high -pin_names [concat $west_scan \
     [port_names {d2d_w_* s_axil_* rst_n ctl_rst_n chiplet_id* ctl_phase scan_en scan_mode}]]
   set_io_pin_constraint -region right:$low-$high -pin_names [concat $east_scan [port_names d2d_e_*]]
-  set_io_pin_constraint -pin_names [get_ports clk] -region top:$router_x-[expr {$router_x + 20}]
+  set_io_pin_constraint -pin_names [get_ports clk] -region top:[expr {$chip_width / 2 - 10}]-[expr {$chip_width / 2 + 10}]
 
   # the cluster tlast outputs are tied in the top, so no engine pin places them: each
   # goes to its cluster's edge above or below its engine
@@ -362,12 +454,285 @@ set gds_blocks [dict create d2d_engine $::env(ENGINE_LAYOUT)/final.gds d2d_route
 # latency that their views give
 set cts_macro_chain_cells {}
 
+# clock structure
+# the router band runs from the south strip to the north strip, so the top's cells
+# lie in a ring of strips and in the two vertical channels with the half channels
+# between the engines, and no wire crosses the die's middle except through the north
+# or south strip. built from the clock pin over the whole die, the tree builder took
+# the east half round through the south strip and padded every other branch to
+# match: the top's registers were clocked at about 930 ps and the partitions' pins at
+# 540 to 640 ps (slow corner, late), and the 5% derates on that latency cost each die
+# port path about 45 ps. the core clock therefore runs on a trunk of its own from the
+# pin in the middle of the north edge: to a hub beside the pin for the north strip,
+# and along the north strip and down each vertical channel to a hub at each crossing
+# with the channel between the engines. the partitions' clock pins lie at these
+# crossings (the router's and the west engines' at the west one, the east engines' at
+# the east one). each of these hubs takes the sinks on its side of the die's middle.
+# the tree builder builds first below the clock gates and the control clock's
+# multiplexer, then below the hubs, so that the hubs' trees count the time behind the
+# gates. the hubs that come first are then held back by buffers until all hubs'
+# registers meet. the divider stays on the root buffer's net, ahead of the trunk, and
+# is held back until the control registers meet the core registers.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_step 50.0
+set clock_balance_buffer BUFx4_ASAP7_75t_SL
+
+proc clock_hub_places {} {
+  global west_x engine_width channel south_y engine_height router_x router_width chip_width \
+    chip_height strip_north_south
+  set y [expr {$south_y + $engine_height + $channel / 2}]
+  return [dict create \
+    north [list [expr {$chip_width / 2}] [expr {$chip_height - $strip_north_south / 2}]] \
+    west [list [expr {$west_x + $engine_width + $channel / 2}] $y] \
+    east [list [expr {$router_x + $router_width + $channel / 2}] $y]]
+}
+
+proc clock_hub_of {x y} {
+  global chip_width chip_height strip_north_south
+  if {$y > $chip_height - $strip_north_south} {
+    return north
+  }
+  return [expr {$x < $chip_width / 2 ? "west" : "east"}]
+}
+
+# the registers on the divider's early clock: the clock root's, but ctl_phase
+proc clock_root_early_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match u_clock_root.* $name] && ![string match u_clock_root.ctl_phase* $name] \
+        && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend pins $name/CLK
+    }
+  }
+  return $pins
+}
+
+# points of the trunk from a hub back to the pin, one step apart: up the vertical
+# channel to the north strip, then along it to the pin
+proc clock_trunk_points {pin_x pin_y hub_x hub_y step} {
+  set turn_y [expr {$pin_y - 4.0}]
+  set points {}
+  set y $hub_y
+  while {$y < $turn_y} {
+    lappend points [list $hub_x $y]
+    set y [expr {$y + $step}]
+  }
+  set x $hub_x
+  set direction [expr {$pin_x > $hub_x ? 1 : -1}]
+  while {$direction * ($pin_x - $x) > $step / 2} {
+    lappend points [list $x $turn_y]
+    set x [expr {$x + $direction * $step}]
+  }
+  return $points
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the trunk and hubs; returns the nets on which the tree builder builds
+proc build_clock_trunk {} {
+  global die_width clock_trunk_buffer clock_trunk_step
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_net [$block findNet clk]
+  set pin [lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+  # a root buffer beside the pin drives the trunks and the divider, so that the pin's
+  # driver sees one load
+  set root [get_full_name [insert_buffer -buffer_cell $clock_trunk_buffer -net clk \
+    -location [list $pin_x [expr {$pin_y - 3.0}]] -buffer_name clock_root -net_name clock_root]]
+  set clock_net [[output_iterm [$block findInst $root]] getNet]
+
+  set early_pins [clock_root_early_pins]
+  set sinks [dict create north {} west {} east {}]
+  foreach iterm [$clock_net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![$iterm isInputSignal] || $name in $early_pins} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sinks [clock_hub_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] $name
+  }
+
+  set hub_nets {}
+  dict for {side place} [clock_hub_places] {
+    lassign $place hub_x hub_y
+    set loads [get_pins [dict get $sinks $side]]
+    set hub 1
+    foreach point [clock_trunk_points $pin_x $pin_y $hub_x $hub_y $clock_trunk_step] {
+      set buffer [get_full_name [insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $loads \
+        -location $point -buffer_name clock_${side}_trunk -net_name clock_${side}_trunk]]
+      if {$hub} {
+        set hub_net [[output_iterm [$block findInst $buffer]] getNet]
+        lappend hub_nets [$hub_net getName]
+        set ::clock_hub($side) $buffer
+        set hub 0
+      }
+      set loads [get_pins $buffer/A]
+    }
+    puts [format "clock hub %s at %.1f %.1f um: %d sinks" $side $hub_x $hub_y [llength [dict get $sinks $side]]]
+  }
+
+  # the nets behind the clock gates and the control clock's multiplexer
+  set gated_nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match u_clock_root.u_ctl_mux.u_mux.u_mux [$inst getName]]} {
+      lappend gated_nets [[[output_iterm $inst] getNet] getName]
+    }
+  }
+  return [dict create hubs $hub_nets gated $gated_nets]
+}
+
+# registers behind a net, through buffers and clock gates
+proc registers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set out [output_iterm $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      } elseif {[regexp {^(DFF|SDF)} $master]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival_at $pin slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# the hubs that come first wait, a buffer at a time at their inputs, until all hubs'
+# registers meet within 10 ps of the latest
+proc balance_clock_hubs {} {
+  global clock_balance_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set means [dict create]
+  set registers [dict create]
+  foreach side [array names ::clock_hub] {
+    set hub [$block findInst $::clock_hub($side)]
+    dict set registers $side [registers_below [[output_iterm $hub] getNet]]
+    dict set means $side [mean_arrival [dict get $registers $side]]
+    puts [format "clock hub %s: %d registers, mean arrival %.1f ps" $side \
+      [llength [dict get $registers $side]] [dict get $means $side]]
+  }
+  set count 0
+  while {$count < 40} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early ""
+    dict for {side mean} $means {
+      if {$latest - $mean >= 10 && ($early eq "" || $mean < [dict get $means $early])} {
+        set early $side
+      }
+    }
+    if {$early eq ""} {
+      break
+    }
+    set hub [$block findInst $::clock_hub($early)]
+    lassign [$hub getLocation] x y
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $::clock_hub($early)/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_${early}_wait -net_name clock_${early}_wait
+    incr count
+    estimate_parasitics -placement
+    dict set means $early [mean_arrival [dict get $registers $early]]
+  }
+  set all {}
+  dict for {side list} $registers {
+    lappend all {*}$list
+  }
+  set ::clock_core_mean [mean_arrival $all]
+  puts [format "clock hubs after %d waiting buffers: %s; core registers %.1f ps" $count $means \
+    $::clock_core_mean]
+}
+
+# the control registers' mean arrival, at the slow corner
+proc control_mean_arrival {registers} {
+  set sum 0.0
+  foreach pin $registers {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+    regexp {\(clk_ctl \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+
+# the divider and the registers that clear it wait, a buffer at a time at their clock
+# pins, until the control registers come no earlier than 10 ps before the core
+# registers. where they come later even so, the hubs wait for them.
+proc time_clock_divider {} {
+  global clock_balance_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mux [$block findInst u_clock_root.u_ctl_mux.u_mux.u_mux]
+  set registers [registers_below [[output_iterm $mux] getNet]]
+  set early_pins [clock_root_early_pins]
+  set divider [$block findInst u_clock_root.divider\$_DFF_P_]
+  lassign [$divider getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set count 0
+  set control [control_mean_arrival $registers]
+  while {$count < 40 && $control < $::clock_core_mean - 10} {
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $early_pins] \
+      -location $location -buffer_name clock_divider_wait -net_name clock_divider_wait
+    incr count
+    estimate_parasitics -placement
+    set control [control_mean_arrival $registers]
+  }
+  set hub_count 0
+  while {$hub_count < 10 && $control > $::clock_core_mean + 10} {
+    foreach side [array names ::clock_hub] {
+      set hub [$block findInst $::clock_hub($side)]
+      lassign [$hub getLocation] hub_x hub_y
+      insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $::clock_hub($side)/A] \
+        -location [list [expr {double($hub_x) / $dbu}] [expr {double($hub_y) / $dbu}]] \
+        -buffer_name clock_${side}_wait -net_name clock_${side}_wait
+    }
+    incr hub_count
+    estimate_parasitics -placement
+    set all {}
+    foreach side [array names ::clock_hub] {
+      lappend all {*}[registers_below [[output_iterm [$block findInst $::clock_hub($side)]] getNet]]
+    }
+    set ::clock_core_mean [mean_arrival $all]
+  }
+  puts [format "control registers (%d) at %.1f ps behind %d waiting buffers, core registers at %.1f ps behind %d more at each hub" \
+    [llength $registers] $control $count $::clock_core_mean $hub_count]
+}
+
 # placement
 set place_options {}
 set place_density 0.7
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0
-set route_layer_adjustments {M2-M3 0.3 M4-M7 0.2}
+set route_layer_adjustments {M2-M3 0.15 M4-M7 0.1}
 
 # scan
 # a chain must not end on the first stage of a reset synchronizer

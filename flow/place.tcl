@@ -6,6 +6,11 @@ load_stage pdn
 global_placement -density $place_density -random_seed 1
 source $flow_dir/scan_stitch.tcl
 
+# nets that a level keeps from repair, once the scan chains are stitched
+if {[llength [info procs protect_level_nets]]} {
+  protect_level_nets
+}
+
 # port buffers
 buffer_ports -buffer_cell $port_buffer
 

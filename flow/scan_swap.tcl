@@ -1,7 +1,8 @@
 # plain flops to scan flops
 # SDFHx1..x3 and SDFLx1..x3 keep the pins of DFFHQNx1..x3 and DFFLQNx1..x3 (D, CLK,
 # QN) and add SI and SE, so each flop is rebuilt under its own name on the same nets.
-# the masters differ in pin count, which dbInst swapMaster refuses.
+# the masters differ in pin count, which dbInst swapMaster refuses. a flop in a
+# placement region stays in it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0
@@ -24,8 +25,12 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] $net
     }
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $scan_inst
+  }
   dict for {pin net} $nets {
     [$scan_inst findITerm $pin] connect $net
   }
