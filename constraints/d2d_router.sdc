@@ -55,6 +55,11 @@ if {$mode eq "shift"} {
 #                     which covers the 160 um run inside the router to the crossbar zone.
 #   d2d_w_*, d2d_e_*  top edge station 150, engine feedthrough or top wire along the
 #                     west or east channel 228, channel into the router 60, router 250.
+#                     their receive valid bits gate the input buffers' clocks at once,
+#                     and a clock gate is clocked about 190 ps before the registers:
+#                     at 438 outside the east port's gate missed its setup by 26 ps at
+#                     sign-off. they leave the top's edge station on a wire of their
+#                     own along the channel: station 150, wire 150, router 388.
 #   eng*_             engine register and buffers 300, channel 88, router 300, the
 #                     credit returns eng*_in_credit and eng*_in_ack_credit among them; both
 #                     sides are registered, so the delay outside is 388 each way.
@@ -95,6 +100,9 @@ set_input_delay {*}$core -max 438 $side_in
 set_input_delay {*}$core -min 0 $side_in
 set_output_delay {*}$core -max 438 $side_out
 set_output_delay {*}$core -min 0 $side_out
+set side_valid [get_ports {d2d_w_rx_valid d2d_w_rx_ack_valid d2d_e_rx_valid d2d_e_rx_ack_valid}]
+set_input_delay {*}$core -max 300 $side_valid
+set_input_delay {*}$core -min 0 $side_valid
 
 # engine ports
 set engine_in [get_ports {eng*_in_flit* eng*_in_ack[*]}]

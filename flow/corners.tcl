@@ -4,6 +4,14 @@ set hold_margin 5
 set final_setup_margin 5
 set final_repair_rounds 2
 set final_area_per_period 20
+# a level may take laypnr's routed repair (routed) in place of the rounds written out in
+# flow/final.tcl (rounds), with its own slew margin
+if {![info exists final_repair]} {
+  set final_repair rounds
+}
+if {![info exists final_slew_margin]} {
+  set final_slew_margin 0
+}
 
 # the slow corner for setup and the fast one for hold, in one session
 proc read_corner_libraries {} {

@@ -156,6 +156,14 @@ set core_straps {
   {M5 0.12 0.072 5.4 0.3}
   {M6 0.288 0.096 5.4 0.5}
 }
+# the M3 straps repeat at 10.8 um from the west core edge, so the last one stands 9 um
+# from the east core edge. the rails under the M4 straps get no stacked via from M5
+# (the M4 strap takes its place), so along the east edge they reached the grid only at
+# that last M3 strap: the east port's output buffers, which sit on that edge beside
+# their pins, read 1.01% of static drop there. one more M3 pair 1.5 um inside the
+# east core edge joins those rails to the M4 straps.
+set edge_straps [list [list M3 0.09 0.072 \
+  [expr {$die_width - 2 * [lindex $core_margin 0] - 1.5}]]]
 set core_connects {
   {-layers {M1 M2}}
   {-layers {M2 M3}}
@@ -185,6 +193,14 @@ set place_density 0.5
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0
 set route_layer_adjustments {M2-M3 0.3 M4-M6 0.2}
+
+# routed repair
+# after the written-out rounds, sign-off read 21 slews over the limit (the crossbar's
+# select nets, 384 ps) and setup misses of up to 53 ps on crossbar outputs whose long
+# wires had been routed again around congestion; laypnr's routed repair takes the
+# longest late nets to faster layers first and keeps only rounds that gain.
+set final_repair routed
+set final_slew_margin 25
 
 # scan
 set scan_chain_count 8

@@ -10,20 +10,34 @@ report_extracted_timing droute
 # the new routes take back (0.5 ps missed on the engine without it)
 lassign [split $signal_layers -] bottom_layer top_layer
 price_period_over_area $final_area_per_period
-for {set round 1} {$round <= $final_repair_rounds} {incr round} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $final_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  set route_options [list -output_drc $report_dir/final.drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1]
-  detailed_route {*}$route_options
+set route_options [list -output_drc $report_dir/final.drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1]
+if {$final_repair eq "routed"} {
+  # laypnr's own routed repair: each round repairs slew and timing on extracted wires,
+  # routes and extracts again, and is taken back if it lost; late long nets first go
+  # again on faster layers, and a narrow miss at the end moves the clocks of late
+  # registers. the slew margin covers sign-off's extraction, which reads the longest
+  # nets' slews up to a fifth above the flow's.
+  repair_routed_timing -rounds $final_repair_rounds -all_gains -setup_margin $final_setup_margin \
+    -hold_margin $hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -design_args [list -slew_margin $final_slew_margin] -route_args $route_options
   mend_routing_markers $route_options
-  read_extracted_parasitics final_round$round
-  report_extracted_timing final_round$round
+  read_extracted_parasitics final_routed
+  report_extracted_timing final_routed
+} else {
+  for {set round 1} {$round <= $final_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $final_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route {*}$route_options
+    mend_routing_markers $route_options
+    read_extracted_parasitics final_round$round
+    report_extracted_timing final_round$round
+  }
 }
 
 # fillers, decaps first, and their supplies

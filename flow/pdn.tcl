@@ -17,6 +17,15 @@ foreach strap $core_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset
 }
+# a level may add single straps near a core edge, where the straps' pitch leaves a
+# long stretch of rail that reaches its upper layers only through the lower straps
+if {[info exists edge_straps]} {
+  foreach strap $edge_straps {
+    lassign $strap layer width spacing offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+      -pitch [expr {$offset + 1.0}] -offset $offset -number_of_straps 1
+  }
+}
 foreach connect $core_connects {
   add_pdn_connect -grid core {*}$connect
 }

@@ -164,6 +164,28 @@ the area over capacity in global routing, or its estimate where marked.
      - not run
      - 239,803
      - First global routes of the top
+   * - global route 5
+     - 4eb0c71
+     - d2d_top
+     - global route
+     - -208.2 (flow)
+     - -19,178 (flow)
+     - -80,794 (flow)
+     - 0.8% (17,203 tracks)
+     - not run
+     - 239,803
+     - Top clock structure and fifth global route
+   * - global route 6
+     - 4eb0c71, router's second route
+     - d2d_top
+     - global route
+     - -205.6 (flow)
+     - -45,062 (flow)
+     - -47,028 (flow)
+     - 1.0% (24,260 tracks)
+     - not run
+     - 239,803
+     - Top clock structure and fifth global route
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 

@@ -52,6 +52,13 @@ modes = ["func"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
 
+# the receive valid bits of the west and east ports gate clocks at once: station 150,
+# wire 150, router 388
+[[timing.port]]
+name = ["d2d_w_rx_valid", "d2d_w_rx_ack_valid", "d2d_e_rx_valid", "d2d_e_rx_ack_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
 [[timing.port]]
 name = ["d2d_w_*", "d2d_e_*"]
 modes = ["func"]

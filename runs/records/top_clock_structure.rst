@@ -1,14 +1,15 @@
 Top clock structure and fifth global route
 ==========================================
 
-Run: ``make groute-top`` (global route 5) with the flow of this record's commit,
-on the engine's routed abstract of commit 5d73f3f and the router's routed abstract
-of its second route (flow of this record's commit before the router's port budget
-change). Reports: the top's ``cts.log``, ``groute.log`` and
-``groute.congestion.rpt``, and a hold report of the global-route database
-(every end that misses hold, grouped by start and end). Trial runs of the same
-scripts in a scratch folder, named below, chose the settings; only run 5 gives
-the figures.
+Runs: ``make groute-top`` twice with the flow of commit 4eb0c71: global route 5
+on the router's abstract of its second route as first built (a tree stage that
+held port-fed clock gates back, since taken out), and global route 6 on the
+router's abstract of its second route as recorded in runs/records, "Second route
+of the router". Both take the engine's routed abstract of commit 5d73f3f.
+Reports: the top's ``cts.log``, ``groute.log`` and ``groute.congestion.rpt``,
+and a hold report of each global-route database (every end that misses hold,
+grouped by start and end). Trial runs of the same scripts in a scratch folder,
+named below, chose the settings; only runs 5 and 6 give the figures.
 
 Clock structure
 ---------------
@@ -49,32 +50,47 @@ core registers.
    * - Figure (slow corner, late arrival)
      - Global route 4
      - Global route 5
+     - Global route 6
    * - Top registers, mean arrival
      - 876 ps (stations 919 to 939 ps)
      - 700.5 ps (hubs before waiting: north 353, east 581, west 697 ps; 23
        waiting buffers)
+     - 720.2 ps (hubs before waiting: north 344, east 584, west 675 ps; 27
+       waiting buffers)
    * - Control registers, mean arrival
      - 830 to 963 ps
      - 694.6 ps (11 waiting buffers on the divider group)
+     - 723.8 ps (13)
    * - Setup TNS after the tree's repair (flow)
      - -6.3 ns
      - -1.7 ns
+     - -1.2 ns
    * - Hold TNS after the tree's repair (flow)
      - -104 ns
      - -62.3 ns
+     - -80.5 ns
    * - Worst setup after global routing (flow)
      - -397.6 ps (divider clear into the divider)
      - -208.2 ps
+     - -205.6 ps
    * - Global-route overflow (last pass)
      - 34,958 tracks, 1.0% of the area over capacity
      - 17,203 tracks, 0.8%
+     - 24,260 tracks, 1.0%
    * - Tightest spot
      - 357% at (150.5, 230.3) um
      - 523% at (135.7, 230.3) um
+     - 578% at (135.7, 230.3) um
+   * - Ends that miss hold after global routing
+     - not counted
+     - 2,522
+     - 4,574
 
 The west hub is the latest: its sinks include the router's clock pin, and the
-router's own tree (265 to 418 ps in the slow view of this run) is the longest inside
-any partition, so every register on that side is balanced against it.
+router's own tree (265 to 418 ps in the slow view of run 5) is the longest inside
+any partition, so every register on that side is balanced against it. The hubs'
+balance overshoots by up to 10 ps, since each waiting buffer moves a hub by about
+20 ps; in run 6 the east hub ended 10 ps after the others.
 
 Placement regions
 -----------------
@@ -115,13 +131,15 @@ router, and the scan wires. The channels are at their limit of 12 um.
 Hold
 ----
 
-After global routing, 2,522 ends miss hold (fast corner): 1,244 from the router's
-output ports into the edge stations, and 1,012 from the die's input ports into the
-edge stations. The router's views give a clock-to-output of about 250 ps at the
-fast corner while the top's tree to the stations, balanced at the slow corner,
-shrinks less; the die inputs are timed from the registers' mean arrival with a
-minimum delay of 0. The repair found no room in the rows beside the stations for
-more hold cells (1,282 inserted at global route).
+After global routing in run 5, 2,522 ends miss hold (fast corner): 1,244 from the
+router's output ports into the edge stations, and 1,012 from the die's input ports
+into the edge stations. In run 6, 4,574 miss; the largest group is again the
+router's outputs into the edge stations (951). The router's views give a
+clock-to-output of about 250 ps at the fast corner, while the top's tree to the
+stations, balanced at the slow corner, shrinks less; the die inputs are timed
+from the registers' mean arrival with a minimum delay of 0. The repair found no
+room in the rows beside the stations for more hold cells (1,282 inserted at
+global route in run 5, 5,318 in run 6).
 
-Not done in this run: detailed routing (the overflow is not zero), extraction and
+Not done in these runs: detailed routing (the overflow is not zero), extraction and
 sign-off of the top.
