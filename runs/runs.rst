@@ -142,6 +142,18 @@ the area over capacity in global routing, or its estimate where marked.
      - 0 (router, after a second pass)
      - 76,059
      - Routed partitions
+   * - route 2
+     - bc28f05
+     - d2d_router
+     - routed, GDS
+     - -3.7 (sign-off, five engine-port flit bits)
+     - -10 (5 endpoints)
+     - met at SS, TT, FF, both modes
+     - 2.5% of the area over 100% (4,276 tracks over the adjusted capacity, no
+       edge short of tracks)
+     - 0 (router)
+     - 76,059
+     - Second route of the router
    * - global route 3
      - 4a1b709 without 283af43
      - d2d_top

@@ -126,7 +126,11 @@ overflow as it was, so the engines keep their pins. The other half is horizontal
 demand in the half channels between the engines, at x 100 to 175 um and 375 to
 425 um: the relay banks and their wires to the register block at the west edge,
 the west and east ports' ack lanes and control between the edge stations and the
-router, and the scan wires. The channels are at their limit of 12 um.
+router, and the scan wires. The channels are at their limit of 12 um, and over
+the partitions the top has only M7, which runs north to south. Taking the west
+and east ports' ack lanes through the engines' feedthroughs, as their flit lanes
+already go, would take about 130 wires out of each half channel; that changes the
+engine, the router's pins and the top, and has not been tried.
 
 Hold
 ----
