@@ -20,3 +20,20 @@ d2d_engine,setup_slack_ns,0.004401
 d2d_engine,synth_cells,40330
 d2d_engine,timed_endpoints,58116
 d2d_engine,wire_length_um,530388
+d2d_router,bench_ack_return_cycles,6
+d2d_router,bench_beat_to_egress_cycles,9
+d2d_router,bench_flits_per_kcycle,1000
+d2d_router,bench_idle_end_ns,1855.81
+d2d_router,bench_idle_start_ns,1141.84
+d2d_router,bench_load_end_ns,1067.4
+d2d_router,bench_load_start_ns,358.399
+d2d_router,bench_transit_cycles,6
+d2d_router,cell_area_um2,22166.6
+d2d_router,core_area_um2,76058.8
+d2d_router,die_area_um2,77351.5
+d2d_router,hold_slack_ns,0.004613
+d2d_router,period_ns,0.709
+d2d_router,power_mw,391.002
+d2d_router,setup_slack_ns,-0.003685
+d2d_router,synth_cells,76313
+d2d_router,wire_length_um,2.39799e+06

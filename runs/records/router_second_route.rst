@@ -62,7 +62,7 @@ Results
        registers); the crossbar outputs pass
    * - Sign-off pins over the slew limit
      - 21, worst 384 ps
-     - 145: the scan enable's tree and the SRAM clock chains' first buffers
+     - 144 at SS, 32 at TT and FF: the scan enable's tree and the SRAM clock chains' first buffers
    * - Static drop, VDD and VSS
      - 1.01%, 0.90% (east port's output buffers)
      - 1.05%, 1.57% (the SRAMs' clock chain buffers at (76.3, 399.1) um)
@@ -92,6 +92,13 @@ second run shows instead:
   ``eng2_in_flit``) into an entry register behind its clock gate; hold and the
   shift mode pass at every corner. The flow's own report had the ack switch's
   output ports as its worst ends (-13.8 ps) and these at -2.0 ps and less.
+
+* The run ended its sdc, exceptions, constrained and clocks items in an error:
+  the constraint audit session at SS in the functional mode had not finished
+  after 60 minutes at the configuration's default patience, while the machine
+  ran other layout and check jobs beside it. In the first route's run these
+  items passed. The whole run fails; its verdicts stand in
+  runs/excerpts/signoff_d2d_router.txt, and its figures in runs/signoff.csv.
 
 Next: a flow constraint set that leaves ``scan_en`` free, as sign-off's modes
 hold it by case analysis anyway, so that the repairs buffer the enable's tree;
