@@ -96,8 +96,9 @@ second run shows instead:
 * The run ended its sdc, exceptions, constrained and clocks items in an error:
   the constraint audit session at SS in the functional mode had not finished
   after 60 minutes at the configuration's default patience, while the machine
-  ran other layout and check jobs beside it. In the first route's run these
-  items passed. The whole run fails; its verdicts stand in
+  ran other layout and check jobs beside it. The first route's run was stopped
+  before it reached these items, so the router has no verdict on them yet. The
+  whole run fails; its verdicts stand in
   runs/excerpts/signoff_d2d_router.txt, and its figures in runs/signoff.csv.
 
 Next: a flow constraint set that leaves ``scan_en`` free, as sign-off's modes
