@@ -462,9 +462,10 @@ not provided. Write address and write data may arrive in either order or
 together; the write is done when both are present, and answered with one write
 response. One read and one write can be in progress at once. A write and a read
 of the same register accepted on the same ``clk_ctl`` edge return the value from
-before the write. ``wstrb`` bytes that are low are not written. A write to a
-read-only or unmapped address and a read of an unmapped address are answered with
-SLVERR (2), and a read returns zero there.
+before the write. A read takes its value on the ``clk_ctl`` edge after its address
+is accepted, and ``rvalid`` rises one ``clk_ctl`` edge later. ``wstrb`` bytes that
+are low are not written. A write to a read-only or unmapped address and a read of
+an unmapped address are answered with SLVERR (2), and a read returns zero there.
 
 .. list-table:: Registers
    :header-rows: 1

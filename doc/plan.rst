@@ -292,10 +292,13 @@ strips 17.7 um wide. The die is 538.8 x 449.0 um (1.2:1, 241,900 um2). Heights
 change in steps of 8.64 um and widths in steps of 1.728 um, so that rows and the
 M4 to M7 tracks keep their places relative to each partition's origin.
 
-The clock enters the north edge above the router's west end. The control clock's
-divider and multiplexer stand in the crossing of the west channel and the channel
-between the engines, near the middle of the control-clock registers, which sit in
-banks beside each partition's configuration and status pins.
+The clock enters the middle of the north edge. A root buffer beside the pin drives
+a trunk of buffers along the north strip and down each vertical channel to a hub at
+each crossing with the channel between the engines, and a third hub for the north
+strip; each hub's tree takes the sinks on its side of the die. The control clock's
+divider and multiplexer stand in the north strip beside the pin, clocked from the
+root buffer ahead of the trunk. The control-clock registers sit in banks beside each
+partition's configuration and status pins.
 
 Routing layers are M1 to M6 in the partitions and M1 to M7 at the top, where M7,
 vertical, is the only layer over the partitions. M8 and M9 carry power.
@@ -364,7 +367,8 @@ Bus plan
        north or south strip
      - one bank of control-clock registers beside each partition, for status
        towards the register block and for configuration and the tick towards
-       each engine
+       each engine; a status bank of several words also registers the word that
+       the read address selects, so a read takes two control cycles
      - none
 
 Each engine's feedthrough carries 256 bits in each direction (``ft_i2r`` towards

@@ -66,9 +66,15 @@ module d2d_top_regs
 
   logic [11:0] read_address;
   logic        read_address_held;
+  logic        read_word_held;
   logic        read_response_next;
   logic [31:0] read_value;
   logic        read_error;
+  logic [31:0] read_local_value;
+  logic        read_local_error;
+  logic        read_engine_word;
+  logic        read_route_word;
+  logic [1:0]  read_engine;
   logic        read_response_error;
   logic        read_address_ready;
 
@@ -184,16 +190,20 @@ module d2d_top_regs
     end
   end
 
-  assign read_response_next = read_address_held | (s_axil_rvalid & ~s_axil_rready);
+  // a read takes its values on the edge after its address, as the status relays
+  // take their words, and answers one control cycle later
+  assign read_response_next = read_word_held | (s_axil_rvalid & ~s_axil_rready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_address_held <= 1'b0;
+      read_word_held <= 1'b0;
       read_address_ready <= 1'b1;
       s_axil_rvalid <= 1'b0;
     end else begin
       read_address_held <= s_axil_arvalid & s_axil_arready;
-      read_address_ready <= ~(s_axil_arvalid & s_axil_arready) & ~read_response_next;
+      read_word_held <= read_address_held;
+      read_address_ready <= ~(s_axil_arvalid & s_axil_arready) & ~read_address_held & ~read_response_next;
       s_axil_rvalid <= read_response_next;
     end
   end
@@ -201,20 +211,13 @@ module d2d_top_regs
   // read decode, where an address that is not a multiple of four is unmapped
   // the status relays select the word by read_address[5:2] beside their partitions
   assign status_select = read_address[5:2];
-  assign engine_selected = engine_counter_word[read_address[7:6]];
 
   always_comb begin
     read_value = '0;
     read_error = 1'b0;
     if (read_address[11:8] == 4'h1) begin
-      if (read_address[5:2] <= 4'd8 && read_address[1:0] == 2'b00) begin
-        read_value[15:0] = engine_selected;
-      end else begin
-        read_error = 1'b1;
-      end
-    end else if (read_address[11:4] == 8'h20 && read_address[1:0] == 2'b00) begin
-      read_value[15:0] = route_drop_word;
-    end else begin
+      read_error = read_address[5:2] > 4'd8 || read_address[1:0] != 2'b00;
+    end else if (read_address[11:4] != 8'h20 || read_address[1:0] != 2'b00) begin
       case (read_address)
         ADDRESS_ID: read_value = ID_VALUE;
         ADDRESS_CHIPLET: read_value[3:0] = chiplet_id;
@@ -231,14 +234,33 @@ module d2d_top_regs
     end
   end
 
+  // local values and the word source, taken on the edge after the address
+  always_ff @(posedge clk) begin
+    if (read_address_held) begin
+      read_local_value <= read_value;
+      read_local_error <= read_error;
+      read_engine_word <= read_address[11:8] == 4'h1 && !read_error;
+      read_route_word <= read_address[11:4] == 8'h20 && read_address[1:0] == 2'b00;
+      read_engine <= read_address[7:6];
+    end
+  end
+
+  assign engine_selected = engine_counter_word[read_engine];
+
   // registered read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axil_rdata <= '0;
       read_response_error <= 1'b0;
-    end else if (read_address_held) begin
-      s_axil_rdata <= read_value;
-      read_response_error <= read_error;
+    end else if (read_word_held) begin
+      if (read_engine_word) begin
+        s_axil_rdata <= {16'h0000, engine_selected};
+      end else if (read_route_word) begin
+        s_axil_rdata <= {16'h0000, route_drop_word};
+      end else begin
+        s_axil_rdata <= read_local_value;
+      end
+      read_response_error <= read_local_error;
     end
   end
 

@@ -11,6 +11,7 @@ module d2d_top_status_relay #(
 );
 
   logic [WORDS-1:0][WIDTH-1:0] status_held;
+  logic [WIDTH-1:0]            status_selected;
 
   // capture on the control clock
   always_ff @(posedge clk) begin
@@ -25,12 +26,23 @@ module d2d_top_status_relay #(
   // the register block's read address picks the word here, beside the bank, so that
   // one word and not the whole bank runs along the channel to the register block
   always_comb begin
-    status_word = '0;
+    status_selected = '0;
     for (int word = 0; word < WORDS; word++) begin
       if (word_select == SELECT_WIDTH'(word)) begin
-        status_word = status_held[word];
+        status_selected = status_held[word];
       end
     end
+  end
+
+  // a bank of several words registers the selected word, since the read address out
+  // to the far banks and their word back took more than one control cycle in one
+  // path; the register block takes the word one cycle after the address
+  if (WORDS > 1) begin : g_word_register
+    always_ff @(posedge clk) begin
+      status_word <= status_selected;
+    end
+  end else begin : g_word_direct
+    assign status_word = status_selected;
   end
 
 endmodule

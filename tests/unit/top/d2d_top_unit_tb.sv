@@ -894,6 +894,7 @@ module d2d_top_unit_tb;
     arvalid = 1'b0;
     ctl_edge();
     ctl_edge();
+    ctl_edge();
     held = 1'b1;
     data = rdata;
     repeat (4) begin
