@@ -17,7 +17,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set shifting [expr {$mode eq "shift"}]
 # scan_mode and scan_en are low in functional mode and high in shift mode
 set_case_analysis $shifting [get_ports scan_mode]
-set_case_analysis $shifting [get_ports scan_en]
+# a layout flow may leave scan_en free (LAYOUT_SCAN_EN_FREE, which flow/flow.mk sets for
+# the top only), so that its repairs buffer the enable's tree
+if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+    set_case_analysis $shifting [get_ports scan_en]
+}
 
 # variation
 set_timing_derate -early 0.95

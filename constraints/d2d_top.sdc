@@ -23,7 +23,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set shifting [expr {$mode eq "shift"}]
 # scan_mode and scan_en are low in functional mode and high in shift mode
 set_case_analysis $shifting [get_ports scan_mode]
-set_case_analysis $shifting [get_ports scan_en]
+# the layout flow leaves scan_en free (LAYOUT_SCAN_EN_FREE), so that its repairs buffer
+# the enable's tree across the die
+if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+    set_case_analysis $shifting [get_ports scan_en]
+}
 
 # variation
 set_timing_derate -early 0.95

@@ -158,6 +158,45 @@ proc bank_logic {insts} {
   return $added
 }
 
+# the cells that feed the bank alone: the reset gate ahead of each held bit. left to
+# their wires they stood by the partition pins and the bank's inputs ran along the
+# channel to the bank (138 of the 1,000 wires across one cut of the west channel)
+proc bank_inputs {insts} {
+  set inside [dict create]
+  foreach inst $insts {
+    dict set inside [$inst getName] 1
+  }
+  set added {}
+  foreach inst $insts {
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$input getNet]]
+      if {$driver eq "" || [dict exists $inside [$driver getName]] || [[$driver getMaster] isBlock] \
+          || ![string match _* [$driver getName]]} {
+        continue
+      }
+      set taken 1
+      foreach out [$driver getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$out getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $inside [[$load getInst] getName]]} {
+            set taken 0
+          }
+        }
+      }
+      if {$taken} {
+        dict set inside [$driver getName] 1
+        lappend added $driver
+      }
+    }
+  }
+  return $added
+}
+
 proc place_level_regions {} {
   global relay_density relay_depth
   set block [ord::get_db_block]
@@ -181,7 +220,7 @@ proc place_level_regions {} {
       puts "relay bank $bank serves no single partition: its wires place it"
       continue
     }
-    set logic [bank_logic $insts]
+    set logic [concat [bank_inputs $insts] [bank_logic $insts]]
     puts "relay bank $bank: [llength $insts] registers, [llength $logic] cells of its own logic"
     dict lappend served $partition [list $bank [concat $insts $logic] [dict get $pins $partition]]
   }
@@ -202,6 +241,13 @@ proc place_level_regions {} {
     }
     set x [expr {$sum_x / [llength $pins]}]
     set y [expr {$sum_y / [llength $pins]}]
+    set pin_xs {}
+    set pin_ys {}
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend pin_xs $pin_x
+      lappend pin_ys $pin_y
+    }
     set area 0
     foreach inst $insts {
       set master [$inst getMaster]
@@ -214,6 +260,19 @@ proc place_level_regions {} {
     set box [[$block findInst $partition] getBBox]
     set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
       [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+
+    # the box spans at least the pins that it serves, so that their wires drop
+    # straight across the channel into it
+    if {[lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] < 2} {
+      set low [tcl::mathfunc::min {*}$pin_ys]
+      set high [tcl::mathfunc::max {*}$pin_ys]
+      set y [expr {($low + $high) / 2}]
+    } else {
+      set low [tcl::mathfunc::min {*}$pin_xs]
+      set high [tcl::mathfunc::max {*}$pin_xs]
+      set x [expr {($low + $high) / 2}]
+    }
+    set length [expr {max($length, $high - $low)}]
     switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
       0 { set region [list [expr {[$box xMin] - $depth}] [expr {$y - $length / 2}] [$box xMin] [expr {$y + $length / 2}]] }
       1 { set region [list [$box xMax] [expr {$y - $length / 2}] [expr {[$box xMax] + $depth}] [expr {$y + $length / 2}]] }
@@ -729,7 +788,7 @@ proc time_clock_divider {} {
 
 # placement
 set place_options {}
-set place_density 0.7
+set place_density 0.55
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0
 set route_layer_adjustments {M2-M3 0.15 M4-M7 0.1}
@@ -742,5 +801,7 @@ set scan_port_offset 40
 set scan_order ring
 set scan_strip_height 2.16
 set scan_chain_end_exclude {*_sync*capture*}
+# the divider and its clearing flops are clocked from the trunk's root
+set scan_lead_regions {clock_root}
 
 set picture_resolution 0.2

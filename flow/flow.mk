@@ -12,7 +12,11 @@ LAYOUT_SDC_d2d_engine ?= constraints/d2d_engine.sdc
 LAYOUT_SDC_d2d_router ?= constraints/d2d_router.sdc
 LAYOUT_SDC_d2d_top ?= constraints/d2d_top.sdc
 
-layout_env = LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth/$(1).v \
+# the top's flow leaves scan_en free (see its constraints); the partitions' routed
+# layouts were built with it held
+LAYOUT_SCAN_EN_FREE_d2d_top ?= 1
+
+layout_env = $(if $(LAYOUT_SCAN_EN_FREE_$(1)),LAYOUT_SCAN_EN_FREE=1) LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth/$(1).v \
   LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LEVEL_CONFIG=flow/$(1).cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ENGINE_LAYOUT=build/d2d_engine/layout \
   ROUTER_LAYOUT=build/d2d_router/layout

@@ -5,6 +5,9 @@
 # takes an equal arc of them, in order of their angle about the die centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+if {![info exists scan_lead_regions]} {
+  set scan_lead_regions {}
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -47,6 +50,98 @@ proc scan_end_excluded {inst} {
   return 0
 }
 
+# within a chain's arc the flops are taken nearest first. the arc of a channel that
+# runs outwards from the die centre holds flops of nearly one angle at every distance,
+# so in angle order its chain crossed the channel back and forth (156 scan wires
+# across one cut of the west channel, against 850 wires of the function there)
+proc scan_port_point {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+proc flop_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_order {insts start} {
+  if {[llength $insts] < 2} {
+    return $insts
+  }
+  set left {}
+  foreach inst $insts {
+    lappend left [list $inst {*}[flop_point $inst]]
+  }
+  if {$start eq {}} {
+    set start [lrange [lindex $left 0] 1 2]
+  }
+  lassign $start x y
+  set order {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return [untangle $order]
+}
+
+# two-opt moves within a window: a reversed stretch that shortens the chain is kept.
+# the nearest-first walk leaves crossings where it turns back for flops that it passed
+proc untangle {order} {
+  set count [llength $order]
+  set xs {}
+  set ys {}
+  foreach inst $order {
+    lassign [flop_point $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set window 120
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      set a [expr {$i + 1}]
+      set last [expr {min($count - 1, $i + $window)}]
+      for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+        set before [expr {abs([lindex $xs $i] - [lindex $xs $a]) + abs([lindex $ys $i] - [lindex $ys $a])}]
+        set after [expr {abs([lindex $xs $i] - [lindex $xs $j]) + abs([lindex $ys $i] - [lindex $ys $j])}]
+        if {$j < $count - 1} {
+          set b [expr {$j + 1}]
+          set before [expr {$before + abs([lindex $xs $j] - [lindex $xs $b]) + abs([lindex $ys $j] - [lindex $ys $b])}]
+          set after [expr {$after + abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
+        }
+        if {$after < $before} {
+          set order [lreplace $order $a $j {*}[lreverse [lrange $order $a $j]]]
+          set xs [lreplace $xs $a $j {*}[lreverse [lrange $xs $a $j]]]
+          set ys [lreplace $ys $a $j {*}[lreverse [lrange $ys $a $j]]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $order
+}
+
 set scan_en [$block findNet scan_en]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -75,7 +170,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       lappend rising $inst
     }
   }
-  set order [concat $falling $rising]
+  if {$scan_order eq "ring"} {
+    set start [scan_port_point $block "scan_in\[[expr {$scan_port_offset + $chain}]\]"]
+    set falling [nearest_order $falling $start]
+    set rising [nearest_order $rising $start]
+  }
+
+  # flops of a region clocked ahead of the tree lead their chain: behind a late
+  # flop one missed setup by the whole lead, while ahead of one it needs hold cells
+  set leading {}
+  set following {}
+  foreach inst $rising {
+    set region [$inst getRegion]
+    if {$region ne "NULL" && [$region getName] in $scan_lead_regions} {
+      lappend leading $inst
+    } else {
+      lappend following $inst
+    }
+  }
+  set order [concat $falling $leading $following]
 
   # a chain must not end on the first stage of a synchronizer
   if {[scan_end_excluded [lindex $order end]]} {

@@ -1,4 +1,6 @@
 include = "signoff/d2d_router.limits.toml"
+# the constraint audit of the whole level ran past its time-out on a shared machine
+patience = 3
 design = "designs/d2d_router.json"
 
 [files]
