@@ -788,6 +788,8 @@ proc time_clock_divider {} {
 
 # placement
 set place_options {}
+# at 0.7 the edge stations' rows were packed, and hold repair found no room for 139
+# of its fixes beside them
 set place_density 0.55
 set port_buffer BUFx2_ASAP7_75t_R
 set place_setup_margin 0
