@@ -1,8 +1,12 @@
 # about 5 ps of hold margin stays inside each block, since flat timing at the top reads
 # hold inside a block a few ps worse than the block alone
-set hold_margin 5
+if {![info exists hold_margin]} {
+  set hold_margin 5
+}
 set final_setup_margin 5
-set final_repair_rounds 2
+if {![info exists final_repair_rounds]} {
+  set final_repair_rounds 2
+}
 set final_area_per_period 20
 # a level may take laypnr's routed repair (routed) in place of the rounds written out in
 # flow/final.tcl (rounds), with its own slew margin

@@ -501,7 +501,7 @@ set core_connects {
   {-layers {M8 M9} -cut_pitch 0.114}
 }
 set macro_grids {
-  {name partition cells {d2d_engine d2d_router} halo {0 0 0 0}
+  {name partition cells {d2d_engine d2d_router} halo {1.08 0 1.08 0}
    straps {}
    connects {{-layers {M6 M7} -cut_pitch 0.078}}}
 }
@@ -786,6 +786,13 @@ proc time_clock_divider {} {
     [llength $registers] $control $count $::clock_core_mean $hub_count]
 }
 
+# final repair
+# the hold margin that the partitions keep covers flat timing at the top; the top's own
+# hold is judged as it stands. one round: on the routed top a second round put 1,916 more
+# hold cells beside the north station and left 6,495 routing markers there
+set hold_margin 0
+set final_repair_rounds 1
+
 # placement
 set place_options {}
 # at 0.7 the edge stations' rows were packed, and hold repair found no room for 139
@@ -805,5 +812,7 @@ set scan_strip_height 2.16
 set scan_chain_end_exclude {*_sync*capture*}
 # the divider and its clearing flops are clocked from the trunk's root
 set scan_lead_regions {clock_root}
+set scan_lead_delay_cell BUFx2_ASAP7_75t_R
+set scan_lead_delay_count 24
 
 set picture_resolution 0.2

@@ -1,5 +1,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= 8
+# a level's routed layout repeats exactly only at the thread count that made it
+LAYOUT_THREADS_d2d_router ?= 6
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 LAYOUT_CORNERS := slow typical fast
 PICTURE_EXE ?= openroad
@@ -18,7 +20,7 @@ LAYOUT_SCAN_EN_FREE_d2d_top ?= 1
 
 layout_env = $(if $(LAYOUT_SCAN_EN_FREE_$(1)),LAYOUT_SCAN_EN_FREE=1) LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth/$(1).v \
   LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LEVEL_CONFIG=flow/$(1).cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-  LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ENGINE_LAYOUT=build/d2d_engine/layout \
+  LAYOUT_THREADS=$(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS)) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ENGINE_LAYOUT=build/d2d_engine/layout \
   ROUTER_LAYOUT=build/d2d_router/layout
 
 # one stage: level, stage, checkpoint read

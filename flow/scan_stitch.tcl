@@ -144,6 +144,7 @@ proc untangle {order} {
 
 set scan_en [$block findNet scan_en]
 set chains {}
+set lead_ends [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chain_count}]
   set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
@@ -189,6 +190,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
   set order [concat $falling $leading $following]
+  if {[llength $leading] && [llength $following]} {
+    dict set lead_ends $chain [lindex $following 0]
+  }
 
   # a chain must not end on the first stage of a synchronizer
   if {[scan_end_excluded [lindex $order end]]} {
@@ -248,12 +252,33 @@ proc scan_drive_output {block name net} {
   $bterm connect $net
 }
 
+# the bit from the last of the early flops to the first of the others must wait for the
+# later clock (about 590 ps at the slow corner in the top): a chain of buffers beside
+# the later flop, which hold repair then trims, since in the north strip's packed rows it
+# could not place them itself (-446 ps left after global routing)
+proc scan_delay_chain {block net inst port} {
+  set master [[ord::get_db] findMaster $::scan_lead_delay_cell]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $::scan_lead_delay_count} {incr index} {
+    set buffer [odb::dbInst_create $block $master "scan_lead_delay_${port}_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_lead_delay_${port}_$index"]
+    [$buffer findITerm Y] connect $net
+  }
+  return $net
+}
+
 set report [open $report_dir/scan_chains.rpt w]
 set chain 0
 foreach order $chains {
   set port [expr {$scan_port_offset + $chain}]
   set net [scan_port_net $block "scan_in\[$port\]"]
   foreach inst $order {
+    if {[dict exists $lead_ends $chain] && [dict get $lead_ends $chain] eq $inst} {
+      set net [scan_delay_chain $block $net $inst $port]
+    }
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] connect $scan_en
     set net [[$inst findITerm QN] getNet]
