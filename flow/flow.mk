@@ -121,3 +121,13 @@ endef
 
 $(foreach level,d2d_engine d2d_router d2d_top,$(eval $(call early_level,$(level))))
 .PHONY: place route early
+
+# the bus plan of the routed top, written into doc/
+.PHONY: bus-plan
+bus-plan:
+	@$(call final_layout,d2d_top)
+	mkdir -p build/d2d_top/bus_plan
+	$(call layout_env,d2d_top) BUS_TABLE=build/d2d_top/bus_plan/buses.tsv $(PNR_EXE) -exit flow/bus_plan.tcl \
+	  > build/d2d_top/bus_plan/bus_plan.log 2>&1 || { tail -20 build/d2d_top/bus_plan/bus_plan.log; exit 1; }
+	python3 -B flow/bus_plan.py --table build/d2d_top/bus_plan/buses.tsv --def build/d2d_top/layout/final.def \
+	  --label "$(BUS_PLAN_LABEL)" --out doc/bus_plan.rst

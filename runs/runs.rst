@@ -198,6 +198,94 @@ the area over capacity in global routing, or its estimate where marked.
      - not run
      - 239,803
      - Top clock structure and fifth global route
+   * - route 3, trial A
+     - bc28f05 and scan_en free, SRAM gap straps, chains from the tree buffer
+     - d2d_router
+     - routed, GDS
+     - -63.1 (flow)
+     - -2,021 (flow)
+     - +8.1 (flow)
+     - 2.5% (estimate)
+     - 0
+     - 76,059
+     - Third route of the router
+   * - route 3, trial B
+     - as trial A, chains from halfway
+     - d2d_router
+     - routed, GDS
+     - -83.8 (flow)
+     - -8,454 (flow)
+     - +7.2 (flow)
+     - not read
+     - 0
+     - 76,059
+     - Third route of the router
+   * - route 3
+     - 0897098 (flow of bc28f05, six threads)
+     - d2d_router
+     - routed, GDS
+     - -8.4 (flow); sign-off run stopped by the machine's memory
+     - -22 (flow)
+     - +5.4 (flow)
+     - 3,825 tracks over the adjusted capacity, none short of free tracks
+     - 0
+     - 76,059
+     - Third route of the router
+   * - global route 7 (scratch)
+     - scan and relay changes of 0897098, without two-opt
+     - d2d_top
+     - global route
+     - -229.5 (flow)
+     - -6,330 (flow)
+     - -5.2 (flow)
+     - 912 tracks over the adjusted capacity
+     - not run
+     - 239,803
+     - First route of the top
+   * - global route 8 (scratch)
+     - 493277b and 0897098 at density 0.7
+     - d2d_top
+     - global route
+     - -50.3 (flow)
+     - -774 (flow)
+     - -55.9 (flow)
+     - 312 tracks over the adjusted capacity
+     - not run
+     - 239,803
+     - First route of the top
+   * - global route 9 (scratch)
+     - 0897098
+     - d2d_top
+     - global route
+     - -63.3 (flow)
+     - -1,913 (flow)
+     - -29.7 (flow)
+     - 341 tracks over the adjusted capacity
+     - not run
+     - 239,803
+     - First route of the top
+   * - route 10
+     - 0897098, router's route 3
+     - d2d_top
+     - detailed route, stopped at 1,575 markers
+     - -69.9 (flow, global route)
+     - -5,363 (flow, global route)
+     - -446.2 (flow, global route)
+     - 335 tracks over the adjusted capacity, none short of free tracks
+     - 1,575 (router edges)
+     - 239,803
+     - First route of the top
+   * - route 13
+     - 3cf862c, router's route 3
+     - d2d_top
+     - routed, GDS
+     - -41.8 (flow)
+     - -817 (flow)
+     - -5.8 (flow)
+     - 418 tracks over the adjusted capacity, none short of free tracks
+     - 0
+     - 239,803
+     - First route of the top
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 
