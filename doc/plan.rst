@@ -322,6 +322,10 @@ workload run.
 Bus plan
 --------
 
+The table below is the plan that the floorplan was drawn to. The buses as routed,
+with their stations, layers, repeaters, feedthroughs and worst segment slack, are
+in the document "Bus plan", which ``make bus-plan`` writes from the routed top.
+
 .. list-table:: First bus plan
    :header-rows: 1
 
