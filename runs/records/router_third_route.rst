@@ -47,9 +47,17 @@ The flow of the second route, with the sign-off run's patience at three times th
 default so that the constraint audit gets its time. The router was synthesized
 again (its constraints file changed in comments and a guarded option only), and
 its layout rebuilt at ``LAYOUT_THREADS=6``, which ``flow/flow.mk`` now pins for the
-router. The result is not bit-identical with the second route: the flow's slack
-after the final stage is -8.4 ps (second route -13.8 ps), hold +5.4 ps, and 32 pins
-at or over their limits (the SRAM clock chains' first buffers, as before).
+router; a second rebuild in a scratch folder gave the same final DEF, netlist and
+stream, digest for digest. Its final netlist has the second route's counts (144,676
+cells, 32,387 hold buffers), but no digest of the second route's layout was kept, so
+the two are not shown to be the same. The flow's own figures after the final stage:
+setup -8.4 ps, hold +5.4 ps, and 32 pins at or over their limits (the SRAM clock
+chains' first buffers).
 
-Sign-off of this run: see runs/excerpts/signoff_d2d_router.txt and the table below,
-filled from its report.
+The whole sign-off run on this layout (22 December, 04:08 UTC) passed every item that
+it reached (lock, size, structure, placement, design, grid, crossings, equiv, rtl,
+lvs, macros, parasitics, corners, bench, power) and was then stopped by the
+machine's memory, with the top's run beside it, before its slack, electrical, ir,
+drc, mutants and constraint audit items. The router's verdicts therefore stand as
+its run of 23:00 UTC on 21 December gave them (runs/excerpts/signoff_d2d_router.txt),
+and the audit items have none.
