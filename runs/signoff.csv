@@ -2,10 +2,10 @@ name,figure,value
 d2d_engine,bench_ack_return_cycles,6
 d2d_engine,bench_beat_to_egress_cycles,9
 d2d_engine,bench_flits_per_kcycle,1000
-d2d_engine,bench_idle_end_ns,1855.81
-d2d_engine,bench_idle_start_ns,1141.84
-d2d_engine,bench_load_end_ns,1067.4
-d2d_engine,bench_load_start_ns,358.399
+d2d_engine,bench_idle_end_ns,1891.26
+d2d_engine,bench_idle_start_ns,1147.52
+d2d_engine,bench_load_end_ns,1073.07
+d2d_engine,bench_load_start_ns,364.071
 d2d_engine,bench_transit_cycles,6
 d2d_engine,cell_area_um2,9238.09
 d2d_engine,core_area_um2,26741.4
@@ -15,7 +15,7 @@ d2d_engine,exceptions,4
 d2d_engine,hold_slack_ns,0.00889
 d2d_engine,max_delays_ns,0.709
 d2d_engine,period_ns,0.709
-d2d_engine,power_mw,56.7232
+d2d_engine,power_mw,55.742
 d2d_engine,setup_slack_ns,0.004401
 d2d_engine,synth_cells,40330
 d2d_engine,timed_endpoints,58116
