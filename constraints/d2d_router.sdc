@@ -33,6 +33,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# the top's wires begin at the output pins, and the top reads the slew at its first
+# load, beyond the pin. without a limit at the pin, port buffers beside the crossbar
+# drove up to 220 um of wire to the north and south edges, and the top read 0.60 ns at
+# the north station's inputs against the 320 ps limit. the pin keeps 120 ps for the
+# top's wire
+set_max_transition 200 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival $core_clock]

@@ -63,7 +63,14 @@ set_output_delay {*}$core -min 0 $cluster_out
 set axil_in [get_ports -filter "direction == input" s_axil_*]
 set axil_out [get_ports -filter "direction == output" s_axil_*]
 set_input_delay {*}$ctl -max 700 $axil_in
-set_input_delay {*}$ctl -min 0 $axil_in
+# the layout flow times the functional mode only; in shift mode the control registers
+# take clk through the clock multiplexer, and these inputs' hold is read against the
+# shift clock's mean arrival, which came 2.5 ps short at FF on 23 inputs after route 13.
+# the flow's hold repair keeps a margin here (LAYOUT_AXIL_HOLD_MARGIN, set by
+# flow/flow.mk for the layout stages only); sign-off and the views read 0
+set axil_hold_margin 0
+if {[info exists ::env(LAYOUT_AXIL_HOLD_MARGIN)]} { set axil_hold_margin $::env(LAYOUT_AXIL_HOLD_MARGIN) }
+set_input_delay {*}$ctl -min [expr {-$axil_hold_margin}] $axil_in
 set_output_delay {*}$ctl -max 700 $axil_out
 set_output_delay {*}$ctl -min 0 $axil_out
 

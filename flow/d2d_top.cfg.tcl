@@ -295,6 +295,41 @@ proc place_level_regions {} {
       [expr {double($y1) / $dbu}]]
   }
   place_clock_root
+  place_reset_synchronizer
+}
+
+# core reset synchronizer
+# the core reset's synchronizer and its shift-mode bypass stand at the west hub of the
+# clock trunk, where the west channel crosses the channel between the west engines and
+# the reset pin's row meets the west channel. left to its wires, the synchronizer's
+# output flop stood 65 um into the half channel, was clocked 80 ps after the hub's
+# mean, and its one-cycle runs to the east station's and the east engines' reset stages
+# missed setup by 39.5 ps (route 13). from the hub, every reset stage lies within about
+# 590 um of wire. the region takes the channel's west half, since the router's relay
+# banks take its east half there.
+set reset_region_height 10.0
+proc place_reset_synchronizer {} {
+  global reset_region_height west_x engine_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [dict get [clock_hub_places] west] hub_x hub_y
+  set half [expr {$reset_region_height / 2}]
+  set box [list [expr {round(($west_x + $engine_width) * $dbu)}] [expr {round(($hub_y - $half) * $dbu)}] \
+    [expr {round($hub_x * $dbu)}] [expr {round(($hub_y + $half) * $dbu)}]]
+  set region [odb::dbRegion_create $block core_reset]
+  odb::dbBox_create $region {*}$box
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_reset.u_core_sync.* $name] || [string match u_reset.u_core_bypass.* $name]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cell of the core reset's synchronizer found"
+  }
+  puts [format "core reset synchronizer (%d cells) at the west hub, %.2f %.2f um" $count $hub_x $hub_y]
 }
 
 # clock root

@@ -264,7 +264,7 @@ proc scan_delay_chain {block net inst port} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "scan_lead_delay_${port}_$index"]
+    set net [odb::dbNet_create $block "scan_lead_delay_${port}_${index}_out"]
     [$buffer findITerm Y] connect $net
   }
   return $net
