@@ -37,11 +37,10 @@ function:
 # simulation of the whole top takes about an hour to build, so it runs under checks
 checks-ci: $(addprefix check-floorplan-,$(LEVELS)) check-fourstate-rtl
 
-# every level from a clean checkout as far as the flow goes, the whole sign-off run
-# of each level, and every project check; failures here are the next work. the top
-# stops at placement until its global route closes, so its run reports no layout.
+# every level from a clean checkout to its routed layout and stream, the whole sign-off
+# run of each level, and every project check; failures here are the next work
 .PHONY: signoff
-signoff: abstract-engine abstract-router place-top
+signoff: abstract-engine abstract-router route-top
 	@status=0; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff-$$level.log 2>&1 || status=1; \
 	  tail -n 40 build/signoff-$$level.log; \
