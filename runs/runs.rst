@@ -286,6 +286,28 @@ the area over capacity in global routing, or its estimate where marked.
      - 0
      - 239,803
      - First route of the top
+   * - router route 4
+     - 25aca4a
+     - d2d_router
+     - routed, GDS
+     - -9.0 (flow)
+     - -69 (flow)
+     - +4.6 (flow)
+     - 3,987 tracks over the adjusted capacity, none short of free tracks
+     - 0
+     - 76,059
+     - Fourteenth route of the top
+   * - route 14
+     - 25aca4a, router's route 4
+     - d2d_top
+     - routed, GDS, whole sign-off
+     - -38.5
+     - -409.5
+     - -10.0 (FF, shift)
+     - 341 tracks over the adjusted capacity, on 328 edges short of free tracks
+     - 0
+     - 239,803
+     - Fourteenth route of the top
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 
