@@ -202,6 +202,11 @@ set route_layer_adjustments {M2-M3 0.3 M4-M6 0.2}
 set final_repair routed
 set final_slew_margin 25
 
+# the scan enable's tree, held at 0 in the flow's constraints, is repaired for slew at
+# global route with a margin for the extracted wires and the later moves
+set held_slew_ports {scan_en}
+set held_slew_margin 25
+
 # scan
 set scan_chain_count 8
 set scan_port_offset 0

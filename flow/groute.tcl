@@ -14,6 +14,7 @@ report_corner_timing groute_built
 # repair on the global routes, then route again what the repair touched
 global_route -start_incremental
 repair_design
+repair_held_port_slews
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

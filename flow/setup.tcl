@@ -123,6 +123,30 @@ proc report_area_summary {stage} {
   close $out
 }
 
+# the functional constraints hold scan_en at 0 by case analysis, and the timer computes
+# no slew on a held net, so repair_design leaves the enable's tree as the fanout repair
+# drew it (the router's sign-off read 135 scan enable pins over the 320 ps limit). a level
+# that names such ports in held_slew_ports gets one more electrical repair with them
+# free; timing repair still sees them held.
+proc repair_held_port_slews {} {
+  if {![info exists ::held_slew_ports] || [llength $::held_slew_ports] == 0} {
+    return
+  }
+  set slew_margin 0
+  if {[info exists ::held_slew_margin]} {
+    set slew_margin $::held_slew_margin
+  }
+  set ports [get_ports $::held_slew_ports]
+  if {[llength $ports] != [llength $::held_slew_ports]} {
+    error "held_slew_ports: not every port of $::held_slew_ports is in the design"
+  }
+  unset_case_analysis $ports
+  report_check_types -max_slew -violators -digits 1 > $::report_dir/held_port_slews.rpt
+  repair_design -slew_margin $slew_margin
+  # the flow times the functional mode, where the enable is 0
+  set_case_analysis 0 $ports
+}
+
 proc remove_unloaded_ties {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
