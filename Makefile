@@ -23,7 +23,7 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: test function checks-ci help
 
 # what CI runs
-test: tools-present lint unit bench function synth place early checks-ci equivalence
+test: tools-present lint unit bench function synth place early route checks-ci equivalence
 
 # the sign-off command's function checks at every level
 function:
@@ -33,9 +33,9 @@ function:
 	  tail -n 25 build/signoff-function-$$level.log; \
 	done; exit $$status
 
-# the project's own checks that CI holds the placed design to; the scan shift
+# the project's own checks that CI holds the placed and routed design to; the scan shift
 # simulation of the whole top takes about an hour to build, so it runs under checks
-checks-ci: $(addprefix check-floorplan-,$(LEVELS)) check-fourstate-rtl
+checks-ci: $(addprefix check-floorplan-,$(LEVELS)) check-fourstate-rtl check-route
 
 # every level from a clean checkout to its routed layout and stream, the whole sign-off
 # run of each level, and every project check; failures here are the next work

@@ -356,10 +356,21 @@ check-idle-power: $(CHECK_CELLS)
 	[ "$$(tail -n 1 $(POWER_RUN)/idle_power.txt)" = PASS ] || status=1; \
 	exit $$status
 
+# the routed layout of each level: no routing marker, no wiring fault, and no negative
+# slack in the final stage's report that the pending list does not name
+.PHONY: check-route $(addprefix check-route-,$(CHECK_LEVELS))
+check-route: $(addprefix check-route-,$(CHECK_LEVELS))
+define route_check
+check-route-$(1): build/$(1)/layout/final.odb
+	python3 -B checks/route_results.py --level $(1) --layout build/$(1)/layout --pending signoff/pending \
+	  --result $(CHECKS)/route_$(1).txt
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call route_check,$(level))))
+
 # the project's own checks
 checks: check-fourstate-rtl check-fourstate-netlist $(addprefix check-scan-,$(CHECK_LEVELS)) \
   $(addprefix check-floorplan-,$(CHECK_LEVELS)) check-slvt-share check-flat-timing check-clock-levels \
-  check-idle-power check-bump-sources
+  check-idle-power check-bump-sources check-route
 
 # each check on a bad input must fail
 # The timing and power cases run on the synthesized netlists of every level.
@@ -391,6 +402,11 @@ checks-fail-demo: $(CHECK_CELLS) checks-fail-demo-timing checks-fail-demo-scan
 	@$(call expect_failure,python3 -B checks/slvt_share.py --top d2d_top --stage case \
 	  --netlist $(CHECK_CASES)/slvt_heavy.v --result $(CASES)/slvt_heavy.txt >/dev/null,netlist with 75% SLVT)
 	grep -q "SLVT is 75.00%" $(CASES)/slvt_heavy.txt
+	@$(call expect_failure,python3 -B checks/route_results.py --level d2d_case --layout $(CHECK_CASES)/route_bad \
+	  --pending $(CHECK_CASES)/route_bad/pending --result $(CASES)/route_bad.txt >/dev/null,\
+	  routed layout with markers left and an unlisted setup miss)
+	grep -q "3 routing markers on the routed layout" $(CASES)/route_bad.txt
+	grep -q "setup slack -12.5 ps, and the pending list names neither" $(CASES)/route_bad.txt
 	printf '%s\n' $(fourstate_netlist_files) > $(CASES)/fourstate_netlist.f
 	$(call fourstate_run,$(CASES)/fourstate_netlist.f,$(CASES)/fourstate_activity.log,\
 	  --activity $(CASES)/fourstate.saif --activity-scope fourstate_tb.dut --activity-from 0)

@@ -18,6 +18,16 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# the layout flow times the functional mode only. in shift mode the control registers
+# take clk through the clock multiplexer, not the divider, and the scan paths between
+# core and control registers came 10 ps short of hold at FF in shift mode on route 14.
+# the flow's hold repair keeps a margin on the paths between the two clocks
+# (LAYOUT_CROSS_HOLD_MARGIN, set by flow/flow.mk for the layout stages only)
+if {$mode eq "func" && [info exists ::env(LAYOUT_CROSS_HOLD_MARGIN)]} {
+    set cross_hold [expr {8 + $::env(LAYOUT_CROSS_HOLD_MARGIN)}]
+    set_clock_uncertainty -hold $cross_hold -from [get_clocks clk_core] -to [get_clocks clk_ctl]
+    set_clock_uncertainty -hold $cross_hold -from [get_clocks clk_ctl] -to [get_clocks clk_core]
+}
 
 # test mode
 set shifting [expr {$mode eq "shift"}]
@@ -102,6 +112,16 @@ if {$mode eq "shift"} {
 }
 set_false_path -hold -from $resets
 # chiplet_id is a strap that stays steady while either reset is released; it gets one
-# core cycle to the partitions' pins and one more inside them, and hold does not apply
-set_max_delay 1418 -ignore_clock_latency -from [get_ports chiplet_id*]
+# core cycle to the partitions' pins and one more inside them, and hold does not apply.
+# read through the partitions' views, whose setup arcs count from their clock pins
+# about 280 ps ahead of their registers (mean arrival at SS), a bound that ignores clock
+# latency gives the partitions that much less: at 1,418 ps both ways the top passed and
+# the flat path read 1,467 ps on route 14. so the bound is 300 ps less through the views
+# and the two cycles where the partitions' netlists stand under their instances
+if {[llength [get_cells -quiet u_eng0/*]]} {
+    set strap_bound 1418
+} else {
+    set strap_bound 1118
+}
+set_max_delay $strap_bound -ignore_clock_latency -from [get_ports chiplet_id*]
 set_false_path -hold -from [get_ports chiplet_id*]

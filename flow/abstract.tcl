@@ -36,6 +36,19 @@ if {$stage in {droute final}} {
 }
 
 write_timing_model -library_name ${level}_$view_corner $abstract_dir/${level}_$view_corner.lib
+
+# the mean clock arrival at the level's registers, from its clock port, in ps; the top
+# holds each partition's clock pin back until this mean meets the top's own registers
+if {$stage ne "place"} {
+  set mean [mean_clock_arrival clk_core]
+  if {$mean <= 0} {
+    error "no clock arrival at the registers of $level"
+  }
+  set out [open $abstract_dir/${level}_$view_corner.clock w]
+  puts $out "# written by flow/abstract.tcl: mean clk_core arrival at the registers, ps"
+  puts $out [format "%.1f" $mean]
+  close $out
+}
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 }

@@ -35,6 +35,15 @@ proc read_corner_libraries {} {
   }
 }
 
+# the mean of the early and late arrival of clk_core's rising edge at a pin
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk_core arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 # the constraints' virtual control clock follows one corner's mean arrival, the slow
 # one's unless named. the mean is read from the timer, so estimate the wires first.
 proc read_tree_constraints {{corner slow}} {
@@ -89,4 +98,76 @@ proc read_extracted_parasitics {stage} {
 proc report_extracted_timing {stage} {
   report_corner_timing $stage
   read_spef $::layout_dir/$stage.spef
+}
+
+# hold buffers that earlier stages put on paths that now miss setup come out where the
+# hold slack through them, less the margin, covers their delay. only buffers that drive
+# one load are taken, so that the slack at a buffer's output covers every path through it
+proc remove_surplus_hold_buffers {margin} {
+  set block [ord::get_db_block]
+  set chosen [dict create]
+  set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  foreach end $ends {
+    set spare ""
+    foreach pin [[$end path] pins] {
+      set name [get_full_name $pin]
+      if {![regexp {^(hold[0-9]+)/Y$} $name -> inst_name] || [dict exists $chosen $inst_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out_net [[$inst findITerm Y] getNet]
+      set loads 0
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1 || [llength [$out_net getBTerms]]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} {
+        continue
+      }
+      if {$spare eq "" || $slack - $margin < $spare} {
+        set spare [expr {$slack - $margin}]
+      }
+      set delay 0.0
+      foreach edge {rise fall} {
+        set at_in [get_property [get_pins $inst_name/A] arrival_min_$edge]
+        set at_out [get_property $pin arrival_min_$edge]
+        set delay [expr {max($delay, $at_out - $at_in)}]
+      }
+      if {$delay > $spare} {
+        continue
+      }
+      set spare [expr {$spare - $delay}]
+      dict set chosen $inst_name $delay
+    }
+  }
+  dict for {inst_name delay} $chosen {
+    set inst [$block findInst $inst_name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    set wire [$in_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "surplus hold buffers: %d taken out on %d ends that miss setup" [dict size $chosen] [llength $ends]]
 }

@@ -79,12 +79,6 @@ proc output_net {inst} {
   }
 }
 
-proc clock_arrival_at {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-  regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  return [expr {($early + $late) / 2}]
-}
-
 proc hang_macro_clock_pins {pins buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

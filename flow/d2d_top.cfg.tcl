@@ -589,13 +589,26 @@ proc clock_hub_of {x y} {
   return [expr {$x < $chip_width / 2 ? "west" : "east"}]
 }
 
-# the registers on the divider's early clock: the clock root's, but ctl_phase
+# the registers on the divider's early clock: the clock root's, but ctl_phase and the
+# first stage of the control reset synchronizer. that stage samples the ctl_rst_n pin,
+# and a register on a port path must be clocked within 5% of the period of the mean
+# arrival (on the early clock it came 475 ps before it). the second stage stays on the
+# early clock, so the path between them has the period less that lead, about 230 ps
+set clock_root_tree_registers {u_clock_root.ctl_phase* u_clock_root.u_ctl_reset_sync.capture*}
 proc clock_root_early_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match u_clock_root.* $name] && ![string match u_clock_root.ctl_phase* $name] \
-        && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    if {![string match u_clock_root.* $name] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set early 1
+    foreach pattern $::clock_root_tree_registers {
+      if {[string match $pattern $name]} {
+        set early 0
+      }
+    }
+    if {$early} {
       lappend pins $name/CLK
     }
   }
@@ -722,7 +735,9 @@ proc mean_arrival {pins} {
 }
 
 # the hubs that come first wait, a buffer at a time at their inputs, until all hubs'
-# registers meet within 10 ps of the latest
+# registers meet within 10 ps of the latest, or until one more buffer would leave them
+# no closer: a buffer takes 20 to 26 ps, and with three hubs a tolerance of 10 ps let
+# the hubs overtake each other in turn until the loop's limit (route 15, 40 buffers)
 proc balance_clock_hubs {} {
   global clock_balance_buffer
   set block [ord::get_db_block]
@@ -738,15 +753,22 @@ proc balance_clock_hubs {} {
       [llength [dict get $registers $side]] [dict get $means $side]]
   }
   set count 0
+  set step 24.0
   while {$count < 40} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    if {$latest - $earliest < 10} {
+      break
+    }
     set early ""
     dict for {side mean} $means {
-      if {$latest - $mean >= 10 && ($early eq "" || $mean < [dict get $means $early])} {
+      if {$mean == $earliest} {
         set early $side
       }
     }
-    if {$early eq ""} {
+    set after [dict replace $means $early [expr {$earliest + $step}]]
+    set spread_after [expr {[tcl::mathfunc::max {*}[dict values $after]] - [tcl::mathfunc::min {*}[dict values $after]]}]
+    if {$spread_after >= $latest - $earliest} {
       break
     }
     set hub [$block findInst $::clock_hub($early)]
@@ -756,7 +778,9 @@ proc balance_clock_hubs {} {
       -buffer_name clock_${early}_wait -net_name clock_${early}_wait
     incr count
     estimate_parasitics -placement
-    dict set means $early [mean_arrival [dict get $registers $early]]
+    set mean [mean_arrival [dict get $registers $early]]
+    set step [expr {$mean - $earliest}]
+    dict set means $early $mean
   }
   set all {}
   dict for {side list} $registers {
@@ -821,12 +845,217 @@ proc time_clock_divider {} {
     [llength $registers] $control $count $::clock_core_mean $hub_count]
 }
 
+# clock levels on the routed top
+# the hubs are balanced on estimated wires when the tree is built. on the routed and
+# extracted route 14 the north station's registers came 45 ps after the mean of the
+# top's registers at the slow corner and the east station's up to 38 ps before it, and
+# the partitions' registers, whose clock pins the tree builder takes as plain sinks,
+# 15 ps (west engines), 34 ps (east engines) and 24 ps (router) before it. at the
+# final stage, on the wires extracted after detailed routing, waiting buffers are
+# taken out of the hubs that come late and put in ahead of those that come early,
+# until each hub's registers meet the top's mean, and then each partition's clock pin
+# is held back by buffers until its registers meet it too: a partition's registers
+# come at its pin's arrival plus the mean that its abstract states. the arrivals
+# after the edits are predicted from the measured delay of a waiting buffer, since the
+# edited nets get wires only when the round routes them.
+proc partition_clock_mean {master} {
+  set dirs [dict create d2d_engine $::env(ENGINE_LAYOUT) d2d_router $::env(ROUTER_LAYOUT)]
+  set file [dict get $dirs $master]/abstract/${master}_slow.clock
+  set in [open $file]
+  set value ""
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*([0-9.]+)\s*$} $line -> value]} {
+      break
+    }
+  }
+  close $in
+  if {$value eq ""} {
+    error "no clock arrival in $file"
+  }
+  return $value
+}
+
+# the trunk buffer of a side that drives the side's tree
+proc clock_hub_buffer {side} {
+  set block [ord::get_db_block]
+  set chain {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clock_${side}_trunk* $name] || [string match clock_${side}_wait* $name]} {
+      lappend chain $name
+    }
+  }
+  foreach name $chain {
+    if {![string match clock_${side}_trunk* $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set drives_chain 0
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] in $chain} {
+        set drives_chain 1
+      }
+    }
+    if {!$drives_chain} {
+      return $inst
+    }
+  }
+  error "no hub buffer on the $side trunk"
+}
+
+proc destroy_net_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# takes a buffer out, its loads onto its input net
+proc bypass_clock_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[output_iterm $inst] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  destroy_net_wire $in_net
+}
+
+proc balance_level_clocks {} {
+  global clock_balance_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set all [dict get [::clock_arrival::sinks clk_core] slow]
+  set total [dict size $all]
+  set base [::clock_arrival::mean $all]
+
+  # each hub's registers, and the delay of one waiting buffer
+  set step 0.0
+  set sides {north west east}
+  foreach side $sides {
+    set hub($side) [clock_hub_buffer $side]
+    set registers [registers_below [[output_iterm $hub($side)] getNet]]
+    set count($side) [llength $registers]
+    set mean($side) [mean_arrival $registers]
+    set shift($side) 0.0
+    set waits($side) {}
+    foreach inst [$block getInsts] {
+      if {[string match clock_${side}_wait* [$inst getName]]} {
+        lappend waits($side) $inst
+      }
+    }
+    foreach inst $waits($side) {
+      set delay [expr {[clock_arrival_at [$inst getName]/Y slow] - [clock_arrival_at [$inst getName]/A slow]}]
+      set step [expr {max($step, $delay)}]
+    }
+    puts [format "clock levels: %s hub %s, %d registers at %.1f ps, %d waiting buffers" $side \
+      [$hub($side) getName] $count($side) $mean($side) [llength $waits($side)]]
+  }
+  if {$step <= 0} {
+    error "clock levels: no waiting buffer to measure"
+  }
+
+  # waiting buffers out of late hubs and into early ones, one at a time
+  set removed {}
+  set added {}
+  set fixed {}
+  for {set move 0} {$move < 12} {incr move} {
+    set sum 0.0
+    foreach side $sides {
+      set sum [expr {$sum + $count($side) * $shift($side)}]
+    }
+    set target [expr {$base + $sum / $total}]
+    set worst ""
+    foreach side $sides {
+      set off [expr {$mean($side) + $shift($side) - $target}]
+      if {$side ni $fixed && abs($off) > $step / 2 && ($worst eq "" || abs($off) > abs($worst_off))} {
+        set worst $side
+        set worst_off $off
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    if {$worst_off > 0} {
+      if {[llength $waits($worst)] == 0} {
+        lappend fixed $worst
+        continue
+      }
+      set waits($worst) [lassign $waits($worst) inst]
+      lappend removed $inst
+      set shift($worst) [expr {$shift($worst) - $step}]
+    } else {
+      lappend added $worst
+      set shift($worst) [expr {$shift($worst) + $step}]
+    }
+  }
+  set sum 0.0
+  foreach side $sides {
+    set sum [expr {$sum + $count($side) * $shift($side)}]
+  }
+  set target [expr {$base + $sum / $total}]
+
+  # each partition's clock pin behind as many buffers as bring its registers nearest
+  set partition_buffers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst getName]/clk
+    set iterm [$inst findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    set side [clock_hub_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set inner [partition_clock_mean [[$inst getMaster] getName]]
+    set off [expr {[clock_arrival_at $pin slow] + $shift($side) + $inner - $target}]
+    set buffers [expr {$off < 0 ? int(round(-$off / $step)) : 0}]
+    puts [format "clock levels: %s registers %.1f ps from the mean, %d buffers" [$inst getName] $off $buffers]
+    for {set i 0} {$i < $buffers} {incr i} {
+      lappend partition_buffers [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+
+  # the edits
+  foreach inst $removed {
+    bypass_clock_buffer $inst
+  }
+  foreach side $added {
+    lassign [$hub($side) getLocation] x y
+    destroy_net_wire [[$hub($side) findITerm A] getNet]
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins [$hub($side) getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_${side}_wait -net_name clock_${side}_wait
+  }
+  foreach entry $partition_buffers {
+    lassign $entry pin x y
+    destroy_net_wire [[$block findITerm $pin] getNet]
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name clock_partition_wait -net_name clock_partition_wait
+  }
+  set text {}
+  foreach side $sides {
+    lappend text [format "%s %+.1f" $side $shift($side)]
+  }
+  puts [format "clock levels: %d waiting buffers out, %d in, %d before partitions (%.1f ps each); hubs %s; top mean %.1f ps predicted" \
+    [llength $removed] [llength $added] [llength $partition_buffers] $step [join $text ", "] $target]
+}
+
 # final repair
 # the hold margin that the partitions keep covers flat timing at the top; the top's own
 # hold is judged as it stands. one round: on the routed top a second round put 1,916 more
 # hold cells beside the north station and left 6,495 routing markers there
 set hold_margin 0
 set final_repair_rounds 1
+# hold buffers of earlier stages stood on the cluster outputs (three, 98 ps at SS, on
+# clu3_out_tdata[320]) whose hold at FF met by 86 ps on the routed top of route 15
+set final_surplus_hold_margin 5
 
 # placement
 set place_options {}
@@ -834,6 +1063,11 @@ set place_options {}
 # of its fixes beside them
 set place_density 0.55
 set port_buffer BUFx2_ASAP7_75t_R
+# the cluster outputs run from the engines' pins 18 um inside the die edge, behind
+# the port buffer and a slew buffer, and miss setup at SS. placed as BUFx4 in SLVT,
+# their buffers end resized to BUFx2 and BUFx3 again, but the final stage of route 15
+# read -9.8 ps (TNS -169 ps) against -22.4 ps (TNS -585 ps) with the plain cell
+set port_output_buffers {clu*_out_* BUFx4_ASAP7_75t_SL}
 set place_setup_margin 0
 set route_layer_adjustments {M2-M3 0.15 M4-M7 0.1}
 
@@ -847,6 +1081,8 @@ set scan_strip_height 2.16
 set scan_chain_end_exclude {*_sync*capture*}
 # the divider and its clearing flops are clocked from the trunk's root
 set scan_lead_regions {clock_root}
+# the control reset synchronizer's first stage stands in that region on the tree's clock
+set scan_lead_exclude {u_clock_root.u_ctl_reset_sync.capture*}
 set scan_lead_delay_cell BUFx2_ASAP7_75t_R
 set scan_lead_delay_count 24
 

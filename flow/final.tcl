@@ -27,6 +27,14 @@ if {$final_repair eq "routed"} {
 } else {
   for {set round 1} {$round <= $final_repair_rounds} {incr round} {
     global_route -start_incremental
+    # a level may take out surplus hold buffers and set its clock levels on the
+    # extracted wires first
+    if {$round == 1 && [info exists final_surplus_hold_margin]} {
+      remove_surplus_hold_buffers $final_surplus_hold_margin
+    }
+    if {$round == 1 && [llength [info procs balance_level_clocks]]} {
+      balance_level_clocks
+    }
     repair_design
     repair_timing -setup -setup_margin $final_setup_margin
     repair_timing -hold -hold_margin $hold_margin
@@ -38,6 +46,18 @@ if {$final_repair eq "routed"} {
     read_extracted_parasitics final_round$round
     report_extracted_timing final_round$round
   }
+}
+
+# the round's hold repair, timed before the changed nets had wires, can put hold
+# buffers back on paths that miss setup; on the extracted wires they come out again
+if {[info exists final_surplus_hold_margin]} {
+  global_route -start_incremental
+  remove_surplus_hold_buffers $final_surplus_hold_margin
+  global_route -end_incremental
+  detailed_route {*}$route_options
+  mend_routing_markers $route_options
+  read_extracted_parasitics final_surplus
+  report_extracted_timing final_surplus
 }
 
 # fillers, decaps first, and their supplies

@@ -13,6 +13,27 @@ if {[llength [info procs protect_level_nets]]} {
 
 # port buffers
 buffer_ports -buffer_cell $port_buffer
+# a level may place some output ports' buffers as a stronger cell; the repairs size
+# them again later
+if {[info exists port_output_buffers]} {
+  set block [ord::get_db_block]
+  foreach {pattern cell} $port_output_buffers {
+    set master [[ord::get_db] findMaster $cell]
+    set count 0
+    foreach port [get_ports -filter "direction == output" $pattern] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        [$driver getInst] swapMaster $master
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "port_output_buffers: no buffered output port matches $pattern"
+    }
+    puts "port buffers: $count outputs $pattern on $cell"
+  }
+}
 
 # timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed 1 {*}$place_options

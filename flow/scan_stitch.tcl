@@ -8,6 +8,10 @@ set dbu [$block getDbUnitsPerMicron]
 if {![info exists scan_lead_regions]} {
   set scan_lead_regions {}
 }
+# flops of a lead region that the tree clocks with the rest (names by pattern)
+if {![info exists scan_lead_exclude]} {
+  set scan_lead_exclude {}
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -183,7 +187,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set following {}
   foreach inst $rising {
     set region [$inst getRegion]
-    if {$region ne "NULL" && [$region getName] in $scan_lead_regions} {
+    set excluded 0
+    foreach pattern $scan_lead_exclude {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {$region ne "NULL" && [$region getName] in $scan_lead_regions && !$excluded} {
       lappend leading $inst
     } else {
       lappend following $inst

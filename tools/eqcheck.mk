@@ -1,9 +1,11 @@
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 600
 
-# equivalence of a placed level with its RTL: level, work folder
+# equivalence of a level's layout with its RTL, by default the routed one (place for the
+# placed one): level, work folder
+EQCHECK_STAGE ?= final
 eqcheck_run = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
-  tools/eqcheck/check.sh $(1) build/$(1)/synth build/$(1)/layout/place.odb $(2) $(call design_files,$(1))
+  tools/eqcheck/check.sh $(1) build/$(1)/synth build/$(1)/layout/$(EQCHECK_STAGE).odb $(2) $(call design_files,$(1))
 
 .PHONY: eqcheck eqcheck-engine eqcheck-router eqcheck-top eqcheck-fail-demo
 eqcheck: eqcheck-engine eqcheck-router eqcheck-top
