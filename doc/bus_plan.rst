@@ -2,7 +2,7 @@ Bus plan
 ========
 
 This file is written by ``make bus-plan`` (flow/bus_plan.tcl and flow/bus_plan.py)
-from the routed top of route 15 of the top, commit 627eb1c; do not edit it.
+from the routed top of route 15 (commit 627eb1c); do not edit it.
 
 Each bus runs in segments between registers, ports and partition pins. For each
 segment the table gives the top's station registers that drive or take it, the
