@@ -300,6 +300,14 @@ divider and multiplexer stand in the north strip beside the pin, clocked from th
 root buffer ahead of the trunk. The control-clock registers sit in banks beside each
 partition's configuration and status pins.
 
+The hubs are balanced by waiting buffers at their inputs twice: on estimated wires
+when the trees are built, and again at the final stage on the wires extracted after
+detailed routing, where the estimate had put the north hub's registers 45 ps too
+early. At that stage each partition's clock pin is also compared with the top's
+registers. A partition's registers are clocked at its pin's arrival plus the mean
+latency that its abstract states, and a pin whose registers would come early is
+held back by buffers. The partitions' port budgets count from that common mean.
+
 Routing layers are M1 to M6 in the partitions and M1 to M7 at the top, where M7,
 vertical, is the only layer over the partitions. M8 and M9 carry power.
 
