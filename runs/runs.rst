@@ -308,6 +308,28 @@ the area over capacity in global routing, or its estimate where marked.
      - 0
      - 239,803
      - Fourteenth route of the top
+   * - router route 5
+     - 923bbb0
+     - d2d_router
+     - routed, GDS, whole sign-off
+     - +18.5
+     - 0
+     - +3.8 (FF)
+     - 3,987 tracks over the adjusted capacity, none short of free tracks
+     - 0
+     - 76,059
+     - Fifteenth route of the top
+   * - route 15
+     - 627eb1c, router's route 5
+     - d2d_top
+     - routed, GDS, sign-off of slack, clocks, electrical and the constraints
+     - -11.0
+     - -58.9
+     - -2.9 (FF, func)
+     - 340 tracks over the adjusted capacity, on 328 edges short of free tracks
+     - 0
+     - 239,803
+     - Fifteenth route of the top
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 

@@ -68,3 +68,50 @@ and no wiring fault. Flow figures after the final stage: setup -9.8 ps at SS
 (TNS -169 ps, cluster outputs of the east engines and cluster inputs' bit 0),
 hold -4.3 ps at FF (cluster inputs of the west engines); 50,069 cells, 22,414 of
 them hold buffers.
+
+Sign-off of route 15
+--------------------
+
+Two whole runs of the top were started beside the router's whole run, at 23:06
+and 23:30 UTC, and stopped: the first by hand and the second by a memory guard at
+23:42 UTC, with 1.2 GB of the machine's memory left. Before they stopped, lock,
+size, placement, structure, design, crossings, bench, grid, equiv, parasitics,
+electrical, corners and rtl passed. ``signoff run --only
+slack,clocks,electrical,sdc,exceptions,constrained`` from 00:15 UTC
+(runs/excerpts/signoff_d2d_top_only.txt) ends SIGNOFF PARTIAL: electrical, sdc,
+exceptions and constrained pass; slack and clocks stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 14 (whole run)
+     - Route 15 (``--only``)
+   * - Setup at SS, functional mode
+     - -38.5 ps, 30 ends
+     - -11.0 ps, 10 ends (bit 0 of the east engines' cluster inputs)
+   * - Hold at FF
+     - -10.0 ps in shift mode, 37 ends
+     - -2.9 ps (functional), -2.6 ps (shift), 2 ends (bit 0 of the west engines'
+       cluster inputs)
+   * - Port registers over 35.45 ps from the mean, clk_core at SS
+     - 915 of 4,646
+     - 1 of 4,648 (the control reset synchronizer's second stage)
+   * - Port registers over 70.9 ps from the mean, clk_ctl at SS
+     - none
+     - 2 of 107 (register block)
+   * - Flat timing, setup at SS
+     - -81.7 ps
+     - -1.7 ps
+
+Not run on route 15: drc, lvs, ir, mutants, coverage, gatesim, power, routing,
+macros, levels and the rest of the whole run. The scan flush and the idle power
+were not measured again.
+
+Next
+----
+
+Give the engine's cluster inputs more of the cycle, or a hold margin at its cluster
+input registers, in a new engine layout; take the control reset synchronizer's
+second stage off the divider's early clock now that the top's mean is at 551 ps;
+balance the register block's control registers on their tree.
