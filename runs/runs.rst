@@ -312,7 +312,7 @@ the area over capacity in global routing, or its estimate where marked.
      - 923bbb0
      - d2d_router
      - routed, GDS, whole sign-off
-     - +18.5
+     - +0.9
      - 0
      - +3.8 (FF)
      - 3,987 tracks over the adjusted capacity, none short of free tracks
