@@ -113,9 +113,26 @@ set_output_delay {*}$core -min 0 [get_ports ft_r2e_out*]
 # cluster port
 set cluster_in [get_ports -filter "direction == input" clu_*]
 set cluster_out [get_ports -filter "direction == output" clu_*]
-set_input_delay {*}$core -max 350 $cluster_in
-set_input_delay {*}$core -min 0 $cluster_in
-set_output_delay {*}$core -max 350 $cluster_out
+# the top reads this port from its registers' mean arrival, through the clock derates
+# of its own tree and the engine's, and with the engine's registers later than the
+# top's mean at FF than at SS: route 15 of the top missed setup by 11.0 ps at SS on the
+# east engines' and hold by 2.9 ps at FF on the west engines' input bit 0, whose engine
+# paths met by 9.3 and 19.9 ps, and its flow read -9.8 ps on outputs whose engine
+# paths met by 52.6 ps. the layout stages keep setup margins both ways and a hold margin
+# at the inputs (LAYOUT_CLUSTER_SETUP_MARGIN, LAYOUT_CLUSTER_HOLD_MARGIN, set by
+# flow/flow.mk for the layout stages only); sign-off and the views read the budget as
+# it stands
+set cluster_setup_margin 0
+set cluster_hold_margin 0
+if {[info exists ::env(LAYOUT_CLUSTER_SETUP_MARGIN)]} {
+    set cluster_setup_margin $::env(LAYOUT_CLUSTER_SETUP_MARGIN)
+}
+if {[info exists ::env(LAYOUT_CLUSTER_HOLD_MARGIN)]} {
+    set cluster_hold_margin $::env(LAYOUT_CLUSTER_HOLD_MARGIN)
+}
+set_input_delay {*}$core -max [expr {350 + $cluster_setup_margin}] $cluster_in
+set_input_delay {*}$core -min [expr {-$cluster_hold_margin}] $cluster_in
+set_output_delay {*}$core -max [expr {350 + $cluster_setup_margin}] $cluster_out
 set_output_delay {*}$core -min 0 $cluster_out
 
 # reset, phase, epoch and scan

@@ -57,14 +57,29 @@ set ctl [at_mean_arrival $ctl_clock]
 set d2d_in [get_ports -filter "direction == input" d2d_*]
 set d2d_out [get_ports -filter "direction == output" d2d_*]
 set_input_delay {*}$core -max 250 $d2d_in
-set_input_delay {*}$core -min 0 $d2d_in
+# the flow's hold repair met these inputs by 0.2 ps before the last detailed route, and
+# sign-off read -0.9 ps at FF on three east port bits after it (route 16's trial): the
+# layout stages keep a margin here (LAYOUT_D2D_HOLD_MARGIN, set by flow/flow.mk for the
+# layout stages only); sign-off and the views read 0
+set d2d_hold_margin 0
+if {[info exists ::env(LAYOUT_D2D_HOLD_MARGIN)]} { set d2d_hold_margin $::env(LAYOUT_D2D_HOLD_MARGIN) }
+set_input_delay {*}$core -min [expr {-$d2d_hold_margin}] $d2d_in
 set_output_delay {*}$core -max 250 $d2d_out
 set_output_delay {*}$core -min 0 $d2d_out
 
 # cluster ports
 set cluster_in [get_ports -filter "direction == input" clu*]
 set cluster_out [get_ports -filter "direction == output" clu*]
-set_input_delay {*}$core -max 320 $cluster_in
+# the layout stages keep a setup margin at the cluster inputs (LAYOUT_CLUSTER_SETUP_MARGIN,
+# set by flow/flow.mk for the layout stages only): their hold repair had slowed the
+# input buffers to RVT cells of about 42 ps at SS, where the paths into the engines then
+# missed setup by 0.6 ps at sign-off and met hold at FF by 12.5 ps or more (route 16's
+# trial); sign-off and the views read 320
+set cluster_setup_margin 0
+if {[info exists ::env(LAYOUT_CLUSTER_SETUP_MARGIN)]} {
+    set cluster_setup_margin $::env(LAYOUT_CLUSTER_SETUP_MARGIN)
+}
+set_input_delay {*}$core -max [expr {320 + $cluster_setup_margin}] $cluster_in
 set_input_delay {*}$core -min 0 $cluster_in
 set_output_delay {*}$core -max 320 $cluster_out
 set_output_delay {*}$core -min 0 $cluster_out

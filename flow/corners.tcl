@@ -128,6 +128,17 @@ proc remove_surplus_hold_buffers {margin} {
       if {$loads != 1 || [llength [$out_net getBTerms]]} {
         continue
       }
+      # a load kept from the repairs (a port buffer placed as a stronger cell) keeps
+      # its net too
+      set kept 0
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+          set kept 1
+        }
+      }
+      if {$kept} {
+        continue
+      }
       set slack [get_property $pin slack_min]
       if {![string is double -strict $slack]} {
         continue

@@ -147,7 +147,13 @@ if {[llength [info procs build_clock_trunk]]} {
   set ::clock_tree_built 1
   read_tree_constraints
   balance_clock_hubs
+  if {[llength [info procs advance_control_gates]]} {
+    advance_control_gates
+  }
   time_clock_divider
+  if {[llength [info procs delay_phase_stages]]} {
+    delay_phase_stages
+  }
 } else {
   clock_tree_synthesis {*}$cts_options
   set ::clock_tree_built 1

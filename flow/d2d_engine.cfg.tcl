@@ -187,6 +187,9 @@ set cts_macro_chain_cells {fakeram_256x128}
 set place_options {}
 set place_density 0.72
 set port_buffer BUFx2_ASAP7_75t_R
+# the cluster outputs drive the top's wire to its die pin, about 18 um and 18 fF with
+# the top's port buffer
+set port_output_buffers {clu_out_* BUFx4_ASAP7_75t_SL}
 set place_setup_margin 0
 set route_layer_adjustments {M2-M3 0.3 M4-M6 0.2}
 

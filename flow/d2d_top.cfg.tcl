@@ -514,18 +514,24 @@ proc place_level_pins {} {
 }
 
 # power grid
-# M8 and M9 straps in pairs, each rail on a 40 um pitch with the other rail 20 um
-# away, under the bump array. M7 straps cross the partitions' M6 supply pins, which
-# run in the same direction as M8. the top's own rows take M1 and M2 rails and M5
-# and M6 straps, which stop at the partitions. pdngen's default via arrays between
-# M6 and M7 and between M8 and M9 break the kit's via spacing, hence the cut pitches.
+# M8 and M9 straps in pairs, each rail on an 8 um pitch with the other rail 4 um away,
+# under the bump array of 40 um per rail, whose bumps stand on every fifth crossing of
+# their rail. M7 straps cross the partitions' M6 supply pins, which run in the same
+# direction as M8. the top's own rows take M1 and M2 rails and M5 and M6 straps, which
+# stop at the partitions. pdngen's default via arrays between M6 and M7 and between M8
+# and M9 break the kit's via spacing, hence the cut pitches.
+# with one 1.6 um strap per rail every 40 um, route 15 read a static drop of 8.8% on
+# VDD and 12.1% on VSS at the router, which draws 388 mW (its own run): the current
+# ran along M8 from the bump columns to the M7 straps over the router, 14 mA on a
+# strap. five 1.8 um straps in place of each (the kit's M8 and M9 take 2 um at most,
+# and two cuts a via from 1.805 um) carry it on about a sixth of that resistance.
 set supply_pin_layers {M9}
 set core_straps {
   {M5 0.12 0.072 5.4 0.3}
   {M6 0.288 0.096 5.4 0.5}
   {M7 0.544 4.856 10.8 2.0}
-  {M8 1.6 18.4 40.0 10.0}
-  {M9 1.6 18.4 40.0 10.0}
+  {M8 1.8 2.2 8.0 10.0}
+  {M9 1.8 2.2 8.0 10.0}
 }
 set core_connects {
   {-layers {M1 M2}}
@@ -845,6 +851,94 @@ proc time_clock_divider {} {
     [llength $registers] $control $count $::clock_core_mean $hub_count]
 }
 
+# the phase's first stage in each partition feed
+# ctl_phase leaves the clock root's register in the north strip and crosses the die to
+# the first stage of each partition's feed, beside the partition's pins, through about
+# ten buffers; the two clocks share only the trunk's root, so the derates take their
+# whole latency, and route 16's trial read -8.8 ps at SS into the east engines' feed.
+# the first stages wait one balance buffer; the second stage, one cell away, keeps the
+# tree's clock.
+proc delay_phase_stages {} {
+  global clock_balance_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match {u_feed_*.phase_stage*} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set pin "[$inst getName]/CLK"
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_phase_wait -net_name clock_phase_wait
+    incr count
+  }
+  if {$count != 5} {
+    error "delay_phase_stages: $count first phase stages, not 5"
+  }
+  puts "phase stages: $count first stages behind a balance buffer"
+}
+
+# control clock gates
+# the tree builder takes a clock gate as a plain sink, due at its registers' arrival,
+# and the gate and the tree below it come on top: on route 15 the register block's
+# read registers, behind one gate, came 94 to 105 ps after the control registers' mean
+# at SS, and two of them are port registers, which sign-off holds within 71 ps of it.
+# each gate on the control tree whose registers come more than 20 ps late takes its
+# clock from the buffer up its branch whose arrival is nearest that much earlier.
+proc advance_control_gates {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_root.u_ctl_mux.u_mux.u_mux]
+  set registers [registers_below [[output_iterm $mux] getNet]]
+  estimate_parasitics -placement
+  set mean [control_mean_arrival $registers]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [registers_below [[output_iterm $inst] getNet]]
+    if {[llength $gated] && [lsearch -exact $registers [lindex $gated 0]] >= 0} {
+      lappend gates [list $inst $gated]
+    }
+  }
+  foreach gate $gates {
+    lassign $gate inst gated
+    set late [expr {[control_mean_arrival $gated] - $mean}]
+    if {$late < 20} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set gate_arrival [control_mean_arrival [list "[$inst getName]/CLK"]]
+    set best ""
+    set best_gap 0
+    set net [$clock_iterm getNet]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set out [output_iterm $driver]
+      set arrival [control_mean_arrival [list "[$driver getName]/[[$out getMTerm] getName]"]]
+      set gap [expr {abs($gate_arrival - $arrival - $late)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$best eq "" || $best eq [$clock_iterm getNet]} {
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    estimate_parasitics -placement
+    puts [format "clock gate %s: %d registers %.1f ps late, now on %s, %.1f ps late" [$inst getName] \
+      [llength $gated] $late [$best getName] [expr {[control_mean_arrival $gated] - $mean}]]
+  }
+}
+
 # clock levels on the routed top
 # the hubs are balanced on estimated wires when the tree is built. on the routed and
 # extracted route 14 the north station's registers came 45 ps after the mean of the
@@ -929,6 +1023,13 @@ proc bypass_clock_buffer {inst} {
   destroy_net_wire $in_net
 }
 
+# the partitions' registers are aimed a little after the top's mean: an engine's
+# cluster inputs keep only the top's 30 ps of the period outside the engine, and met
+# setup by -0.6 to +2.6 ps at SS with the east engines 15 ps before the mean and the
+# west ones 10 ps after it (route 16's trial), while every engine port met hold at FF
+# by 12.5 ps or more and every engine output met setup by 93 ps or more. the
+# prediction of the levels missed the east engines' by about 8 ps
+set partition_clock_lag 10
 proc balance_level_clocks {} {
   global clock_balance_buffer
   set block [ord::get_db_block]
@@ -1004,6 +1105,7 @@ proc balance_level_clocks {} {
   set target [expr {$base + $sum / $total}]
 
   # each partition's clock pin behind as many buffers as bring its registers nearest
+  # the mean and partition_clock_lag after it
   set partition_buffers {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -1015,7 +1117,8 @@ proc balance_level_clocks {} {
     set side [clock_hub_of [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set inner [partition_clock_mean [[$inst getMaster] getName]]
     set off [expr {[clock_arrival_at $pin slow] + $shift($side) + $inner - $target}]
-    set buffers [expr {$off < 0 ? int(round(-$off / $step)) : 0}]
+    set lag [expr {$off - $::partition_clock_lag}]
+    set buffers [expr {$lag < 0 ? int(round(-$lag / $step)) : 0}]
     puts [format "clock levels: %s registers %.1f ps from the mean, %d buffers" [$inst getName] $off $buffers]
     for {set i 0} {$i < $buffers} {incr i} {
       lappend partition_buffers [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -1049,13 +1152,21 @@ proc balance_level_clocks {} {
 
 # final repair
 # the hold margin that the partitions keep covers flat timing at the top; the top's own
-# hold is judged as it stands. one round: on the routed top a second round put 1,916 more
-# hold cells beside the north station and left 6,495 routing markers there
+# hold is judged as it stands. two rounds: the first round's clock levels move the
+# hubs and partition pins by 25 to 75 ps and its hold repair then puts in some 3,000
+# cells, and with one round the last route left the engines' scan outputs 34.6 ps
+# short at SS (route 16's trial). an early route's second round had put 1,916 hold
+# cells beside the north station and left 6,495 routing markers there; route 16's
+# second round left none
 set hold_margin 0
-set final_repair_rounds 1
+set final_repair_rounds 2
 # hold buffers of earlier stages stood on the cluster outputs (three, 98 ps at SS, on
 # clu3_out_tdata[320]) whose hold at FF met by 86 ps on the routed top of route 15
 set final_surplus_hold_margin 5
+# the cluster inputs miss setup at global route until the final stage sets the
+# partitions' clock levels, and the repair stopped at them: route 16's trial left the
+# ctl_phase output 67.8 ps short there and 47.5 ps at the end
+set repair_close_reachable 1
 
 # placement
 set place_options {}

@@ -26,16 +26,27 @@ layout_env = $(if $(LAYOUT_SCAN_EN_FREE_$(1)),LAYOUT_SCAN_EN_FREE=1) LEVEL=$(1) 
 # the top's layout stages keep a hold margin at the AXI4-Lite inputs, which the shift
 # mode reads against another clock than the flow's functional mode (see its constraints)
 LAYOUT_AXIL_HOLD_MARGIN_d2d_top ?= 10
+# and at the die-to-die inputs, whose last routes took back what the hold repair left
+LAYOUT_D2D_HOLD_MARGIN_d2d_top ?= 5
 # and between its core and control clocks, whose scan paths shift mode times on clk alone
 LAYOUT_CROSS_HOLD_MARGIN_d2d_top ?= 20
+# and the engine's at its cluster inputs, which the top reads through both levels' clock
+# derates (see the engine's constraints)
+LAYOUT_CLUSTER_SETUP_MARGIN_d2d_engine ?= 25
+LAYOUT_CLUSTER_HOLD_MARGIN_d2d_engine ?= 21
+LAYOUT_CLUSTER_SETUP_MARGIN_d2d_top ?= 10
 
 # one stage: level, stage, checkpoint read
 define layout_stage
-build/$(1)/layout/$(2).odb: $(3) flow/$(2).tcl flow/setup.tcl flow/die_plan.tcl flow/$(1).cfg.tcl $(LAYOUT_HOOKS)
+build/$(1)/layout/$(2).odb: $(3) flow/$(2).tcl flow/setup.tcl flow/corners.tcl flow/die_plan.tcl \
+  flow/$(1).cfg.tcl flow/flow.mk $(LAYOUT_HOOKS)
 	@test -n "$(PNR_EXE)" || (echo "PNR_EXE is not set"; exit 1)
 	mkdir -p build/$(1)/layout/logs
 	$(call layout_env,$(1)) $(if $(LAYOUT_AXIL_HOLD_MARGIN_$(1)),LAYOUT_AXIL_HOLD_MARGIN=$(LAYOUT_AXIL_HOLD_MARGIN_$(1))) \
-	  $(if $(LAYOUT_CROSS_HOLD_MARGIN_$(1)),LAYOUT_CROSS_HOLD_MARGIN=$(LAYOUT_CROSS_HOLD_MARGIN_$(1))) $(PNR_EXE) -exit flow/$(2).tcl > build/$(1)/layout/logs/$(2).log 2>&1 \
+	  $(if $(LAYOUT_CROSS_HOLD_MARGIN_$(1)),LAYOUT_CROSS_HOLD_MARGIN=$(LAYOUT_CROSS_HOLD_MARGIN_$(1))) \
+	  $(if $(LAYOUT_CLUSTER_SETUP_MARGIN_$(1)),LAYOUT_CLUSTER_SETUP_MARGIN=$(LAYOUT_CLUSTER_SETUP_MARGIN_$(1))) \
+	  $(if $(LAYOUT_CLUSTER_HOLD_MARGIN_$(1)),LAYOUT_CLUSTER_HOLD_MARGIN=$(LAYOUT_CLUSTER_HOLD_MARGIN_$(1))) \
+	  $(if $(LAYOUT_D2D_HOLD_MARGIN_$(1)),LAYOUT_D2D_HOLD_MARGIN=$(LAYOUT_D2D_HOLD_MARGIN_$(1))) $(PNR_EXE) -exit flow/$(2).tcl > build/$(1)/layout/logs/$(2).log 2>&1 \
 	  || (tail -40 build/$(1)/layout/logs/$(2).log; exit 1)
 	grep -h -A3 "^core area" build/$(1)/layout/reports/$(2).area.rpt 2>/dev/null || true
 

@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
 
 load_corner_stage cts
+# a level may have the repairs close every end within reach, where they would stop at
+# the worst one (the top, whose cluster inputs miss until the final stage sets the
+# partitions' clock levels)
+if {[info exists repair_close_reachable] && $repair_close_reachable} {
+  set_opt_config -close_reachable 1
+}
 
 foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment

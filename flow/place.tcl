@@ -13,8 +13,10 @@ if {[llength [info procs protect_level_nets]]} {
 
 # port buffers
 buffer_ports -buffer_cell $port_buffer
-# a level may place some output ports' buffers as a stronger cell; the repairs size
-# them again later
+# a level may place some output ports' buffers as a stronger cell, which the repairs
+# then keep: left to them, route 16's trial had the top's cluster output buffers back
+# on BUFx2 by the end of placement, and the engine's on low-leakage BUFx2, whose
+# 130 ps edge at the engine pin cost the top's path about 60 ps
 if {[info exists port_output_buffers]} {
   set block [ord::get_db_block]
   foreach {pattern cell} $port_output_buffers {
@@ -25,6 +27,7 @@ if {[info exists port_output_buffers]} {
       set driver [[$bterm getNet] getFirstOutput]
       if {$driver ne "NULL"} {
         [$driver getInst] swapMaster $master
+        set_dont_touch [get_cells [[$driver getInst] getName]]
         incr count
       }
     }

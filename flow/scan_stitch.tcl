@@ -199,9 +199,27 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       lappend following $inst
     }
   }
-  set order [concat $falling $leading $following]
+  # the chain's first flop is a port register of scan_in, which sign-off holds to the
+  # clock's mean arrival; on route 15 the control reset synchronizer's second stage led
+  # its chain 387 ps ahead of the mean. so the tree's flop nearest the leading ones goes
+  # ahead of them
   if {[llength $leading] && [llength $following]} {
+    lassign [flop_point [lindex $leading 0]] lead_x lead_y
+    set head {}
+    set head_distance -1
+    foreach inst $following {
+      lassign [flop_point $inst] x y
+      set distance [expr {abs($x - $lead_x) + abs($y - $lead_y)}]
+      if {$head_distance < 0 || $distance < $head_distance} {
+        set head $inst
+        set head_distance $distance
+      }
+    }
+    set following [lsearch -all -inline -not -exact $following $head]
+    set order [concat $falling [list $head] $leading $following]
     dict set lead_ends $chain [lindex $following 0]
+  } else {
+    set order [concat $falling $leading $following]
   }
 
   # a chain must not end on the first stage of a synchronizer
