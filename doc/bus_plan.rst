@@ -2,7 +2,7 @@ Bus plan
 ========
 
 This file is written by ``make bus-plan`` (flow/bus_plan.tcl and flow/bus_plan.py)
-from the routed top of route 15 (commit 627eb1c); do not edit it.
+from the routed top of route 16 of the top (commit 715d0f1); do not edit it.
 
 Each bus runs in segments between registers, ports and partition pins. For each
 segment the table gives the top's station registers that drive or take it, the
@@ -30,478 +30,478 @@ partitions' timing views. Segments inside a partition are the partition's own.
      - 512
      - u\_station\_w.u\_rx\_data
      - none
-     - 3948
-     - 12,854: M2 26%, M3 18%, M4 38%, M6 16%
-     - -0.1
-     - 18.7
+     - 3081
+     - 11,762: M2 24%, M3 15%, M4 41%, M6 18%
+     - 101.0
+     - 22.1
    * - west receive flits
      - station to the router
      - 512
      - none
      - u\_eng0, u\_eng2
-     - 55
-     - 6,177: M2 26%, M4 64%, M6 9%
-     - 132.9
-     - 105.3
+     - 44
+     - 6,182: M2 29%, M4 61%, M6 9%
+     - 148.0
+     - 93.6
    * - west transmit flits
      - router to the station
      - 512
      - u\_station\_w.u\_tx\_data
      - u\_eng0, u\_eng2
-     - 11
-     - 6,815: M2 5%, M3 6%, M4 45%, M5 9%, M6 34%
-     - 243.6
-     - 78.6
+     - 12
+     - 7,033: M2 6%, M3 5%, M4 46%, M5 7%, M6 35%
+     - 155.3
+     - 87.7
    * - west transmit flits
      - station to the die pins
      - 512
      - u\_station\_w.u\_tx\_data
      - none
-     - 1025
-     - 10,164: M2 22%, M3 9%, M4 44%, M6 22%
-     - 196.4
-     - 43.4
+     - 1028
+     - 9,669: M2 25%, M3 9%, M4 46%, M6 18%
+     - 145.3
+     - 4.9
    * - west receive acks
      - die pins to the station
      - 64
      - u\_station\_w.u\_rx\_ack
      - none
-     - 426
-     - 4,422: M2 25%, M4 51%, M6 17%
-     - 3.6
-     - 35.1
+     - 268
+     - 4,331: M2 29%, M4 54%, M6 13%
+     - 107.0
+     - 28.1
    * - west receive acks
      - station to the router
      - 66
      - u\_station\_w.u\_rx\_ack
      - none
-     - 267
-     - 7,923: M2 26%, M3 5%, M4 40%, M6 25%
-     - 133.1
-     - 117.9
+     - 316
+     - 8,024: M2 27%, M3 6%, M4 37%, M6 26%
+     - 142.3
+     - 109.6
    * - west transmit acks
      - router to the station
      - 64
      - u\_station\_w.u\_tx\_ack
      - none
-     - 152
-     - 5,323: M2 25%, M3 7%, M4 38%, M6 25%
-     - 287.5
-     - 58.8
+     - 225
+     - 6,833: M2 21%, M3 6%, M4 47%, M6 20%
+     - 191.3
+     - 90.8
    * - west transmit acks
      - station to the die pins
      - 66
      - u\_station\_w.u\_tx\_ack
      - none
-     - 209
-     - 6,925: M2 29%, M4 50%, M6 17%
-     - 148.6
-     - 65.5
+     - 213
+     - 5,684: M2 27%, M4 48%, M6 21%
+     - 65.7
+     - 35.7
    * - east receive flits
      - die pins to the station
      - 512
      - u\_station\_e.u\_rx\_data
      - none
-     - 3543
-     - 12,177: M2 24%, M3 20%, M4 38%, M6 16%
-     - 45.8
-     - 15.5
+     - 4682
+     - 16,138: M2 23%, M3 22%, M4 36%, M6 16%
+     - 20.1
+     - 47.1
    * - east receive flits
      - station to the router
      - 512
      - none
      - u\_eng1, u\_eng3
-     - 50
-     - 6,161: M2 22%, M4 69%, M6 8%
-     - 107.5
-     - 103.5
+     - 37
+     - 6,140: M2 23%, M4 69%, M6 7%
+     - 120.1
+     - 92.9
    * - east transmit flits
      - router to the station
      - 512
      - u\_station\_e.u\_tx\_data
      - u\_eng1, u\_eng3
-     - 16
-     - 5,166: M3 7%, M4 52%, M5 10%, M6 28%
-     - 192.5
-     - 54.6
+     - 73
+     - 5,159: M2 5%, M3 9%, M4 49%, M5 10%, M6 26%
+     - 145.0
+     - 76.6
    * - east transmit flits
      - station to the die pins
      - 512
      - u\_station\_e.u\_tx\_data
      - none
-     - 2130
-     - 12,703: M2 22%, M3 17%, M4 39%, M6 18%
-     - 60.2
-     - 16.6
+     - 1861
+     - 13,241: M2 19%, M3 17%, M4 36%, M5 7%, M6 21%
+     - 136.7
+     - 52.8
    * - east receive acks
      - die pins to the station
      - 64
      - u\_station\_e.u\_rx\_ack
      - none
-     - 324
-     - 6,098: M2 32%, M4 53%, M6 12%
-     - 77.4
-     - 38.7
+     - 489
+     - 5,184: M2 23%, M4 47%, M6 25%
+     - 53.9
+     - 45.7
    * - east receive acks
      - station to the router
      - 66
      - u\_station\_e.u\_rx\_ack
      - none
-     - 234
-     - 6,067: M2 27%, M4 45%, M6 22%
-     - 119.0
-     - 85.5
+     - 229
+     - 7,215: M2 22%, M4 46%, M6 26%
+     - 136.4
+     - 87.5
    * - east transmit acks
      - router to the station
      - 64
      - u\_station\_e.u\_tx\_ack
      - none
-     - 215
-     - 2,252: M2 21%, M3 7%, M4 51%, M5 7%, M6 13%
-     - 266.1
-     - 56.1
+     - 172
+     - 5,079: M2 16%, M4 43%, M6 32%
+     - 213.8
+     - 80.4
    * - east transmit acks
      - station to the die pins
      - 66
      - u\_station\_e.u\_tx\_ack
      - none
-     - 255
-     - 9,904: M2 21%, M4 43%, M6 31%
-     - 13.4
-     - 54.6
+     - 232
+     - 7,039: M2 23%, M4 51%, M6 22%
+     - 141.9
+     - 89.0
    * - north receive flits
      - die pins to the station
      - 512
      - u\_station\_n.u\_rx\_data
      - none
-     - 3535
-     - 10,244: M2 23%, M3 45%, M4 14%, M5 17%
-     - 50.0
-     - 10.5
+     - 3852
+     - 11,795: M2 22%, M3 42%, M4 19%, M5 16%
+     - 44.8
+     - 20.0
    * - north receive flits
      - station to the router
      - 512
      - u\_station\_n.u\_rx\_data
      - none
-     - 513
-     - 6,656: M2 12%, M3 43%, M4 14%, M5 29%
-     - 183.8
-     - 65.3
+     - 514
+     - 7,302: M2 11%, M3 36%, M4 17%, M5 33%
+     - 194.7
+     - 50.9
    * - north transmit flits
      - router to the station
      - 512
      - u\_station\_n.u\_tx\_data
      - none
-     - 313
-     - 8,216: M2 9%, M3 17%, M4 38%, M5 25%, M6 6%
-     - 18.3
-     - 66.3
+     - 444
+     - 8,568: M2 10%, M3 17%, M4 34%, M5 23%, M6 14%
+     - 37.1
+     - 79.2
    * - north transmit flits
      - station to the die pins
      - 512
      - u\_station\_n.u\_tx\_data
      - none
-     - 1454
-     - 11,920: M2 16%, M3 34%, M4 22%, M5 18%, M6 7%
-     - 52.5
-     - 15.6
+     - 1529
+     - 12,980: M2 15%, M3 30%, M4 21%, M5 22%, M6 10%
+     - 63.8
+     - 14.8
    * - north receive acks
      - die pins to the station
      - 64
      - u\_station\_n.u\_rx\_ack
      - none
-     - 495
-     - 1,414: M2 18%, M3 73%, M4 5%
-     - 78.5
-     - 39.0
+     - 512
+     - 1,435: M2 20%, M3 67%, M5 8%
+     - 79.2
+     - 53.1
    * - north receive acks
      - station to the router
      - 66
      - u\_station\_n.u\_rx\_ack
      - none
-     - 72
-     - 395: M2 15%, M3 73%, M5 10%
-     - 158.4
-     - 56.8
+     - 71
+     - 388: M2 16%, M3 79%
+     - 170.1
+     - 41.7
    * - north transmit acks
      - router to the station
      - 64
      - u\_station\_n.u\_tx\_ack
      - none
      - 0
-     - 380: M3 46%, M4 5%, M5 46%
-     - 252.4
-     - 70.8
+     - 405: M3 50%, M5 43%
+     - 233.9
+     - 83.1
    * - north transmit acks
      - station to the die pins
      - 66
      - u\_station\_n.u\_tx\_ack
      - none
-     - 322
-     - 1,089: M2 15%, M3 67%, M5 16%
-     - 111.8
-     - 33.4
+     - 395
+     - 1,080: M2 20%, M3 63%, M5 15%
+     - 83.1
+     - 39.2
    * - south receive flits
      - die pins to the station
      - 512
      - u\_station\_s.u\_rx\_data
      - none
-     - 4589
-     - 10,622: M2 24%, M3 47%, M4 10%, M5 17%
-     - 31.7
-     - 42.4
+     - 2536
+     - 7,314: M2 19%, M3 57%, M4 7%, M5 17%
+     - 128.0
+     - 11.7
    * - south receive flits
      - station to the router
      - 512
      - u\_station\_s.u\_rx\_data
      - none
      - 512
-     - 5,616: M2 10%, M3 46%, M4 6%, M5 37%
-     - 244.5
-     - 73.5
+     - 5,466: M2 9%, M3 58%, M5 28%
+     - 272.3
+     - 56.3
    * - south transmit flits
      - router to the station
      - 512
      - u\_station\_s.u\_tx\_data
      - none
-     - 1
-     - 3,402: M3 50%, M5 43%
-     - 235.0
-     - 55.5
+     - 83
+     - 3,324: M3 59%, M5 36%
+     - 185.1
+     - 71.4
    * - south transmit flits
      - station to the die pins
      - 512
      - u\_station\_s.u\_tx\_data
      - none
-     - 1519
-     - 6,891: M2 13%, M3 65%, M5 19%
-     - 184.0
-     - 36.2
+     - 2614
+     - 9,056: M2 17%, M3 62%, M4 5%, M5 16%
+     - 98.8
+     - 56.6
    * - south receive acks
      - die pins to the station
      - 64
      - u\_station\_s.u\_rx\_ack
      - none
-     - 486
-     - 1,009: M2 26%, M3 62%, M4 7%
-     - 65.6
-     - 45.1
+     - 347
+     - 761: M2 24%, M3 64%, M5 8%
+     - 138.3
+     - 18.9
    * - south receive acks
      - station to the router
      - 66
      - u\_station\_s.u\_rx\_ack
      - none
-     - 77
-     - 740: M2 9%, M3 74%, M5 13%
-     - 171.6
-     - 68.2
+     - 76
+     - 773: M2 9%, M3 76%, M5 14%
+     - 210.4
+     - 55.1
    * - south transmit acks
      - router to the station
      - 64
      - u\_station\_s.u\_tx\_ack
      - none
      - 0
-     - 237: M3 70%, M4 6%, M5 24%
-     - 247.4
-     - 86.3
+     - 261: M3 68%, M4 6%, M5 26%
+     - 218.9
+     - 103.4
    * - south transmit acks
      - station to the die pins
      - 66
      - u\_station\_s.u\_tx\_ack
      - none
-     - 195
-     - 1,053: M2 11%, M3 76%, M5 12%
-     - 193.0
-     - 38.7
+     - 133
+     - 998: M2 9%, M3 82%, M5 8%
+     - 185.7
+     - 4.5
    * - cluster 0 in
      - die pins to the engine
      - 523
      - none
      - none
-     - 942
-     - 9,484: M3 73%, M5 23%
-     - -13.5
-     - -4.5
+     - 514
+     - 9,420: M3 42%, M5 49%, M7 5%
+     - 18.4
+     - 8.1
    * - cluster 0 out
      - engine to the die pins
      - 515
      - none
      - none
-     - 860
-     - 9,294: M3 64%, M5 32%
-     - 16.4
-     - 69.0
+     - 808
+     - 9,417: M3 58%, M5 37%
+     - 15.1
+     - 49.6
    * - engine 0 to router
      - flits and acks
      - 580
      - none
      - none
-     - 160
-     - 6,948: M2 17%, M4 56%, M6 26%
-     - 140.8
-     - 75.9
+     - 28
+     - 6,994: M2 12%, M4 58%, M6 30%
+     - 132.2
+     - 73.2
    * - router to engine 0
      - flits and acks
      - 578
      - none
      - none
      - 0
-     - 6,948: M4 21%, M6 79%
-     - 161.5
-     - 58.2
+     - 6,954: M4 21%, M6 78%
+     - 147.3
+     - 55.6
    * - configuration of engine 0
      - relay bank to the engine
      - 38
      - none
      - none
      - 38
-     - 168: M2 27%, M3 59%, M5 9%
-     - 111.3
-     - 51.3
+     - 183: M2 22%, M3 63%, M4 9%, M5 6%
+     - 67.3
+     - 38.4
    * - status of engine 0
      - engine to the relay bank
      - 144
      - none
      - none
-     - 186
-     - 1,798: M2 17%, M3 30%, M4 35%, M5 10%, M6 5%
-     - 81.7
-     - 83.4
+     - 229
+     - 1,918: M2 23%, M3 30%, M4 27%, M5 13%
+     - 129.9
+     - 102.0
    * - cluster 1 in
      - die pins to the engine
      - 523
      - none
      - none
-     - 1125
-     - 9,698: M3 71%, M5 24%
-     - -20.3
-     - -0.7
+     - 547
+     - 9,453: M3 51%, M5 43%
+     - 7.9
+     - 7.0
    * - cluster 1 out
      - engine to the die pins
      - 515
      - none
      - none
-     - 837
-     - 9,300: M3 67%, M5 29%
-     - 1.0
-     - 40.7
+     - 1335
+     - 10,048: M3 57%, M5 36%
+     - 32.8
+     - 81.3
    * - engine 1 to router
      - flits and acks
      - 580
      - none
      - none
-     - 200
-     - 6,996: M2 18%, M4 56%, M6 25%
-     - 93.7
-     - 66.3
+     - 43
+     - 6,937: M2 10%, M4 63%, M6 26%
+     - 91.5
+     - 70.8
    * - router to engine 1
      - flits and acks
      - 578
      - none
      - none
      - 0
-     - 6,878: M4 19%, M6 81%
-     - 131.9
-     - 51.8
+     - 6,879: M4 19%, M6 81%
+     - 131.8
+     - 44.3
    * - configuration of engine 1
      - relay bank to the engine
      - 38
      - none
      - none
-     - 39
-     - 349: M2 35%, M3 30%, M4 28%, M5 8%
-     - 118.8
-     - 35.5
+     - 56
+     - 522: M2 23%, M3 26%, M4 36%, M5 8%, M6 6%
+     - 53.4
+     - 20.3
    * - status of engine 1
      - engine to the relay bank
      - 144
      - none
      - none
-     - 11
-     - 1,779: M2 13%, M3 29%, M4 27%, M5 24%
-     - 195.5
-     - 90.5
+     - 37
+     - 2,463: M2 13%, M3 39%, M4 24%, M5 16%
+     - 185.6
+     - 112.8
    * - cluster 2 in
      - die pins to the engine
      - 523
      - none
      - none
-     - 921
-     - 9,431: M3 71%, M5 24%
-     - -13.6
-     - -4.1
+     - 514
+     - 9,367: M3 44%, M5 48%, M7 5%
+     - 8.8
+     - 11.2
    * - cluster 2 out
      - engine to the die pins
      - 515
      - none
      - none
-     - 843
-     - 9,246: M3 65%, M5 32%
-     - 16.4
-     - 68.0
+     - 809
+     - 9,373: M3 60%, M5 36%
+     - 15.6
+     - 49.8
    * - engine 2 to router
      - flits and acks
      - 580
      - none
      - none
-     - 150
-     - 6,949: M2 18%, M4 58%, M6 23%
-     - 111.0
-     - 71.6
+     - 31
+     - 6,970: M2 13%, M4 63%, M6 23%
+     - 104.3
+     - 71.5
    * - router to engine 2
      - flits and acks
      - 578
      - none
      - none
      - 0
-     - 6,945: M4 19%, M6 79%
-     - 159.6
-     - 60.8
+     - 6,943: M4 19%, M6 78%
+     - 143.1
+     - 57.6
    * - configuration of engine 2
      - relay bank to the engine
      - 38
      - none
      - none
      - 38
-     - 288: M2 17%, M3 50%, M4 18%, M5 10%
-     - 106.6
-     - 51.4
+     - 261: M2 16%, M3 58%, M4 15%, M5 11%
+     - 65.8
+     - 40.4
    * - status of engine 2
      - engine to the relay bank
      - 144
      - none
      - none
-     - 215
-     - 1,699: M2 21%, M3 32%, M4 28%, M5 10%, M6 7%
-     - 82.7
-     - 94.1
+     - 207
+     - 1,326: M2 18%, M3 36%, M4 25%, M5 15%, M6 6%
+     - 144.1
+     - 99.8
    * - cluster 3 in
      - die pins to the engine
      - 523
      - none
      - none
-     - 1131
-     - 9,711: M3 72%, M5 23%
-     - -20.7
-     - -0.4
+     - 546
+     - 9,412: M3 53%, M5 41%
+     - 8.0
+     - 7.2
    * - cluster 3 out
      - engine to the die pins
      - 515
      - none
      - none
-     - 836
-     - 9,265: M3 68%, M5 28%
-     - 2.5
-     - 40.8
+     - 1326
+     - 9,958: M3 56%, M5 36%
+     - 32.6
+     - 80.6
    * - engine 3 to router
      - flits and acks
      - 580
      - none
      - none
-     - 188
-     - 7,002: M2 16%, M4 59%, M6 24%
-     - 72.6
-     - 57.5
+     - 36
+     - 6,951: M2 10%, M4 66%, M6 23%
+     - 76.6
+     - 62.4
    * - router to engine 3
      - flits and acks
      - 578
@@ -509,23 +509,23 @@ partitions' timing views. Segments inside a partition are the partition's own.
      - none
      - 0
      - 6,885: M4 17%, M6 82%
-     - 135.7
-     - 56.1
+     - 124.3
+     - 48.3
    * - configuration of engine 3
      - relay bank to the engine
      - 38
      - none
      - none
-     - 38
-     - 381: M2 18%, M3 36%, M4 33%, M5 10%
-     - 120.0
-     - 32.9
+     - 59
+     - 508: M2 27%, M3 31%, M4 30%, M5 7%, M6 5%
+     - 60.0
+     - 20.4
    * - status of engine 3
      - engine to the relay bank
      - 144
      - none
      - none
-     - 24
-     - 2,360: M2 10%, M3 25%, M4 23%, M5 26%, M6 11%, M7 6%
-     - 202.4
-     - 86.0
+     - 20
+     - 1,605: M2 11%, M3 37%, M4 27%, M5 16%, M6 6%
+     - 186.5
+     - 110.2

@@ -219,6 +219,15 @@ Partitions have one clock port and time their configuration and status ports
 against a virtual ``clk_ctl`` whose edges fall on the phase edges. In scan mode a
 clock multiplexer feeds the control domain from ``clk``.
 
+The top's clock tree takes each clock gate on the control clock from the point up
+its branch that brings the gate's registers to the control registers' mean
+arrival, since the tree builder counts a gate as a sink due at that arrival and
+its own tree comes on top. The first phase flip-flop of each partition feed waits
+one buffer behind the tree, since the phase crosses the die from the clock root
+to it. The partitions' clock pins are held back until their registers come about
+10 ps after the top's mean: their cluster inputs have the least room of their
+ports, and their outputs and hold paths the most.
+
 Resets
 ------
 
@@ -237,7 +246,10 @@ The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop
 swapped for scan flip-flops after the floorplan, and chains are stitched by
 location after a first global placement: eight in each partition and eight
 through the top's own flip-flops, 48 in all. Clock gates are ``ICGx*`` cells behind
-the wrapper ``d2d_clock_gate``, whose test enable is ``scan_en``.
+the wrapper ``d2d_clock_gate``, whose test enable is ``scan_en``. The divider and
+its clearing flip-flops, which the trunk's root clocks ahead of the tree, stand in
+their chain behind the tree's flip-flop nearest them, so that no chain starts or
+ends on them at a scan port.
 
 Floorplan
 ---------
@@ -316,7 +328,10 @@ Power
 
 The top has an M8 and M9 mesh fed from a bump array, VDD and VSS bumps each on a
 40 um grid offset by half a pitch, with stacked vias down to the partitions' M6
-straps. Each partition has M1 rails, M2 under them, vertical M3 and M5 and
+straps. Each rail's M8 and M9 straps are 1.8 um wide on an 8 um pitch, the other
+rail's 4 um away, so that each bump stands on every fifth crossing of its rail; the
+kit allows 2 um at most on these layers. M7 straps at 10.8 um cross the
+partitions' M6 supply pins. Each partition has M1 rails, M2 under them, vertical M3 and M5 and
 horizontal M4 and M6 straps, and its supply pins on M6; SRAMs are joined by M5
 straps across their M4 supply pins. The static IR-drop limit of 3% per rail is
 shared as 0.75% inside each partition and 2.25% in the top, because the drops of

@@ -330,6 +330,28 @@ the area over capacity in global routing, or its estimate where marked.
      - 0
      - 239,803
      - Fifteenth route of the top
+   * - engine route 2
+     - 715d0f1
+     - d2d_engine
+     - routed, GDS, whole sign-off (SIGNOFF PASS)
+     - +1.0
+     - 0
+     - +8.5 (FF)
+     - 18 tracks over the adjusted capacity, none short of free tracks
+     - 0
+     - 26,741
+     - Sixteenth route of the top
+   * - route 16
+     - 715d0f1, engine route 2, router's route 5
+     - d2d_top
+     - routed, GDS, whole sign-off up to drc (killed there by the memory guard)
+     - +4.9
+     - 0
+     - +4.9
+     - 166 tracks over the adjusted capacity, none short of free tracks
+     - not finished (the whole run was killed during drc)
+     - 239,803
+     - Sixteenth route of the top
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 
