@@ -1,8 +1,8 @@
 Sixteenth route of the top
 ==========================
 
-Runs: the engine and the top laid out eleven times in a second checkout of the flow
-(commits ``1ba466e`` to ``715d0f1``), each trial of the top judged by ``signoff run
+Runs: the engine and the top laid out eleven times in a second checkout of the flow,
+whose last state is commit ``715d0f1``, each trial of the top judged by ``signoff run
 signoff/d2d_top.toml --only slack`` (about four minutes) and one by ``--only
 clocks,slack``; the engine's whole sign-off run on its layout of ``715d0f1``; the
 stopped whole run of route 15 (below). Reports: each run's ``final.log``,
