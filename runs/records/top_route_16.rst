@@ -110,7 +110,8 @@ Python process holding 42 GB (runs/excerpts/signoff_d2d_top.txt). In the run's
 ``ir/VSS.current.csv``, 0.49 A of the router's 0.56 A enter it through the M6 to M7
 vias of the 20 um column at its middle: the analysis draws a partition's current
 at the middle of each of its supply pins (pending row ``d2d_top:ir``). Drc and lvs
-were started again alone at 07:13 UTC.
+were started again alone at 07:13 UTC (``-j 10``) and stopped unfinished at 07:50
+UTC after 43 of the deck's 486 windows, about five a minute.
 
 Other runs on route 16: flat timing (setup -5.5 ps at SS on the cluster 1 and 3
 buses, hold +3.4 ps at FF), the clock levels (``make check-clock-levels``), the scan
