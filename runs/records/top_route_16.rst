@@ -106,7 +106,8 @@ Sign-off: ``signoff run --only slack`` at 05:37 UTC passes (setup +4.938 ps, hol
 +4.878 ps). The whole run from 05:40 UTC passed every item it reached but ir
 (4.97% on VDD and 5.10% on VSS at the router, with each partition at its own run's
 power) and was killed by the out-of-memory guard at 07:10 UTC during drc, its
-Python process holding 42 GB (runs/excerpts/signoff_d2d_top.txt). In the run's
+Python process holding 42 GB, with a run of drc and lvs alone started beside it
+at 07:06 UTC (runs/excerpts/signoff_d2d_top.txt). In the run's
 ``ir/VSS.current.csv``, 0.49 A of the router's 0.56 A enter it through the M6 to M7
 vias of the 20 um column at its middle: the analysis draws a partition's current
 at the middle of each of its supply pins (pending row ``d2d_top:ir``). Drc and lvs
