@@ -15,13 +15,15 @@ foreach macro $macros {
     read_liberty $kit/lib/NLDM/$macro.lib
 }
 
-# the partitions are hardened blocks at the top: their own views once the layout has
-# written them, black boxes before that
-set boxes {}
+# the partitions are hardened blocks at the top, timed by the slow views that their
+# routed layouts give (make builds those first)
 if {$level eq "d2d_top"} {
     foreach block {d2d_engine d2d_router} {
         set view build/$block/layout/abstract/${block}_slow.lib
-        if {[file exists $view]} { read_liberty $view } else { lappend boxes -blackbox $block }
+        if {![file exists $view]} {
+            error "no $view: the top is synthesized against the routed partitions' views"
+        }
+        read_liberty $view
     }
 }
 
@@ -55,7 +57,7 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # design
-read_rtl -top $level {*}$boxes {*}$sources
+read_rtl -top $level {*}$sources
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 synthesize -stages $out/hints
 write_hints $out/hints

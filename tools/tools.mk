@@ -15,7 +15,8 @@ endef
 
 $(eval $(call synth_rule,d2d_engine))
 $(eval $(call synth_rule,d2d_router))
-$(eval $(call synth_rule,d2d_top,$(wildcard build/d2d_engine/layout/abstract/d2d_engine_slow.lib build/d2d_router/layout/abstract/d2d_router_slow.lib)))
+# the top is synthesized against the partitions' slow views, which their routed layouts give
+$(eval $(call synth_rule,d2d_top,build/d2d_engine/layout/abstract/d2d_engine_slow.lib build/d2d_router/layout/abstract/d2d_router_slow.lib))
 
 .PHONY: synth synth-engine synth-router synth-top
 synth: synth-engine synth-router synth-top
