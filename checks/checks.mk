@@ -367,10 +367,36 @@ check-route-$(1): build/$(1)/layout/final.odb
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call route_check,$(level))))
 
+# static IR drop of the top's grid, each partition's current spread evenly along its
+# supply pins (sign-off draws it at each pin's middle; see the pending list). Each
+# partition copy counts with the power of its own sign-off run, which must be of its
+# current GDS; the top's own cells with the full-load window's activity that
+# check-idle-power writes, at the typical corner; the feed points are those of the
+# top's sign-off configuration: configuration, work folder, result
+IR := $(CHECKS)/ir
+top_ir = $(call layout_env,d2d_top) python3 -B checks/ir/top_ir.py --config $(1) \
+  --limits signoff/d2d_top.limits.toml \
+  --partition d2d_engine=build/signoff/d2d_engine/report.json,build/d2d_engine/layout/final.gds \
+  --partition d2d_router=build/signoff/d2d_router/report.json,build/d2d_router/layout/final.gds \
+  --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
+  --saif $(POWER)/load_timer.saif --scope d2d_tb/dut --tool $(PNR_EXE) --work $(2) --result $(3)
+
+.PHONY: check-top-ir checks-fail-demo-ir
+check-top-ir:
+	mkdir -p $(IR)
+	$(call top_ir,signoff/d2d_top.toml,$(IR)/top,$(CHECKS)/top_ir.txt)
+
+# the same analysis fed by the bumps of one corner of the die alone must fail
+checks-fail-demo-ir:
+	mkdir -p $(IR)/cases
+	@$(call expect_failure,$(call top_ir,$(CHECK_CASES)/ir_corner_bumps.toml,$(IR)/cases/corner_bumps,\
+	  $(IR)/cases/corner_bumps.txt) > /dev/null,top grid fed by the bumps of one corner alone)
+	grep -q "^FAIL drop/VDD" $(IR)/cases/corner_bumps.txt
+
 # the project's own checks
 checks: check-fourstate-rtl check-fourstate-netlist $(addprefix check-scan-,$(CHECK_LEVELS)) \
   $(addprefix check-floorplan-,$(CHECK_LEVELS)) check-slvt-share check-flat-timing check-clock-levels \
-  check-idle-power check-bump-sources check-route
+  check-idle-power check-top-ir check-bump-sources check-route
 
 # each check on a bad input must fail
 # The timing and power cases run on the synthesized netlists of every level.
