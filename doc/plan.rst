@@ -337,6 +337,18 @@ straps across their M4 supply pins. The static IR-drop limit of 3% per rail is
 shared as 0.75% inside each partition and 2.25% in the top, because the drops of
 the levels add.
 
+The top's share is the drop from the bumps to the partitions' M6 supply pins and
+to the top's own cells. A partition's cells draw their current over its whole
+area, so at the top that current leaves the grid evenly along the partition's
+supply pins, which run across the partition every 5.4 um. The sign-off command's
+analysis draws it at the middle of each pin instead, which puts nearly all of a
+partition's current through the vias of one column; the project's own check
+(``make check-top-ir``) solves the top's grid with the place-and-route tool's
+static analysis, which spreads each copy's current evenly along its pins, with
+each copy at the power of its own sign-off run, the top's own cells priced with
+the full-load window's activity at the typical corner, and the same bump feed
+points as sign-off.
+
 Every register bank of the datapath has an enable and a clock gate, so that with
 links up and no flits only the timers, the control port and the clock tree's root
 toggle. Idle power is measured against full load from two windows of the bench's

@@ -344,12 +344,13 @@ the area over capacity in global routing, or its estimate where marked.
    * - route 16
      - 715d0f1, engine route 2, router's route 5
      - d2d_top
-     - routed, GDS, whole sign-off up to drc (killed there by the memory guard)
+     - routed, GDS, whole sign-off (SIGNOFF OPEN: ir, levels), 23 December 09:29 to
+       11:28 UTC
      - +4.9
      - 0
      - +4.9
      - 166 tracks over the adjusted capacity, none short of free tracks
-     - not finished (the whole run was killed during drc)
+     - 0 (drc passes)
      - 239,803
      - Sixteenth route of the top
 

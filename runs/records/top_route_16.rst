@@ -118,3 +118,18 @@ Other runs on route 16: flat timing (setup -5.5 ps at SS on the cluster 1 and 3
 buses, hold +3.4 ps at FF), the clock levels (``make check-clock-levels``), the scan
 flush of every chain (48 at the top, 8 in the engine), equivalence of the engine
 and the top with the RTL.
+
+Whole run of 23 December
+------------------------
+
+``signoff run signoff/d2d_top.toml -j 6 --record`` from 09:29 to 11:28 UTC, alone on
+the machine, on the same layout (runs/excerpts/signoff_d2d_top.txt): SIGNOFF OPEN,
+27 items passed, ir and levels open on their pending rows. Slack passes (setup
++4.938 ps, hold +4.878 ps), and so do electrical, clocks, the constraint items,
+equiv, rtl, crossings, bench, coverage, gatesim, power (634.9 mW with each partition
+copy at its own run's power), routing, the mutants (survivors 27, 97, 101, 103), lvs
+and drc (486 windows, about nine a minute at ``-j 6``; the Python process held at
+most 28 GB). ir reads 4.97% on VDD and 5.10% on VSS at the router, as before; levels
+fails on the router's run, which fails on its own drop. The figures went to
+runs/signoff.csv.
+
