@@ -129,7 +129,7 @@ the machine, on the same layout (runs/excerpts/signoff_d2d_top.txt): SIGNOFF OPE
 equiv, rtl, crossings, bench, coverage, gatesim, power (634.9 mW with each partition
 copy at its own run's power), routing, the mutants (survivors 27, 97, 101, 103), lvs
 and drc (486 windows, about nine a minute at ``-j 6``; the Python process held at
-most 28 GB). ir reads 4.97% on VDD and 5.10% on VSS at the router, as before; levels
+most 34 GB). ir reads 4.97% on VDD and 5.10% on VSS at the router, as before; levels
 fails on the router's run, which fails on its own drop. The figures went to
 runs/signoff.csv.
 
