@@ -643,6 +643,9 @@ module d2d_sequencer (
         inject_data[entry].push_back(transit_flit(source_behind(entry),
                                                   destination_id(own_id, dest_behind((entry + 2) % 4))));
     wait_quiet(3000);
+    // the later parts of this run reset the core, which clears the drop counters, so they
+    // are read here, each port's data and ack drops together
+    check_counters();
   endtask
 
   // a new link session at the north port: its buffer fills behind a stopped south egress while
@@ -673,6 +676,33 @@ module d2d_sequencer (
     if (adapter_data_credits[PORT_N] != BLOCK_DATA_CREDITS)
       fail($sformatf("port n holds %0d data credits after a session that began with traffic, not %0d",
                      adapter_data_credits[PORT_N], BLOCK_DATA_CREDITS));
+  endtask
+
+  // transit acks from the east and the south port at once, all towards the north port: the
+  // north ack output serves both inputs in turn, so neither waits for the other to empty
+  task automatic test_ack_fairness();
+    bit [3:0] north_target = destination_id(own_id, dest_behind(PORT_N));
+    int queued = 200;
+    int sent_east, sent_south, bound;
+    if (ingress_route(own_id, PORT_E, north_target) != PORT_N
+        || ingress_route(own_id, PORT_S, north_target) != PORT_N)
+      fail("bench error: the model routes the east and south acks elsewhere than north");
+    for (int i = 0; i < queued; i++) begin
+      inject_ack[PORT_E].push_back(transit_ack_flit(source_behind(PORT_E), north_target));
+      inject_ack[PORT_S].push_back(transit_ack_flit(source_behind(PORT_S), north_target));
+    end
+    repeat (120) @(posedge clk);
+    sent_east = queued - inject_ack[PORT_E].size();
+    sent_south = queued - inject_ack[PORT_S].size();
+    bound = (sent_east + sent_south) / 4;
+    $display("north ack output shared by ports e and s: %0d and %0d acks in 120 cycles", sent_east,
+             sent_south);
+    if (sent_east + sent_south < 40)
+      fail($sformatf("ports e and s sent %0d acks towards north in 120 cycles", sent_east + sent_south));
+    if (sent_east < bound || sent_south < bound)
+      fail($sformatf("the north ack output took %0d acks from port e and %0d from port s, each should have at least %0d",
+                     sent_east, sent_south, bound));
+    wait_quiet(3000);
   endtask
 
   // acks of each engine in turn towards the north port, held in rounds behind a stopped egress
@@ -2069,6 +2099,7 @@ module d2d_sequencer (
       "route_drop": begin
         test_route_drop();
         test_output_fairness();
+        test_ack_fairness();
         test_ack_backlog();
         test_session_start();
       end
