@@ -432,7 +432,12 @@ checks-fail-demo: $(CHECK_CELLS) checks-fail-demo-timing checks-fail-demo-scan
 	  --pending $(CHECK_CASES)/route_bad/pending --result $(CASES)/route_bad.txt >/dev/null,\
 	  routed layout with markers left and an unlisted setup miss)
 	grep -q "3 routing markers on the routed layout" $(CASES)/route_bad.txt
-	grep -q "setup slack -12.5 ps, and the pending list names neither" $(CASES)/route_bad.txt
+	grep -q "setup slack -12.5 ps, and the pending list gives no figure under route_setup_slack_d2d_case" $(CASES)/route_bad.txt
+	@$(call expect_failure,python3 -B checks/route_results.py --level d2d_case --layout $(CHECK_CASES)/route_listed \
+	  --pending $(CHECK_CASES)/route_listed/pending --result $(CASES)/route_listed.txt >/dev/null,\
+	  routed layout whose setup miss is worse than its pending row lists)
+	grep -q "setup slack -12.5 ps is worse than the -10.0 ps that the pending row route_setup_slack_d2d_case lists" $(CASES)/route_listed.txt
+	grep -q "hold slack -2.0 ps is within the -3.0 ps" $(CASES)/route_listed.txt
 	printf '%s\n' $(fourstate_netlist_files) > $(CASES)/fourstate_netlist.f
 	$(call fourstate_run,$(CASES)/fourstate_netlist.f,$(CASES)/fourstate_activity.log,\
 	  --activity $(CASES)/fourstate.saif --activity-scope fourstate_tb.dut --activity-from 0)

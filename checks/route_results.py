@@ -63,24 +63,39 @@ for path_type, name in (("max", "setup"), ("min", "hold")):
     if path_type not in worst:
         faults.append(f"no {name} path in {report}")
 
-# negative slack passes only where the pending list names it: the level's sign-off slack
-# item, or this check's own key for the flow's figure
-listed = set()
+# negative slack passes only up to the figure that a pending row of this check gives:
+# route_setup_slack_LEVEL and route_hold_slack_LEVEL, whose reasons begin with the listed
+# figure in ps; the flow fails when it reads worse than that figure
+listed = {}
 try:
     for line in Path(options.pending).read_text().splitlines():
         if line.strip() and not line.startswith("#"):
-            listed.add(line.split()[0])
+            key, _, reason = line.partition(" ")
+            listed[key] = reason.strip()
 except OSError as error:
     faults.append(f"no pending list: {error}")
-keys = {f"{options.level}:slack", f"route_slack_{options.level}"}
 for path_type, name in (("max", "setup"), ("min", "hold")):
-    if path_type in worst:
-        lines.append(f"FIGURE {name}_slack_ps {worst[path_type]:.1f}")
-        if worst[path_type] < 0:
-            if keys & listed:
-                lines.append(f"NOTE {name} slack {worst[path_type]:.1f} ps is listed as pending ({', '.join(sorted(keys & listed))})")
-            else:
-                faults.append(f"{name} slack {worst[path_type]:.1f} ps, and the pending list names neither {' nor '.join(sorted(keys))}")
+    if path_type not in worst:
+        continue
+    value = worst[path_type]
+    lines.append(f"FIGURE {name}_slack_ps {value:.1f}")
+    key = f"route_{name}_slack_{options.level}"
+    figure = None
+    if key in listed:
+        given = re.match(r"^(-[0-9]+(?:\.[0-9]+)?) ps\b", listed[key])
+        if given:
+            figure = float(given.group(1))
+        else:
+            faults.append(f"the pending row {key} does not begin with its negative figure in ps")
+    if value >= 0:
+        if key in listed:
+            faults.append(f"{name} slack {value:.1f} ps is met, and the pending row {key} must go")
+    elif figure is None:
+        faults.append(f"{name} slack {value:.1f} ps, and the pending list gives no figure under {key}")
+    elif round(value, 1) < figure:
+        faults.append(f"{name} slack {value:.1f} ps is worse than the {figure:.1f} ps that the pending row {key} lists")
+    else:
+        lines.append(f"NOTE {name} slack {value:.1f} ps is within the {figure:.1f} ps that the pending row {key} lists")
 
 lines += [f"FAULT {fault}" for fault in faults]
 lines.append("FAIL" if faults else "PASS")
