@@ -215,6 +215,25 @@ package d2d_ref_mirror_pkg;
       return expected_ack == ack;
     endfunction
 
+    // a NAK carries expected as it is when sent: it answers an owed NAK of its kind whose
+    // number lies between the owed one and `upto`, the receiver's expected number by then
+    function bit answers(ack_t owed_ack, ack_t ack, bit [9:0] upto);
+      ack_fields_t o = ack_fields(owed_ack);
+      ack_fields_t f = ack_fields(ack);
+      if (o.ack_type != TYPE_NAK && o.ack_type != TYPE_NAK_NOT_READY)
+        return same_ack(owed_ack, ack);
+      return same_ack(make_ack(o.destination, o.source, o.engine, o.ack_type, f.seq), ack) &&
+             seq_between(f.seq, o.seq, upto);
+    endfunction
+
+    // a NAK sent once for several owed ones (the engine keeps one pending NAK per source)
+    // answers every owed NAK of its kind up to its number
+    function void answer_naks(ack_t ack, ref ack_t list[$], input bit [9:0] upto);
+      for (int i = list.size() - 1; i >= 0; i--)
+        if (answers(list[i], ack, upto))
+          list.delete(i);
+    endfunction
+
     // an ack-class flit of this pair at the block's egress pins
     function string egress_ack(ack_t ack, int cycle);
       ack_fields_t f = ack_fields(ack);
@@ -224,8 +243,11 @@ package d2d_ref_mirror_pkg;
         return $sformatf("%s: malformed ack-class flit %h", label(), ack);
       // ack-class flits that a new SYNC cleared while the engine may already have sent them
       foreach (may_send[i]) begin
-        if (same_ack(may_send[i], ack) && cycle <= sync_taken_cycle + 16) begin
-          may_send.delete(i);
+        if (answers(may_send[i], ack, old_expected) && cycle <= sync_taken_cycle + 16) begin
+          if (f.ack_type == TYPE_NAK || f.ack_type == TYPE_NAK_NOT_READY)
+            answer_naks(ack, may_send, old_expected);
+          else
+            may_send.delete(i);
           return "";
         end
       end
@@ -233,8 +255,11 @@ package d2d_ref_mirror_pkg;
           seq_between(f.seq, old_last_ack, seq_add(old_expected, -1)))
         return "";
       foreach (owed[i]) begin
-        if (same_ack(owed[i], ack)) begin
-          owed.delete(i);
+        if (answers(owed[i], ack, expected)) begin
+          if (f.ack_type == TYPE_NAK || f.ack_type == TYPE_NAK_NOT_READY)
+            answer_naks(ack, owed, expected);
+          else
+            owed.delete(i);
           if (f.ack_type == TYPE_SYNC)
             last_sync_cycle = cycle;
           if (f.ack_type == TYPE_ACK) begin

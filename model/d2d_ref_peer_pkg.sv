@@ -54,6 +54,8 @@ package d2d_ref_peer_pkg;
 
     ack_t acks[$];
     int ack_due[$];
+    // set for a NAK of this peer's receiver, which carries expected as it is when it leaves
+    bit ack_number_at_leave[$];
     int response_delay = 0;
     int now = 0;
 
@@ -86,13 +88,19 @@ package d2d_ref_peer_pkg;
         replays++;
     endfunction
 
-    function void queue_ack(ack_t ack);
+    function void queue_ack(ack_t ack, bit number_at_leave = 0);
       acks.push_back(ack);
       ack_due.push_back(now + response_delay);
+      ack_number_at_leave.push_back(number_at_leave);
     endfunction
 
     function void send_ack_now(bit [2:0] ack_type, bit [9:0] seq);
       queue_ack(make_ack(block_id, chip, engine, ack_type, seq));
+    endfunction
+
+    // a NAK or NAK not-ready owed by the receiver
+    function void owe_nak(bit [2:0] ack_type);
+      queue_ack(make_ack(block_id, chip, engine, ack_type, expected), 1);
     endfunction
 
     function void send_cumulative_ack();
@@ -165,6 +173,8 @@ package d2d_ref_peer_pkg;
         return 0;
       ack = acks.pop_front();
       void'(ack_due.pop_front());
+      if (ack_number_at_leave.pop_front())
+        ack = make_ack(block_id, chip, engine, ack_fields(ack).ack_type, expected);
       return 1;
     endfunction
 
@@ -185,7 +195,7 @@ package d2d_ref_peer_pkg;
         if (not_ready_count > 0) begin
           not_ready_count--;
           if (!not_ready_sent)
-            send_ack_now(TYPE_NAK_NOT_READY, expected);
+            owe_nak(TYPE_NAK_NOT_READY);
           not_ready_sent = 1;
           nak_sent = 1;
           return "";
@@ -205,7 +215,7 @@ package d2d_ref_peer_pkg;
       end
       if (delta < WINDOW) begin
         if (!nak_sent)
-          send_ack_now(TYPE_NAK, expected);
+          owe_nak(TYPE_NAK);
         nak_sent = 1;
       end else if (delta >= SEQ_MODULO - WINDOW) begin
         if (!(copy_run && header.seq == seq_add(last_copy, 1)) && !hold_acks)
@@ -307,6 +317,7 @@ package d2d_ref_peer_pkg;
       copy_run = 0;
       acks.delete();
       ack_due.delete();
+      ack_number_at_leave.delete();
       to_block.new_session();
       restart_numbering(1);
     endfunction

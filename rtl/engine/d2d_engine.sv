@@ -128,7 +128,6 @@ module d2d_engine #(
   logic            nak_valid;
   logic            nak_not_ready;
   logic [2:0]      nak_peer;
-  logic [9:0]      nak_number;
   logic            copy_ack_valid;
   logic [2:0]      copy_ack_peer;
   logic            sync_ack_valid;
@@ -395,7 +394,6 @@ module d2d_engine #(
     .nak_valid                 (nak_valid),
     .nak_not_ready             (nak_not_ready),
     .nak_peer                  (nak_peer),
-    .nak_number                (nak_number),
     .copy_ack_valid            (copy_ack_valid),
     .copy_ack_peer             (copy_ack_peer),
     .sync_ack_valid            (sync_ack_valid),
@@ -471,7 +469,6 @@ module d2d_engine #(
     .nak_valid             (nak_valid),
     .nak_not_ready         (nak_not_ready),
     .nak_peer              (nak_peer),
-    .nak_number            (nak_number),
     .copy_ack_valid        (copy_ack_valid),
     .copy_ack_peer         (copy_ack_peer),
     .sync_ack_valid        (sync_ack_valid),

@@ -16,7 +16,6 @@ module d2d_engine_ack_gen (
   input  logic            nak_valid,
   input  logic            nak_not_ready,
   input  logic [2:0]      nak_peer,
-  input  logic [9:0]      nak_number,
   input  logic            copy_ack_valid,
   input  logic [2:0]      copy_ack_peer,
   input  logic            sync_ack_valid,
@@ -38,7 +37,6 @@ module d2d_engine_ack_gen (
   logic [7:0][7:0]  delay_timer;
   logic [7:0]       nak_pending;
   logic [7:0]       nak_pending_not_ready;
-  logic [7:0][9:0]  nak_pending_number;
   logic [7:0]       sync_ack_pending;
   logic [7:0][9:0]  sync_ack_pending_tag;
   logic [7:0]       sync_pending;
@@ -85,6 +83,7 @@ module d2d_engine_ack_gen (
     assign kind_nak[p] = !sync_ack_pending[p] && !(sync_pending[p] && wait_sync[p]) && nak_pending[p];
     assign kind_ack[p] = !sync_ack_pending[p] && !(sync_pending[p] && wait_sync[p]) && !nak_pending[p];
 
+    // a nak and a sync-ack carry expected[p] and an ack expected[p] - 1, as they are when sent
     always_comb begin
       flit_reset_flag = 1'b0;
       flit_tag = '0;
@@ -99,7 +98,7 @@ module d2d_engine_ack_gen (
         flit_reset_flag = sync_reset_flag[p];
       end else if (kind_nak[p]) begin
         flit_type = nak_pending_not_ready[p] ? ACK_TYPE_NOT_READY : ACK_TYPE_NAK;
-        flit_seq = nak_pending_number[p];
+        flit_seq = expected[p];
       end else begin
         flit_type = ACK_TYPE_ACK;
         flit_seq = expected[p] - 10'd1;
@@ -169,7 +168,6 @@ module d2d_engine_ack_gen (
         delay_timer[p] <= '0;
         nak_pending[p] <= 1'b0;
         nak_pending_not_ready[p] <= 1'b0;
-        nak_pending_number[p] <= '0;
         sync_ack_pending[p] <= 1'b0;
         sync_ack_pending_tag[p] <= '0;
         sync_pending[p] <= 1'b1;
@@ -195,7 +193,6 @@ module d2d_engine_ack_gen (
         end else if (nak_valid && (nak_peer == 3'(p))) begin
           nak_pending[p] <= 1'b1;
           nak_pending_not_ready[p] <= nak_not_ready;
-          nak_pending_number[p] <= nak_number;
         end else if (chosen && send && kind_nak[p]) begin
           nak_pending[p] <= 1'b0;
         end

@@ -22,7 +22,6 @@ module d2d_engine_rx_check (
   output logic         nak_valid,
   output logic         nak_not_ready,
   output logic [2:0]   nak_peer,
-  output logic [9:0]   nak_number,
   output logic         copy_ack_valid,
   output logic [2:0]   copy_ack_peer,
   output logic         sync_ack_valid,
@@ -48,7 +47,6 @@ module d2d_engine_rx_check (
 
   logic [2:0]      peer;
   logic [9:0]      seq;
-  logic [9:0]      peer_expected;
   logic [7:0][9:0] source_delta;
   logic [7:0]      source_in_order;
   logic [7:0]      source_gap;
@@ -65,7 +63,6 @@ module d2d_engine_rx_check (
   // every source's class is formed before the peer selects one
   assign peer = checked_source[2:0];
   assign seq = checked_flit[21:12];
-  assign peer_expected = expected[peer];
 
   for (genvar s = 0; s < 8; s++) begin : g_delta
     assign source_delta[s] = seq - expected[s];
@@ -92,7 +89,6 @@ module d2d_engine_rx_check (
   assign nak_valid = (gap && !gap_nak_sent[peer]) || (fifo_drop && !not_ready_sent[peer]);
   assign nak_not_ready = fifo_drop;
   assign nak_peer = peer;
-  assign nak_number = peer_expected;
   assign copy_ack_valid = copy && !copy_continues;
   assign copy_ack_peer = peer;
 

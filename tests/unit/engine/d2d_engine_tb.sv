@@ -264,6 +264,7 @@ module d2d_engine_tb #(
         void'(sent[source][dest].pop_front());
       end
       delivered[source]++;
+      delivered_serials[source].push_back(flit[511:480]);
     end
   endtask
 
@@ -309,6 +310,16 @@ module d2d_engine_tb #(
   logic [9:0] responder_next [2][16];
   int         responder_sync_ack_errors;
   longint     responder_sync_acks [2];
+  // a responder that answers nothing, as a peer in a long core reset
+  bit         responder_silent [2][16];
+  // extra cycles on the data lane from an engine to its partner; the lane keeps its order
+  int         data_extra_delay [2];
+  // the router grants the engine no ack credit while this is set
+  bit         ack_credit_hold [2];
+  // every ack-class flit that an engine sent, with its cycle
+  ack_item_t  ack_record [2][$];
+  longint     replayed_flits [2][16];
+  logic [31:0] delivered_serials [2][$];
 
   typedef struct {
     int         e;
@@ -371,6 +382,7 @@ module d2d_engine_tb #(
       last_replay_seq[e][dest] = seq;
       last_replay_cycle[e][dest] = cycle;
       replays_compared++;
+      replayed_flits[e][dest]++;
       if (first_image[e][dest][seq] != flit) begin
         replay_mismatches++;
         $display("replay error: flit %0d to %0d differs from its first send", seq, dest);
@@ -391,7 +403,7 @@ module d2d_engine_tb #(
     end
     if (partner(e, dest)) begin
       if (rst_n[1-e]) begin
-        data_line[1-e].push_back('{cycle + DELAY, flit});
+        data_line[1-e].push_back('{cycle + DELAY + data_extra_delay[e], flit});
         passed_to[1-e]++;
       end
     end else if (reference_crc32(flit) == flit[63:32] && responder_valid[e][dest] && seq == responder_expected[e][dest]) begin
@@ -412,6 +424,7 @@ module d2d_engine_tb #(
       stamp_errors++;
     end
     acks_of_type[e][ack[14:12]]++;
+    ack_record[e].push_back('{cycle, ack});
     if (ack_fault_active && ack_fault_source == e && ack_fault_type == ack[14:12]
         && (ack_fault_any ? partner(e, dest) : (ack_fault_seq == 10'(ack[25:16] - first_seq[1-e][ENGINE_ID[e]])))) begin
       ack_fault_left--;
@@ -434,6 +447,8 @@ module d2d_engine_tb #(
       if (rst_n[1-e]) begin
         ack_line[1-e].push_back('{cycle + DELAY, ack});
       end
+    end else if (responder_silent[e][dest]) begin
+      // a silent responder takes nothing and answers nothing
     end else if (ack[14:12] == 3'd3) begin
       // the peer model takes a sync by the rules of the interface manual
       if (!responder_tag_valid[e][dest] || responder_tag[e][dest] != ack[35:26]) begin
@@ -563,7 +578,7 @@ module d2d_engine_tb #(
           e2r_credit[e] <= 1'b1;
           credit_pending[e]--;
         end
-        if (ack_credit_pending[e] > 0) begin
+        if (ack_credit_pending[e] > 0 && !ack_credit_hold[e]) begin
           e2r_ack_credit[e] <= 1'b1;
           ack_credit_pending[e]--;
         end
@@ -619,6 +634,14 @@ module d2d_engine_tb #(
       hold_ack_armed[e] = 1'b0;
       held_ack[e].delete();
       responder_sync_acks[e] = 0;
+      for (int d = 0; d < 16; d++) begin
+        responder_silent[e][d] = 1'b0;
+        replayed_flits[e][d] = 0;
+      end
+      data_extra_delay[e] = 0;
+      ack_credit_hold[e] = 1'b0;
+      ack_record[e].delete();
+      delivered_serials[e].delete();
     end
     hold_data_armed = 1'b0;
     hold_data_taken = 1'b0;
@@ -1382,6 +1405,68 @@ module d2d_engine_tb #(
     check($sformatf("not-ready replay: %0d fifo drops", stat[1][STAT_FIFO_DROPS]), stat[1][STAT_FIFO_DROPS] >= 1);
   endtask
 
+  // a NAK owed while the router grants no ack credit: flit x is lost, x + 1 opens a gap, the
+  // timer's replay delivers x and x + 1, and only then do ack credits return; the NAK carries
+  // expected[s] as it is when sent (x + 2), so the sender replays nothing
+  task automatic phase_nak_after_ack_stall();
+    logic [9:0] first;
+    logic [9:0] nak_seq;
+    bit         nak_seen;
+    int         record_start;
+    longint     replays_at_release;
+    longint     drops_at_release;
+    start_phase("nak held back by an ack lane without credit");
+    retx_time = 12'd4095;
+    ack_credit_hold[1] = 1'b1;
+    // 32 flits at full rate take the eight ack credits of engine 1
+    send(0, ENGINE_ID[1], 32);
+    while (delivered[0] < 32) begin
+      @(posedge clk);
+    end
+    repeat (40) @(posedge clk);
+    check("stale nak: engine 1 holds no ack credit after 32 flits", g_engine[1].u_dut.u_ack_gen.credits == 4'd0);
+    first = first_seq[0][ENGINE_ID[1]];
+    data_fault_active = 1'b1;
+    data_fault_drop = 1'b1;
+    data_fault_source = 0;
+    data_fault_seq = 10'd32;
+    send(0, ENGINE_ID[1], 2);
+    while (stat[1][STAT_SEQ_DROPS] == 0) begin
+      @(posedge clk);
+    end
+    check("stale nak: flit x was lost and x + 1 dropped as a gap", !data_fault_active && stat[1][STAT_SEQ_DROPS] == 1);
+    // the timer replays x and x + 1, which are delivered while the nak still waits
+    retx_time = 12'd40;
+    while (delivered[0] < 34) begin
+      @(posedge clk);
+    end
+    retx_time = 12'd4095;
+    repeat (20) @(posedge clk);
+    replays_at_release = stat[0][STAT_REPLAYS];
+    drops_at_release = stat[1][STAT_SEQ_DROPS];
+    record_start = ack_record[1].size();
+    ack_credit_hold[1] = 1'b0;
+    repeat (200) @(posedge clk);
+    nak_seen = 1'b0;
+    nak_seq = '0;
+    for (int i = record_start; i < ack_record[1].size(); i++) begin
+      if (!nak_seen && ack_record[1][i].ack[14:12] == 3'd1 && ack_record[1][i].ack[3:0] == ENGINE_ID[0]) begin
+        nak_seen = 1'b1;
+        nak_seq = ack_record[1][i].ack[25:16];
+      end
+    end
+    check($sformatf("stale nak: the nak sent when credits return carries %0d, expected[s] then is %0d",
+                    nak_seq, first + 10'd34),
+          nak_seen && nak_seq == first + 10'd34);
+    check($sformatf("stale nak: no replay after the nak (%0d replays, %0d drops at the receiver)",
+                    stat[0][STAT_REPLAYS] - replays_at_release, stat[1][STAT_SEQ_DROPS] - drops_at_release),
+          stat[0][STAT_REPLAYS] == replays_at_release && stat[1][STAT_SEQ_DROPS] == drops_at_release);
+    drain(3000);
+    retx_time = 12'd128;
+    check_clean("stale nak");
+    check_counter("stale nak", 0, STAT_BAD_ACKS, 0);
+  endtask
+
   initial begin
     rst_n[0] = 1'b0;
     rst_n[1] = 1'b0;
@@ -1427,6 +1512,7 @@ module d2d_engine_tb #(
     phase_nak_while_stamping();
     phase_ack_near_timeout();
     phase_not_ready_replay();
+    phase_nak_after_ack_stall();
     check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
