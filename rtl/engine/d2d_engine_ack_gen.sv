@@ -147,7 +147,8 @@ module d2d_engine_ack_gen (
     logic       chosen;
     logic       sync_clear;
     logic       deliver_here;
-    logic [4:0] unacked_kept;
+    logic       ack_sent;
+    logic [4:0] unacked_step;
     logic [4:0] unacked_next;
     logic       count_reached;
     logic       delay_reached;
@@ -155,11 +156,14 @@ module d2d_engine_ack_gen (
     assign chosen = grant[p];
     assign sync_clear = sync_new_valid && sync_ack_peer_decoded[p];
     assign deliver_here = deliver_valid && (deliver_peer == 3'(p));
-    // the delivery comes late, so the count that it would reach is compared first
-    assign unacked_kept = (chosen && send && kind_ack[p]) ? 5'd0 : unacked[p];
-    assign unacked_next = unacked_kept + 5'(deliver_here && (unacked[p] != 5'h1F));
-    assign count_reached = deliver_here && ((unacked_kept + 5'(unacked[p] != 5'h1F)) >= count_limit);
-    assign delay_reached = (unacked[p] != 5'd0) && (delay_timer[p] >= delay_limit) && !(chosen && send && kind_ack[p]);
+    assign ack_sent = chosen && send && kind_ack[p];
+    // the count after one more delivery, which stops at 31
+    assign unacked_step = unacked[p] + 5'(unacked[p] != 5'h1F);
+    // a delivery in the cycle that sends an ack counts from the count after that ack, which is zero
+    // the delivery and the send come late, so both counts are formed and compared first and they only select
+    assign unacked_next = deliver_here ? (ack_sent ? 5'd1 : unacked_step) : (ack_sent ? 5'd0 : unacked[p]);
+    assign count_reached = deliver_here && (ack_sent ? (count_limit == 5'd1) : (unacked_step >= count_limit));
+    assign delay_reached = (unacked[p] != 5'd0) && (delay_timer[p] >= delay_limit) && !ack_sent;
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
@@ -178,11 +182,11 @@ module d2d_engine_ack_gen (
           ack_pending[p] <= 1'b0;
         end else if (count_reached || delay_reached || (copy_ack_valid && (copy_ack_peer == 3'(p)))) begin
           ack_pending[p] <= 1'b1;
-        end else if (chosen && send && kind_ack[p]) begin
+        end else if (ack_sent) begin
           ack_pending[p] <= 1'b0;
         end
 
-        if ((chosen && send && kind_ack[p]) || (unacked[p] == 5'd0)) begin
+        if (ack_sent || (unacked[p] == 5'd0)) begin
           delay_timer[p] <= '0;
         end else if (tick_now && (delay_timer[p] != 8'hFF)) begin
           delay_timer[p] <= delay_timer[p] + 8'd1;

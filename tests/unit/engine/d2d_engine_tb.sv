@@ -1467,6 +1467,59 @@ module d2d_engine_tb #(
     check_counter("stale nak", 0, STAT_BAD_ACKS, 0);
   endtask
 
+  // ACK_COUNT 31 and ACK_DELAY 29 ticks, 32 in-order flits on consecutive cycles: the ACK of
+  // the 31st leaves in the cycle of the 32nd delivery, and the 32nd is acknowledged ACK_DELAY
+  // ticks (58 cycles) after its delivery
+  task automatic phase_ack_count_31();
+    logic [9:0] first;
+    longint     arrival_first;
+    longint     delivery_last;
+    longint     ack_31_cycle;
+    longint     ack_32_cycle;
+    int         acks;
+    start_phase("ACK_COUNT 31, the flit after the counted one");
+    ack_count = 5'd31;
+    ack_delay = 8'd29;
+    retx_time = 12'd4095;
+    repeat (4) @(posedge clk);
+    send(0, ENGINE_ID[1], 32);
+    while (delivered[0] < 32) begin
+      @(posedge clk);
+    end
+    repeat (300) @(posedge clk);
+    first = first_seq[0][ENGINE_ID[1]];
+    arrival_first = r2e_cycle[1][0];
+    delivery_last = out_cycle[1][31];
+    check($sformatf("ack count 31: the 32 flits reach engine 1 on consecutive cycles (%0d cycles)",
+                    r2e_cycle[1][31] - arrival_first),
+          r2e_cycle[1].size() == 32 && r2e_cycle[1][31] - arrival_first == 31);
+    ack_31_cycle = -1;
+    ack_32_cycle = -1;
+    acks = 0;
+    foreach (ack_record[1][i]) begin
+      if (ack_record[1][i].ack[14:12] == 3'd0 && ack_record[1][i].ack[3:0] == ENGINE_ID[0]) begin
+        acks++;
+        if (ack_record[1][i].ack[25:16] == first + 10'd30) begin
+          ack_31_cycle = ack_record[1][i].due;
+        end
+        if (ack_record[1][i].ack[25:16] == first + 10'd31) begin
+          ack_32_cycle = ack_record[1][i].due;
+        end
+      end
+    end
+    check($sformatf("ack count 31: ACK of the 31st flit sent (cycle %0d)", ack_31_cycle), ack_31_cycle > 0);
+    check($sformatf("ack count 31: ACK of the 32nd flit %0d cycles after its delivery, ACK_DELAY 29 ticks is 58 cycles",
+                    ack_32_cycle < 0 ? -1 : ack_32_cycle - delivery_last),
+          ack_32_cycle > 0 && ack_32_cycle - delivery_last >= 56 && ack_32_cycle - delivery_last <= 64);
+    check($sformatf("ack count 31: two ACKs for 32 flits (%0d)", acks), acks == 2);
+    check_counter("ack count 31", 0, STAT_TIMEOUTS, 0);
+    ack_count = 5'd4;
+    ack_delay = 8'd16;
+    retx_time = 12'd128;
+    drain(3000);
+    check_clean("ack count 31");
+  endtask
+
   initial begin
     rst_n[0] = 1'b0;
     rst_n[1] = 1'b0;
@@ -1513,6 +1566,7 @@ module d2d_engine_tb #(
     phase_ack_near_timeout();
     phase_not_ready_replay();
     phase_nak_after_ack_stall();
+    phase_ack_count_31();
     check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
