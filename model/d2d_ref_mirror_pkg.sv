@@ -363,7 +363,12 @@ package d2d_ref_mirror_pkg;
             bad_acks++;
         end
         TYPE_NAK, TYPE_NAK_NOT_READY: begin
-          if (seq_between(f.seq, base, next)) begin
+          // while the engine waits for a SYNC-ACK, base = next and a NAK in range changes
+          // nothing: no replay, no back-off and no restart of the timer that repeats the SYNC
+          if (waiting_sync_ack) begin
+            if (!seq_between(f.seq, base, next))
+              bad_acks++;
+          end else if (seq_between(f.seq, base, next)) begin
             int wait_cycles = f.ack_type == TYPE_NAK ? 0 : timer_cycles(back_off_ticks);
             remember_base(cycle);
             base = f.seq;

@@ -113,7 +113,10 @@ module d2d_engine_tx_window (
     assign pick_here = pick_dest_decoded[d];
     assign event_here = event_peer_decoded[d];
     assign ack_here = event_here && is_ack && ack_in_window[d];
-    assign nak_here = event_here && is_nak && nak_in_window[d];
+    // while the destination waits for a sync-ack, base = next and a nak in range changes nothing:
+    // it sets no back-off and neither restarts nor stops the timer that repeats the sync
+    // the wait flag is a register and joins the peer decode ahead of the range check
+    assign nak_here = event_here && !wait_sync[d] && is_nak && nak_in_window[d];
     assign sync_ack_here = event_here && sync_ack_taken;
     assign restart_here[d] = restart_valid && restart_peer_decoded[d] && !wait_sync[d];
     assign active = wait_sync[d] || back_off[d] || (outstanding[d] != 6'd0);

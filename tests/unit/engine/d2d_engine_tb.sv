@@ -1520,6 +1520,80 @@ module d2d_engine_tb #(
     check_clean("ack count 31");
   endtask
 
+  // after a core reset engine 0 waits for a SYNC-ACK from destination index 3 (id 4), which does
+  // not come; with RETX_TIME 200 ticks (400 cycles) its SYNC is repeated every 400 cycles from
+  // the start of the wait, whatever acks arrive from that peer meanwhile: a NAK not-ready(0)
+  // 40 cycles after the reset ends, or a NAK(0) every 100 ticks
+  task automatic sync_repeat_while_acks(input bit not_ready);
+    longint     release_cycle;
+    longint     times [$];
+    int         intervals_bad;
+    int         record_start;
+    string      name;
+    name = not_ready ? "sync repeat after a nak not-ready" : "sync repeat with a nak every 100 ticks";
+    start_phase(name);
+    retx_time = 12'd200;
+    back_off = 12'd64;
+    responder_silent[0][4] = 1'b1;
+    repeat (4) @(posedge clk);
+    record_start = ack_record[0].size();
+    rst_n[0] = 1'b0;
+    source_presenting[0] = 1'b0;
+    repeat (10) @(posedge clk);
+    #1;
+    epoch[0] = epoch[0] + 10'd1;
+    rst_n[0] = 1'b1;
+    credit_pending[0] = ROUTER_CREDITS;
+    ack_credit_pending[0] = 8;
+    release_cycle = cycle;
+    for (int k = 0; k < 7; k++) begin
+      while (cycle < release_cycle + 40 + 200 * k) begin
+        @(posedge clk);
+      end
+      if (k == 0 || !not_ready) begin
+        ack_line[0].push_back('{cycle, make_ack(ENGINE_ID[0], 4'd4, not_ready ? 3'd2 : 3'd1, 1'b0, 10'd0, 10'd0)});
+      end
+    end
+    while (cycle < release_cycle + 1400) begin
+      @(posedge clk);
+    end
+    for (int i = record_start; i < ack_record[0].size(); i++) begin
+      if (ack_record[0][i].ack[14:12] == 3'd3 && ack_record[0][i].ack[3:0] == 4'd4 && ack_record[0][i].due > release_cycle) begin
+        times.push_back(ack_record[0][i].due);
+      end
+    end
+    // the first SYNC may wait behind the engine's SYNCs to other destinations, while the timer
+    // counts from the start of the wait, so the first repeat is timed from the reset's end
+    intervals_bad = 0;
+    for (int i = 1; i < times.size(); i++) begin
+      longint since;
+      since = (i == 1) ? times[i] - release_cycle : times[i] - times[i-1];
+      $display("SYNC to id 4: repeat %0d, %0d cycles after the %s", i, since, (i == 1) ? "reset end" : "SYNC before");
+      if (since < 400 || since > 408) begin
+        intervals_bad++;
+      end
+    end
+    check($sformatf("%s: %0d SYNCs to destination 3 in 700 ticks, the first %0d cycles after the reset",
+                    name, times.size(),
+                    times.size() == 0 ? -1 : times[0] - release_cycle),
+          times.size() == 4 && times[0] - release_cycle <= 8);
+    check($sformatf("%s: every repeat after RETX_TIME (400 to 408 cycles), %0d intervals differ",
+                    name, intervals_bad),
+          times.size() > 1 && intervals_bad == 0);
+    check_counter(name, 0, STAT_BAD_ACKS, 0);
+    check_counter(name, 0, STAT_REPLAYS, 0);
+    // the peer answers again, and the next SYNC links the pair
+    responder_silent[0][4] = 1'b0;
+    repeat (500) @(posedge clk);
+    check({name, ": destination 3 linked once the peer answers"}, g_engine[0].u_dut.wait_sync[3] == 1'b0);
+    retx_time = 12'd128;
+  endtask
+
+  task automatic phase_sync_repeat_while_acks();
+    sync_repeat_while_acks(1'b1);
+    sync_repeat_while_acks(1'b0);
+  endtask
+
   initial begin
     rst_n[0] = 1'b0;
     rst_n[1] = 1'b0;
@@ -1567,6 +1641,7 @@ module d2d_engine_tb #(
     phase_not_ready_replay();
     phase_nak_after_ack_stall();
     phase_ack_count_31();
+    phase_sync_repeat_while_acks();
     check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
