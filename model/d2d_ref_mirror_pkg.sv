@@ -204,8 +204,9 @@ package d2d_ref_mirror_pkg;
           error = $sformatf("%s: replay starts at %0d, neither base %0d nor a NAK's number",
                             label(), seq, base);
         replays++;
-        last_progress = cycle;
       end
+      // the retransmit timer is held while a replay runs and counts again from its last flit
+      last_progress = cycle;
       replay_next = seq_add(seq, 1);
       replay_active = replay_next != next;
       return error;

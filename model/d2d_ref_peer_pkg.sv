@@ -118,7 +118,8 @@ package d2d_ref_peer_pkg;
           queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, next, sync_flag, epoch));
           sync_timer = 0;
         end
-      end else if (outstanding() > 0 && backoff_left == 0) begin
+      end else if (outstanding() > 0 && backoff_left == 0 && !replaying) begin
+        // the retransmit timer is held while a replay runs
         timer++;
         if (timer >= retx_time) begin
           start_replay(base);
@@ -154,6 +155,9 @@ package d2d_ref_peer_pkg;
         flit = window[replay_seq[4:0]];
         replay_seq = seq_add(replay_seq, 1);
         replaying = replay_seq != next;
+        // the retransmit timer counts again from the end of the replay
+        if (!replaying)
+          timer = 0;
         return 1;
       end
       if (backoff_left > 0 || flits_to_send == 0 || outstanding() >= WINDOW)

@@ -99,7 +99,7 @@ module d2d_engine #(
 
   logic            replay_busy;
   logic            replay_start_valid;
-  logic [2:0]      replay_start_dest;
+  logic [7:0]      replay_running;
   logic            read_valid;
   logic [7:0]      read_address;
   logic            read_data_valid;
@@ -264,8 +264,7 @@ module d2d_engine #(
     .restart_valid        (sync_restart_valid),
     .restart_peer         (sync_restart_peer),
     .restart_peer_decoded (sync_restart_peer_decoded),
-    .replay_start_valid   (replay_start_valid),
-    .replay_start_dest    (replay_start_dest),
+    .replay_running       (replay_running),
     .base                 (window_base),
     .next                 (window_next),
     .dest_eligible        (dest_eligible),
@@ -295,7 +294,7 @@ module d2d_engine #(
     .pipeline_empty   (!stage1_valid && !stamped_valid),
     .busy             (replay_busy),
     .start_valid      (replay_start_valid),
-    .start_dest       (replay_start_dest),
+    .running          (replay_running),
     .read_valid       (read_valid),
     .read_address     (read_address)
   );

@@ -13,7 +13,7 @@ module d2d_engine_replay (
 
   output logic            busy,
   output logic            start_valid,
-  output logic [2:0]      start_dest,
+  output logic [7:0]      running,
   output logic            read_valid,
   output logic [7:0]      read_address
 );
@@ -28,6 +28,7 @@ module d2d_engine_replay (
   logic       restart;
   logic       start_new;
   logic       begin_replay;
+  logic [2:0] start_dest;
   logic       last_read;
   logic [7:0] started;
 
@@ -43,13 +44,17 @@ module d2d_engine_replay (
     .any_request (any_pending)
   );
 
-  // a request for the destination in replay restarts it from the new base
+  // a request for the destination in replay, which only a nak raises, restarts it from the new base
   assign restart = active && pending[dest];
   assign start_new = !active && any_pending && pipeline_empty;
   assign begin_replay = restart || start_new;
   assign start_dest = restart ? dest : grant_index;
   assign start_valid = begin_replay && holds_flits[start_dest];
   assign started = restart ? (8'd1 << dest) : (start_new ? grant : 8'd0);
+
+  // the destination whose replay runs, from the cycle it starts until the cycle of its last read or
+  // of its stop for a hold: the grant in the start cycle, the active flag and destination after it
+  assign running = (start_new ? (grant & holds_flits) : 8'd0) | (active ? (8'd1 << dest) : 8'd0);
 
   assign read_valid = active && !restart && !hold[dest] && credit_available;
   assign read_address = {dest, seq[4:0]};

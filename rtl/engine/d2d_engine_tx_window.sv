@@ -22,8 +22,7 @@ module d2d_engine_tx_window (
   input  logic [2:0]      restart_peer,
   input  logic [7:0]      restart_peer_decoded,
 
-  input  logic            replay_start_valid,
-  input  logic [2:0]      replay_start_dest,
+  input  logic [7:0]      replay_running,
 
   output logic [7:0][9:0] base,
   output logic [7:0][9:0] next,
@@ -100,6 +99,7 @@ module d2d_engine_tx_window (
     logic [11:0] limit;
     logic        expire;
     logic        advance;
+    logic        expire_free;
     logic        expire_kept;
     logic        timer_clear;
     logic [12:0] timer_step;
@@ -124,8 +124,11 @@ module d2d_engine_tx_window (
     // the compare is registered; every event that clears the timer also holds it off
     assign expire = timer_reached[d];
     assign advance = (ack_here && (ack_distance != 10'd0)) || nak_here || sync_ack_here;
+    // a replay of this destination that starts in the cycle of the expiry already reads from base,
+    // so the expiry is dropped; the replay's registers and grant come ahead of the ack check
+    assign expire_free = expire && !replay_running[d];
     // an ack or nak checked in the cycle of the expiry restarts the timer instead of a replay
-    assign expire_kept = expire && !advance;
+    assign expire_kept = expire_free && !advance;
 
     assign holds_flits[d] = outstanding[d] != 6'd0;
     assign dest_eligible[d] = !outstanding[d][5] && !wait_sync[d] && !back_off[d];
@@ -194,9 +197,9 @@ module d2d_engine_tx_window (
 
     // retransmit, sync and back-off timer
     // the timer restarts one cycle after the event that clears it, which keeps the ack check
-    // out of its clock gate
-    assign timer_clear = !active || expire || advance || restart_here[d]
-                         || (replay_start_valid && (replay_start_dest == 3'(d)));
+    // out of its clock gate; it stays at zero while a replay of this destination runs, so it
+    // counts again from the end of that replay
+    assign timer_clear = !active || expire || advance || restart_here[d] || replay_running[d];
     assign timer_step = {1'b0, timer[d]} + 13'(tick_now);
 
     always_ff @(posedge clk) begin

@@ -1172,7 +1172,12 @@ module d2d_engine_tb #(
     retx_time = 12'd128;
     check_clean("receiver reset");
     check($sformatf("receiver reset: %0d copies dropped before the sync", stat[1][STAT_SEQ_DROPS]), stat[1][STAT_SEQ_DROPS] >= 1);
-    check("receiver reset: traffic resumed", delivered[0] == delivered_before + 40);
+    // beats that engine 0 picks before engine 1's reset SYNC reaches it are dropped with its window
+    // and counted in LOST_FLITS beside the four unacknowledged flits from before the reset
+    check($sformatf("receiver reset: traffic resumed, %0d of 40 beats delivered, %0d dropped with the window, LOST_FLITS %0d",
+                    delivered[0] - delivered_before, skipped[0], stat[0][STAT_LOST_FLITS]),
+          delivered[0] - delivered_before + skipped[0] == 40 && stat[0][STAT_LOST_FLITS] == 4 + skipped[0]
+          && delivered[0] - delivered_before >= 8);
   endtask
 
   // a copy held across the block's reset arrives after the peer's sync with the reset flag clear
@@ -1594,6 +1599,109 @@ module d2d_engine_tb #(
     sync_repeat_while_acks(1'b0);
   endtask
 
+  // expiries of each destination's retransmit timer of engine 0, from its timeout outputs, and
+  // those in a cycle after the start of a replay of the same destination, while it reads
+  longint timer_expiries [8];
+  longint expiries_in_own_replay [8];
+
+  always @(negedge clk) begin
+    for (int d = 0; d < 8; d++) begin
+      if (g_engine[0].u_dut.timeout[d]) begin
+        timer_expiries[d]++;
+        if (g_engine[0].u_dut.u_replay.active && g_engine[0].u_dut.u_replay.dest == 3'(d)) begin
+          expiries_in_own_replay[d]++;
+        end
+      end
+    end
+  end
+
+  // the peers of destination indexes 2 (id 2) and 5 (id 8) answer nothing; 32 flits are
+  // outstanding to id 2 and 4 to id 8, and RETX_TIME is 8 ticks (16 cycles), shorter than the
+  // 32 cycles of a whole window's replay: the timer of a destination is held while its replay
+  // runs, so every replay of id 2 is whole and the replays of id 8 are served between them
+  task automatic phase_replay_longer_than_timer();
+    longint start_cycle;
+    longint timeouts_before;
+    longint expiries_before [8];
+    longint own_before [8];
+    longint flits_before [2];
+    int     runs [2];
+    longint flits [2];
+    longint expiries [2];
+    longint own [2];
+    logic [3:0] ids [2];
+    int         indexes [2];
+    start_phase("replays longer than RETX_TIME to two destinations");
+    ids = '{4'd2, 4'd8};
+    indexes = '{2, 5};
+    retx_time = 12'd4095;
+    responder_hold_dest[0][ids[0]] = 1'b1;
+    responder_hold_dest[0][ids[1]] = 1'b1;
+    send(0, ids[0], 32);
+    while (new_sends[0][ids[0]] < 32) begin
+      @(posedge clk);
+    end
+    send(0, ids[1], 4);
+    while (new_sends[0][ids[1]] < 4) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    check("replay longer than the timer: 32 and 4 flits outstanding",
+          10'(sent_max[0][ids[0]] - first_seq[0][ids[0]]) == 10'd31 && 10'(sent_max[0][ids[1]] - first_seq[0][ids[1]]) == 10'd3);
+    start_cycle = cycle;
+    timeouts_before = stat[0][STAT_TIMEOUTS];
+    for (int d = 0; d < 8; d++) begin
+      expiries_before[d] = timer_expiries[d];
+      own_before[d] = expiries_in_own_replay[d];
+    end
+    for (int i = 0; i < 2; i++) begin
+      flits_before[i] = replayed_flits[0][ids[i]];
+    end
+    retx_time = 12'd8;
+    repeat (2000) @(posedge clk);
+    // no timer expires from here on, and the replays already requested finish
+    retx_time = 12'd4095;
+    repeat (200) @(posedge clk);
+    for (int i = 0; i < 2; i++) begin
+      runs[i] = 0;
+      foreach (replay_runs[j]) begin
+        if (replay_runs[j].e == 0 && replay_runs[j].dest == ids[i] && replay_runs[j].cycle > start_cycle) begin
+          runs[i]++;
+        end
+      end
+      flits[i] = replayed_flits[0][ids[i]] - flits_before[i];
+      expiries[i] = timer_expiries[indexes[i]] - expiries_before[indexes[i]];
+      own[i] = expiries_in_own_replay[indexes[i]] - own_before[indexes[i]];
+    end
+    $display("replay longer than the timer: id 2 %0d replays of %0d flits, %0d expiries; id 8 %0d replays of %0d flits, %0d expiries; TIMEOUTS %0d",
+             runs[0], flits[0], expiries[0], runs[1], flits[1], expiries[1], stat[0][STAT_TIMEOUTS] - timeouts_before);
+    check($sformatf("replay longer than the timer: destination 5 (id 8) replayed %0d times, after each replay of destination 2 (%0d)",
+                    runs[1], runs[0]),
+          runs[1] >= 10 && runs[1] >= runs[0] - 1 && flits[1] == 4 * runs[1]);
+    check($sformatf("replay longer than the timer: each of the %0d replays of destination 2 sends all 32 flits (%0d flits)",
+                    runs[0], flits[0]),
+          runs[0] >= 10 && flits[0] == 32 * runs[0]);
+    check($sformatf("replay longer than the timer: destination 2's timer expires once per replay (%0d expiries, %0d replays)",
+                    expiries[0], runs[0]),
+          expiries[0] == runs[0]);
+    check($sformatf("replay longer than the timer: no timer expires while its own replay reads (%0d and %0d expiries)",
+                    own[0], own[1]),
+          own[0] == 0 && own[1] == 0);
+    // destination 5's timer counts on while its request waits behind destination 2's replay
+    check($sformatf("replay longer than the timer: every replay of destination 5 follows an expiry (%0d expiries, %0d replays)",
+                    expiries[1], runs[1]),
+          expiries[1] >= runs[1]);
+    check($sformatf("replay longer than the timer: TIMEOUTS counts %0d, the expiries of both timers are %0d",
+                    stat[0][STAT_TIMEOUTS] - timeouts_before, expiries[0] + expiries[1]),
+          stat[0][STAT_TIMEOUTS] - timeouts_before == expiries[0] + expiries[1]);
+    check_counter("replay longer than the timer", 0, STAT_BAD_ACKS, 0);
+    responder_hold_dest[0][ids[0]] = 1'b0;
+    responder_hold_dest[0][ids[1]] = 1'b0;
+    drain(3000);
+    retx_time = 12'd128;
+    check_clean("replay longer than the timer");
+  endtask
+
   initial begin
     rst_n[0] = 1'b0;
     rst_n[1] = 1'b0;
@@ -1642,6 +1750,7 @@ module d2d_engine_tb #(
     phase_nak_after_ack_stall();
     phase_ack_count_31();
     phase_sync_repeat_while_acks();
+    phase_replay_longer_than_timer();
     check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
