@@ -32,6 +32,8 @@ package d2d_ref_mirror_pkg;
     int recent_progress[$];
     int recent_times[$];
     bit waiting_sync_ack = 0;
+    // cleared by the block's core reset and inverted by every drop of the engine's window
+    bit session = 0;
     ack_t own_sync = '0;
     int last_sync_cycle = 0;
     bit replay_active = 0;
@@ -80,6 +82,12 @@ package d2d_ref_mirror_pkg;
       egress = new($sformatf("cluster %0d to chiplet %0d", engine, peer_id), header_mask);
     endfunction
 
+    // every SYNC of the engine carries SYNC_EPOCH with bit 9 inverted while the session bit is
+    // set, and the engine takes a SYNC-ACK only with that tag
+    function bit [9:0] own_tag();
+      return epoch ^ {session, 9'd0};
+    endfunction
+
     function string label();
       return $sformatf("engine %0d / chiplet %0d", engine, peer_id);
     endfunction
@@ -114,6 +122,7 @@ package d2d_ref_mirror_pkg;
     // the block's core reset took effect at this cycle
     function void block_reset(bit [9:0] new_epoch, int cycle);
       epoch = new_epoch;
+      session = 0;
       base = 0;
       next = 0;
       recent_bases.delete();
@@ -123,7 +132,7 @@ package d2d_ref_mirror_pkg;
       nak_valid = 0;
       no_new_until = 0;
       waiting_sync_ack = 1;
-      own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, next, 1, epoch);
+      own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, next, 1, own_tag());
       last_sync_cycle = -1;
       expected = 0;
       last_ack = seq_add(expected, -1);
@@ -420,7 +429,8 @@ package d2d_ref_mirror_pkg;
             replay_active = 0;
             nak_valid = 0;
             waiting_sync_ack = 1;
-            own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, next, 0, epoch);
+            session = !session;
+            own_sync = make_ack(peer_id, block_id, engine, TYPE_SYNC, next, 0, own_tag());
             last_sync_cycle = -1;
             owed.push_back(own_sync);
             if (delivery != null)
@@ -428,7 +438,7 @@ package d2d_ref_mirror_pkg;
           end
         end
         TYPE_SYNC_ACK: begin
-          if (waiting_sync_ack && f.tag == epoch) begin
+          if (waiting_sync_ack && f.tag == own_tag()) begin
             base = f.seq;
             next = f.seq;
             recent_bases.delete();

@@ -34,6 +34,8 @@ package d2d_ref_peer_pkg;
     bit sync_wait = 0;
     bit sync_flag = 0;
     int sync_timer = 0;
+    // cleared by this peer's core reset and inverted by every drop of its window
+    bit session = 0;
     int payload_count = 0;
 
     // receiver
@@ -73,6 +75,12 @@ package d2d_ref_peer_pkg;
 
     function int outstanding();
       return seq_distance(next, base);
+    endfunction
+
+    // every SYNC carries the epoch with bit 9 inverted while the session bit is set, and a
+    // SYNC-ACK is taken only with that tag
+    function bit [9:0] own_tag();
+      return epoch ^ {session, 9'd0};
     endfunction
 
     function bit idle();
@@ -115,7 +123,7 @@ package d2d_ref_peer_pkg;
       if (sync_wait) begin
         sync_timer++;
         if (sync_timer >= retx_time) begin
-          queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, next, sync_flag, epoch));
+          queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, next, sync_flag, own_tag()));
           sync_timer = 0;
         end
       end else if (outstanding() > 0 && backoff_left == 0 && !replaying) begin
@@ -237,7 +245,7 @@ package d2d_ref_peer_pkg;
       sync_wait = 1;
       sync_flag = reset_flag;
       sync_timer = 0;
-      queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, next, reset_flag, epoch));
+      queue_ack(make_ack(block_id, chip, engine, TYPE_SYNC, next, reset_flag, own_tag()));
     endfunction
 
     // an ack-class flit from the block reached this peer
@@ -291,11 +299,12 @@ package d2d_ref_peer_pkg;
           if (is_new && f.reset_flag && !sync_wait) begin
             lost_flits += outstanding();
             to_block.new_session();
+            session = !session;
             restart_numbering(0);
           end
         end
         TYPE_SYNC_ACK: begin
-          if (sync_wait && f.tag == epoch) begin
+          if (sync_wait && f.tag == own_tag()) begin
             base = f.seq;
             next = f.seq;
             sync_wait = 0;
@@ -309,6 +318,7 @@ package d2d_ref_peer_pkg;
     // this peer leaves a core reset of its own
     function void reset(bit [9:0] new_epoch);
       epoch = new_epoch;
+      session = 0;
       base = 0;
       next = 0;
       expected = 0;

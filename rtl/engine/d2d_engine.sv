@@ -90,6 +90,7 @@ module d2d_engine #(
   logic [7:0]      wait_sync;
   logic [7:0]      sync_reset_flag;
   logic [7:0]      sync_send;
+  logic [7:0][9:0] sync_tag;
   logic            window_bad_ack;
   logic [7:0]      timeout;
   logic [7:0]      timer_due;
@@ -275,6 +276,7 @@ module d2d_engine #(
     .wait_sync            (wait_sync),
     .sync_reset_flag      (sync_reset_flag),
     .sync_send            (sync_send),
+    .sync_tag             (sync_tag),
     .bad_ack              (window_bad_ack),
     .timeout              (timeout),
     .timer_due            (timer_due),
@@ -457,7 +459,6 @@ module d2d_engine #(
     .scan_en               (scan_en),
     .chiplet_id            (chiplet_id),
     .eng_index             (eng_index),
-    .sync_epoch            (epoch),
     .count_limit           (ack_count_limit),
     .delay_limit           (ack_delay_limit),
     .tick_now              (tick_now),
@@ -476,6 +477,7 @@ module d2d_engine #(
     .sync_new_valid        (sync_new_valid),
     .sync_send             (sync_send),
     .sync_reset_flag       (sync_reset_flag),
+    .sync_tag              (sync_tag),
     .wait_sync             (wait_sync),
     .e2r_ack_credit        (e2r_ack_credit),
     .e2r_ack               (e2r_ack),

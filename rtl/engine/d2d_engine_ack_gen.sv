@@ -4,7 +4,6 @@ module d2d_engine_ack_gen (
   input  logic            scan_en,
   input  logic [3:0]      chiplet_id,
   input  logic [1:0]      eng_index,
-  input  logic [9:0]      sync_epoch,
   input  logic [4:0]      count_limit,
   input  logic [7:0]      delay_limit,
   input  logic            tick_now,
@@ -24,6 +23,7 @@ module d2d_engine_ack_gen (
   input  logic            sync_new_valid,
   input  logic [7:0]      sync_send,
   input  logic [7:0]      sync_reset_flag,
+  input  logic [7:0][9:0] sync_tag,
   input  logic [7:0]      wait_sync,
 
   input  logic            e2r_ack_credit,
@@ -94,7 +94,7 @@ module d2d_engine_ack_gen (
       end else if (kind_sync[p]) begin
         flit_type = ACK_TYPE_SYNC;
         flit_seq = next[p];
-        flit_tag = sync_epoch;
+        flit_tag = sync_tag[p];
         flit_reset_flag = sync_reset_flag[p];
       end else if (kind_nak[p]) begin
         flit_type = nak_pending_not_ready[p] ? ACK_TYPE_NOT_READY : ACK_TYPE_NAK;

@@ -34,6 +34,7 @@ module d2d_engine_tx_window (
   output logic [7:0]      wait_sync,
   output logic [7:0]      sync_reset_flag,
   output logic [7:0]      sync_send,
+  output logic [7:0][9:0] sync_tag,
 
   output logic            bad_ack,
   output logic [7:0]      timeout,
@@ -44,6 +45,7 @@ module d2d_engine_tx_window (
 
   logic [7:0][5:0]  outstanding;
   logic [7:0]       back_off;
+  logic [7:0]       session;
   logic [7:0][11:0] timer;
   logic [7:0]       timer_restart;
   logic [7:0]       timer_reached;
@@ -57,6 +59,7 @@ module d2d_engine_tx_window (
   logic       ack_taken;
   logic       nak_taken;
   logic       sync_ack_taken;
+  logic [7:0] sync_ack_match;
   logic [7:0] restart_here;
   logic       restart_taken;
 
@@ -68,7 +71,7 @@ module d2d_engine_tx_window (
   assign is_sync_ack = event_valid && (event_type == ACK_TYPE_SYNC_ACK);
   assign ack_taken = is_ack && ack_in_window[event_peer];
   assign nak_taken = is_nak && nak_in_window[event_peer];
-  assign sync_ack_taken = is_sync_ack && wait_sync[event_peer] && (event_tag == sync_epoch);
+  assign sync_ack_taken = sync_ack_match != 8'd0;
   assign restart_taken = restart_here != 8'd0;
 
   assign bad_ack = (is_ack && !ack_taken) || (is_nak && !nak_taken) || (is_sync_ack && !sync_ack_taken);
@@ -117,7 +120,12 @@ module d2d_engine_tx_window (
     // it sets no back-off and neither restarts nor stops the timer that repeats the sync
     // the wait flag is a register and joins the peer decode ahead of the range check
     assign nak_here = event_here && !wait_sync[d] && is_nak && nak_in_window[d];
-    assign sync_ack_here = event_here && sync_ack_taken;
+    // every sync to d carries SYNC_EPOCH with bit 9 inverted while the session bit of d is set,
+    // and a sync-ack from d is taken only with that tag; the tag is formed from registers and
+    // compared for every destination before the peer selects one
+    assign sync_tag[d] = {sync_epoch[9] ^ session[d], sync_epoch[8:0]};
+    assign sync_ack_match[d] = event_here && is_sync_ack && wait_sync[d] && (event_tag == sync_tag[d]);
+    assign sync_ack_here = sync_ack_match[d];
     assign restart_here[d] = restart_valid && restart_peer_decoded[d] && !wait_sync[d];
     assign active = wait_sync[d] || back_off[d] || (outstanding[d] != 6'd0);
     assign limit = back_off[d] ? back_off_limit : retx_limit;
@@ -158,6 +166,7 @@ module d2d_engine_tx_window (
         wait_sync[d] <= 1'b1;
         sync_reset_flag[d] <= 1'b1;
         back_off[d] <= 1'b0;
+        session[d] <= 1'b0;
       end else if (sync_ack_here) begin
         base[d] <= event_seq;
         next[d] <= event_seq;
@@ -171,6 +180,8 @@ module d2d_engine_tx_window (
         wait_sync[d] <= 1'b1;
         sync_reset_flag[d] <= 1'b0;
         back_off[d] <= 1'b0;
+        // a window drop starts the next session towards d
+        session[d] <= !session[d];
       end else begin
         if (pick_here) begin
           next[d] <= next_step;

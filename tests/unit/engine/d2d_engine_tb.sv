@@ -1702,6 +1702,196 @@ module d2d_engine_tb #(
     check_clean("replay longer than the timer");
   endtask
 
+  // both engines leave a core reset together and engine 1's reset SYNC is lost; engine 0 links
+  // at 512 and sends five beats that are slow on the data lane (300 cycles); engine 1's repeated
+  // reset SYNC makes engine 0 drop its window and send the SYNC of its next session, which
+  // engine 1 takes as new, so the five old flits fall outside both windows and every beat taken
+  // after the resync is delivered once
+  task automatic phase_power_on_race();
+    int         peer1;
+    int         serial_old;
+    int         new_delivered;
+    int         old_delivered;
+    int         record_start;
+    bit         drop_sync_seen;
+    logic [9:0] drop_sync_tag;
+    logic [9:0] drop_sync_seq;
+    longint     limit;
+    start_phase("power-on race: a lost reset SYNC and old flits on a slow data lane");
+    peer1 = peer_index(ENGINE_ID[0], ENGINE_ID[1]);
+    allow_skip = 1'b1;
+    rst_n[0] = 1'b0;
+    rst_n[1] = 1'b0;
+    source_presenting[0] = 1'b0;
+    source_presenting[1] = 1'b0;
+    repeat (10) @(posedge clk);
+    #1;
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b1;
+    ack_fault_any = 1'b1;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd3;
+    ack_fault_left = 1;
+    record_start = ack_record[0].size();
+    epoch[0] = epoch[0] + 10'd1;
+    epoch[1] = epoch[1] + 10'd1;
+    rst_n[0] = 1'b1;
+    rst_n[1] = 1'b1;
+    for (int e = 0; e < 2; e++) begin
+      credit_pending[e] = ROUTER_CREDITS;
+      ack_credit_pending[e] = 8;
+    end
+    @(posedge clk);
+    while (g_engine[0].u_dut.wait_sync[peer1]) begin
+      @(posedge clk);
+    end
+    data_extra_delay[0] = 300;
+    send(0, ENGINE_ID[1], 5);
+    while (new_sends[0][ENGINE_ID[1]] < 5) begin
+      @(posedge clk);
+    end
+    data_extra_delay[0] = 0;
+    serial_old = serial;
+    check($sformatf("power-on race: engine 1's reset SYNC lost, engine 0 linked at %0d and sent five beats", first_seq[0][ENGINE_ID[1]]),
+          !ack_fault_active && first_seq[0][ENGINE_ID[1]] == 10'd512 && g_engine[1].u_dut.wait_sync[peer_index(ENGINE_ID[1], ENGINE_ID[0])]);
+    // engine 1's repeated reset SYNC makes engine 0 drop its window of five
+    limit = cycle + 1000;
+    while (stat[0][STAT_LOST_FLITS] == 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+    check_counter("power-on race", 0, STAT_LOST_FLITS, 5);
+    // engine 0 links again, then takes four new beats
+    while (g_engine[0].u_dut.wait_sync[peer1] && cycle < limit) begin
+      @(posedge clk);
+    end
+    send(0, ENGINE_ID[1], 4);
+    drain(3000);
+    new_delivered = 0;
+    old_delivered = 0;
+    foreach (delivered_serials[0][i]) begin
+      if (int'(delivered_serials[0][i]) > serial_old) begin
+        new_delivered++;
+      end else begin
+        old_delivered++;
+      end
+    end
+    drop_sync_seen = 1'b0;
+    drop_sync_tag = '0;
+    drop_sync_seq = '0;
+    for (int i = record_start; i < ack_record[0].size(); i++) begin
+      if (!drop_sync_seen && ack_record[0][i].ack[14:12] == 3'd3 && !ack_record[0][i].ack[15] && ack_record[0][i].ack[3:0] == ENGINE_ID[1]) begin
+        drop_sync_seen = 1'b1;
+        drop_sync_seq = ack_record[0][i].ack[25:16];
+        drop_sync_tag = ack_record[0][i].ack[35:26];
+      end
+    end
+    check($sformatf("power-on race: the SYNC of the window drop carries seq %0d and tag %0d, SYNC_EPOCH %0d with bit 9 inverted",
+                    drop_sync_seq, drop_sync_tag, epoch[0]),
+          drop_sync_seen && drop_sync_seq == 10'd517 && drop_sync_tag == (epoch[0] ^ 10'h200));
+    check($sformatf("power-on race: the four beats taken after the resync are delivered once (%0d)", new_delivered),
+          new_delivered == 4 && delivery_errors == 0);
+    check($sformatf("power-on race: the five flits from before the resync fall outside engine 1's window (%0d delivered, SEQ_DROPS %0d)",
+                    old_delivered, stat[1][STAT_SEQ_DROPS]),
+          old_delivered == 0 && stat[1][STAT_SEQ_DROPS] == 5);
+    check_clean("power-on race");
+    check_counter("power-on race", 0, STAT_BAD_ACKS, 0);
+  endtask
+
+  // the peer resets while the engine waits for its SYNC-ACK: engine 0 leaves a reset and the
+  // SYNC-ACK of engine 1 is lost, so engine 0 waits; engine 1 resets and its reset SYNC is lost;
+  // engine 0's repeated SYNC reaches engine 1, which takes it as new and answers 512; engine 0
+  // sends five beats slow on the data lane, and then engine 1's repeated reset SYNC makes engine 0
+  // drop its window: the SYNC of the next session must be new to engine 1
+  task automatic phase_peer_reset_while_waiting();
+    int         peer0;
+    int         peer1;
+    int         serial_old;
+    int         new_delivered;
+    int         old_delivered;
+    int         record_start;
+    bit         drop_sync_seen;
+    logic [9:0] drop_sync_tag;
+    longint     reset_cycle;
+    longint     limit;
+    start_phase("peer reset while the engine waits for its SYNC-ACK");
+    peer0 = peer_index(ENGINE_ID[0], ENGINE_ID[1]);
+    peer1 = peer_index(ENGINE_ID[1], ENGINE_ID[0]);
+    allow_skip = 1'b1;
+    ack_fault_active = 1'b1;
+    ack_fault_drop = 1'b1;
+    ack_fault_any = 1'b1;
+    ack_fault_source = 1;
+    ack_fault_type = 3'd4;
+    ack_fault_left = 1;
+    reset_engine(0, 10);
+    reset_cycle = cycle;
+    limit = cycle + 200;
+    while ((ack_fault_active || g_engine[1].u_dut.wait_sync[peer1]) && cycle < limit) begin
+      @(posedge clk);
+    end
+    check("peer reset while waiting: engine 1's SYNC-ACK lost, engine 1 linked and engine 0 still waiting",
+          !ack_fault_active && !g_engine[1].u_dut.wait_sync[peer1] && g_engine[0].u_dut.wait_sync[peer0]);
+    while (cycle < reset_cycle + 100) begin
+      @(posedge clk);
+    end
+    ack_fault_active = 1'b1;
+    ack_fault_type = 3'd3;
+    ack_fault_left = 1;
+    record_start = ack_record[0].size();
+    reset_engine(1, 10);
+    limit = cycle + 400;
+    while (g_engine[0].u_dut.wait_sync[peer0] && cycle < limit) begin
+      @(posedge clk);
+    end
+    check($sformatf("peer reset while waiting: engine 1's reset SYNC lost, engine 0 linked at %0d", g_engine[0].u_dut.window_base[peer0]),
+          !ack_fault_active && !g_engine[0].u_dut.wait_sync[peer0] && g_engine[0].u_dut.window_base[peer0] == 10'd512);
+    data_extra_delay[0] = 300;
+    send(0, ENGINE_ID[1], 5);
+    while (new_sends[0][ENGINE_ID[1]] < 5) begin
+      @(posedge clk);
+    end
+    data_extra_delay[0] = 0;
+    serial_old = serial;
+    limit = cycle + 1000;
+    while (stat[0][STAT_LOST_FLITS] == 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+    check_counter("peer reset while waiting", 0, STAT_LOST_FLITS, 5);
+    while (g_engine[0].u_dut.wait_sync[peer0] && cycle < limit) begin
+      @(posedge clk);
+    end
+    send(0, ENGINE_ID[1], 4);
+    drain(3000);
+    new_delivered = 0;
+    old_delivered = 0;
+    foreach (delivered_serials[0][i]) begin
+      if (int'(delivered_serials[0][i]) > serial_old) begin
+        new_delivered++;
+      end else begin
+        old_delivered++;
+      end
+    end
+    drop_sync_seen = 1'b0;
+    drop_sync_tag = '0;
+    for (int i = record_start; i < ack_record[0].size(); i++) begin
+      if (!drop_sync_seen && ack_record[0][i].ack[14:12] == 3'd3 && !ack_record[0][i].ack[15] && ack_record[0][i].ack[3:0] == ENGINE_ID[1]) begin
+        drop_sync_seen = 1'b1;
+        drop_sync_tag = ack_record[0][i].ack[35:26];
+      end
+    end
+    check($sformatf("peer reset while waiting: the SYNC of the window drop carries tag %0d, SYNC_EPOCH %0d with bit 9 inverted",
+                    drop_sync_tag, epoch[0]),
+          drop_sync_seen && drop_sync_tag == (epoch[0] ^ 10'h200));
+    check($sformatf("peer reset while waiting: the four beats taken after the resync are delivered once (%0d)", new_delivered),
+          new_delivered == 4 && delivery_errors == 0);
+    check($sformatf("peer reset while waiting: the five flits from before the resync fall outside engine 1's window (%0d delivered, SEQ_DROPS %0d)",
+                    old_delivered, stat[1][STAT_SEQ_DROPS]),
+          old_delivered == 0 && stat[1][STAT_SEQ_DROPS] == 5);
+    check_clean("peer reset while waiting");
+  endtask
+
   initial begin
     rst_n[0] = 1'b0;
     rst_n[1] = 1'b0;
@@ -1751,6 +1941,8 @@ module d2d_engine_tb #(
     phase_ack_count_31();
     phase_sync_repeat_while_acks();
     phase_replay_longer_than_timer();
+    phase_power_on_race();
+    phase_peer_reset_while_waiting();
     check("reset: no transfer accepted or sent while an engine's logic is in reset", !in_reset_ready_seen);
     check("feedthrough: buffered copies", ft_out_i2r[0] == ft_in[0] && ft_out_r2e[1] == ~ft_in[1]);
     check("scan outputs tied low", scan_out[0] == 8'h00 && scan_out[1] == 8'h00);
