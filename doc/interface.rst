@@ -324,7 +324,8 @@ source s is classified by ``delta = (seq - expected[s]) mod 1024``:
      - delivered, ``expected[s]`` advances; see the FIFO rule below
    * - 1 to 31
      - gap
-     - dropped; one NAK(``expected[s]``) for each gap, that is, none again until a flit is delivered
+     - dropped; one NAK(``expected[s]``) for each gap, that is, none again until a flit is delivered,
+       and none after a NAK not-ready
    * - 992 to 1023
      - copy
      - dropped; ACK(``expected[s] - 1``) is sent for the first copy of a run, and a run ends at any

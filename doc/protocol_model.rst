@@ -206,19 +206,19 @@ Each run used 4 threads, with the C code compiled by ``cc -O2 -mcx16``.
      - Time
    * - ``transport_faults``
      - pass
-     - 336,040
-     - 1,521,146
-     - 8 s
+     - 303,318
+     - 1,373,792
+     - 4 s
    * - ``transport_resets``
      - pass
      - 6,500,672
      - 31,308,342
-     - 146 s
+     - 75 s
    * - ``ack_pipeline``
      - pass
      - 71,400
      - 7,282,800
-     - 8 s
+     - 3 s
 
 The times include the liveness check. A run with one fault and core resets
 together did not finish within five minutes and is the reason for the two

@@ -254,6 +254,8 @@ begin
           r.nak_kind := NAK_NOT_READY;
           r.not_ready_reported := true;
         end;
+        -- the NAK not-ready also answers the gap that the dropped flit opens
+        r.gap_reported := true;
       else
         deliver(e, flit.payload);
         r.expected := (r.expected + 1) % M;
