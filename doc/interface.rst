@@ -171,11 +171,13 @@ cycle after the reset has ended at port p. In the 64 cycles that follow the rise
 the block grants its 64 data credits on ``rx_credit``, one per cycle, and in the
 first 8 of them its 8 ack credits on ``rx_ack_credit``. From then on it returns
 one credit for every flit that leaves its input buffer, including a flit that it
-drops. While ``up`` is low the adapter holds no credit of the block and sends
-nothing. At every rise of ``up`` the adapter cancels the credits that the block
-held and grants the block one new credit for each free place of its own data and
-ack receive buffers. A core reset of the block therefore starts a new link session
-in both directions, without a reset of the adapter.
+drops. For a stalled output an input holds up to four data flits in its registers
+besides its 64-place buffer; its ack lane holds eight. While ``up`` is low the
+adapter holds no credit of the block and sends nothing. At every rise of ``up``
+the adapter cancels the credits that the block held and grants the block one new
+credit for each free place of its own data and ack receive buffers. A core reset
+of the block therefore starts a new link session in both directions, without a
+reset of the adapter.
 
 Transit. Flits are not modified in transit: the header and the payload leave
 exactly as they arrived.
@@ -341,6 +343,7 @@ delivered.
 Acknowledgement. After ACK_COUNT flits from source s have been written to the
 output FIFO since the last ACK to s, or when ACK_DELAY ticks have passed since the
 first unacknowledged delivery from s, the engine sends ACK(``expected[s] - 1``).
+A lower ACK_COUNT takes effect at the next delivery.
 
 Ack processing. For destination d, with ``base`` and ``next``:
 
@@ -348,7 +351,8 @@ Ack processing. For destination d, with ``base`` and ``next``:
 * NAK(n) is taken only for n in [base, next]. It sets base to n, restarts the
   retransmit timer and replays from n (nothing when n = next).
 * NAK not-ready(n) acts like NAK(n), but the replay starts only after BACK_OFF
-  ticks; the destination takes no new flits in that time.
+  ticks; the destination takes no new flits in that time, and the replay then
+  starts from base as it stands when the back-off ends.
 * Any other ack-class flit is ignored and counted in BAD_ACKS.
 
 A window is open to the injection pick in the cycle after the ack that opened it
@@ -465,7 +469,8 @@ response. One read and one write can be in progress at once. A write and a read
 of the same register accepted on the same ``clk_ctl`` edge return the value from
 before the write. A read takes its value on the ``clk_ctl`` edge after its address
 is accepted, and ``rvalid`` rises one ``clk_ctl`` edge later. ``wstrb`` bytes that
-are low are not written. A write to a read-only or unmapped address and a read of
+are low are not written. Bits outside a register's field read as zero and are
+ignored on write. A write to a read-only or unmapped address and a read of
 an unmapped address are answered with SLVERR (2), and a read returns zero there.
 
 .. list-table:: Registers
@@ -500,17 +505,17 @@ an unmapped address are answered with SLVERR (2), and a read returns zero there.
      - ACK_COUNT
      - RW
      - 4
-     - bits 4:0: flits per cumulative ACK (0 reads as 1)
+     - bits 4:0: flits per cumulative ACK (a written 0 is stored as 1)
    * - 0x018
      - ACK_DELAY
      - RW
      - 16
-     - bits 7:0: ticks before a pending ACK is sent (0 reads as 1)
+     - bits 7:0: ticks before a pending ACK is sent (a written 0 is stored as 1)
    * - 0x01C
      - RETX_TIME
      - RW
      - 128
-     - bits 11:0: retransmit time in ticks (0 reads as 1)
+     - bits 11:0: retransmit time in ticks (a written 0 is stored as 1)
    * - 0x020
      - BACK_OFF
      - RW
@@ -530,12 +535,13 @@ an unmapped address are answered with SLVERR (2), and a read returns zero there.
      - engine k counter i
      - RO
      - 0
-     - bits 15:0 of the counters below; cleared by a core reset
+     - bits 15:0 of the counters below; cleared by a core reset, kept by a control reset
    * - 0x200 + 4p
      - ROUTE_DROPS port p
      - RO
      - 0
-     - p = 0 n, 1 e, 2 s, 3 w; flits dropped by the routing rule; cleared by a core reset
+     - p = 0 n, 1 e, 2 s, 3 w; flits dropped by the routing rule; cleared by a core
+       reset, kept by a control reset
 
 .. list-table:: Engine counters (i)
    :header-rows: 1
@@ -633,7 +639,7 @@ legal 2 to 8):
    * - ``clu_in_*``, ``clu_out_*``
      - 
      - 
-     - as the cluster port
+     - as the cluster port, without ``out_tlast``, which the top drives high
    * - ``e2r_flit``, ``e2r_valid``
      - out
      - 512, 1
@@ -731,7 +737,8 @@ Requests that meet
 * Beats for several destinations on one injection queue: they leave in the order
   taken, and a head flit that may not be picked holds the flits behind it.
 * A NAK that arrives while its destination replays restarts that replay from the
-  NAK's number.
+  NAK's number. A NAK for a destination whose replay is requested but has not
+  started sets where that replay starts.
 * Two inputs for one output: round-robin, one grant per output per cycle. Which
   input goes first is free, but every waiting input is served within eight grants
   of that output.
