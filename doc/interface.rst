@@ -306,10 +306,10 @@ Replay. A go-back-N replay of destination d sends, one per cycle, the flits from
 a start number up to ``next[d] - 1`` again, read from the SRAM exactly as first
 sent. The SRAM has one port, so a replay read and an injection write cannot share
 a cycle: while a replay runs, injection waits. Replays of several destinations
-are served one after another. A replay request (NAK, NAK not-ready after its
-back-off, or the retransmit timer) stops the injection pick at once, and the
-replay reads the SRAM only when the stamp and CRC stages are empty, at most two
-cycles later, so that every flit it reads has been written.
+are served one after another, in round-robin order. A replay request (NAK, NAK
+not-ready after its back-off, or the retransmit timer) stops the injection pick at
+once, and the replay reads the SRAM only when the stamp and CRC stages are empty,
+at most two cycles later, so that every flit it reads has been written.
 
 Receive. Each data flit for this engine is checked for its CRC-32 first; a flit
 with a bad CRC is dropped and counted, and nothing is sent. A good flit from
@@ -343,7 +343,9 @@ delivered.
 Acknowledgement. After ACK_COUNT flits from source s have been written to the
 output FIFO since the last ACK to s, or when ACK_DELAY ticks have passed since the
 first unacknowledged delivery from s, the engine sends ACK(``expected[s] - 1``).
-A lower ACK_COUNT takes effect at the next delivery.
+A lower ACK_COUNT takes effect at the next delivery. An ACK, NAK or NAK not-ready
+that waits for an ack credit carries ``expected[s]`` as it is when the flit is sent
+(less one for an ACK).
 
 Ack processing. For destination d, with ``base`` and ``next``:
 
@@ -354,13 +356,19 @@ Ack processing. For destination d, with ``base`` and ``next``:
   ticks; the destination takes no new flits in that time, and the replay then
   starts from base as it stands when the back-off ends.
 * Any other ack-class flit is ignored and counted in BAD_ACKS.
+* While the engine waits for a SYNC-ACK from d (``base = next``), ACK, NAK and
+  NAK not-ready from d are taken by these ranges and change nothing: they set no
+  back-off and neither restart nor stop the timer.
 
 A window is open to the injection pick in the cycle after the ack that opened it
 was checked.
 
 Retransmit timer. While destination d has flits outstanding, a timer counts ticks
-since the window last advanced (or since the last replay started). When it reaches
-RETX_TIME the engine replays all outstanding flits of d from base.
+since the window last advanced, since the last replay of d ended, or since a flit
+was sent into an empty window. While a replay of d runs, from the cycle it starts
+until it has read its last flit or is stopped by a back-off or a SYNC wait of d,
+the timer of d is held at zero and raises no replay request. When the timer reaches RETX_TIME the engine
+replays all outstanding flits of d from base.
 
 Timers. All timers count ticks of the timebase, and a tick counts only in a core
 cycle in which ``ctl_phase`` is high.
