@@ -378,12 +378,17 @@ Reset of one domain alone
 
 Core reset. ``rst_n`` resets every engine and the router, and the top's core
 stations. The control domain keeps its registers. After a core reset every engine
-sets ``base = next = 0`` and ``expected = 0`` for all peers, holds data to every
-destination, and sends SYNC with the reset flag set, tag ``SYNC_EPOCH`` and its
-``next`` (0) as sequence number to each destination. SYNC is sent again every
-RETX_TIME ticks until it is answered. Until it has taken a SYNC from source s,
-an engine that left a core reset drops every data flit from s and counts it in
-SEQ_DROPS.
+sets ``base = next = 0`` and ``expected = 0`` for all peers, clears its session
+bits, holds data to every destination, and sends SYNC with the reset flag set, its
+tag and its ``next`` (0) as sequence number to each destination. SYNC is sent
+again every RETX_TIME ticks, counted from the start of the wait, until it is
+answered. Until it has taken a SYNC from source s, an engine that left a core
+reset drops every data flit from s and counts it in SEQ_DROPS.
+
+Tag. An engine keeps a session bit for each destination d, cleared by a core reset
+and inverted at every drop of its window towards d (below). Every SYNC to d
+carries as tag ``SYNC_EPOCH`` with bit 9 inverted while the session bit of d is
+set.
 
 A receiver of SYNC(tag) from source s treats it as new when it has taken no SYNC
 from s since its own core reset, or when its last SYNC from s had another tag.
@@ -396,13 +401,14 @@ SYNC-ACK carrying the same tag and ``expected[s]`` as sequence number. A new SYN
 with the reset flag set also means that the sender's receive state was lost:
 unless the receiver is itself already waiting for a SYNC-ACK from s, it drops its
 window towards s (counting the dropped flits in LOST_FLITS, and setting
-``base = next``) and sends SYNC to s with the reset flag clear, its own
-SYNC_EPOCH as tag and its ``next`` as sequence number. A SYNC with the reset flag
-clear causes no SYNC in return.
+``base = next``), inverts its session bit of s, and sends SYNC to s with the reset
+flag clear, its tag and its ``next`` as sequence number. A SYNC with the reset
+flag clear causes no SYNC in return.
 
-An engine that waits for a SYNC-ACK from d and receives one with its own tag sets
-``base = next`` to the SYNC-ACK's sequence number and starts sending. A SYNC-ACK
-that does not match is ignored and counted in BAD_ACKS.
+An engine that waits for a SYNC-ACK from d and receives one whose tag equals the
+tag of its SYNC to d sets ``base = next`` to the SYNC-ACK's sequence number and
+starts sending. A SYNC-ACK that does not match is ignored and counted in
+BAD_ACKS.
 
 Because the new start is 512 past the old expected number, data flits and acks
 from before the reset fall outside both windows and are dropped. The ack lanes
@@ -418,8 +424,11 @@ an adapter drops the flits it holds for a port whose ``up`` is low. The protocol
 model (Protocol model, section "Rule changes") checks the protocol
 under this rule, not the rule itself.
 
-``SYNC_EPOCH`` counts core resets. It is cleared only when both resets are
-asserted together (power-on), and advances by one at the end of every core reset.
+``SYNC_EPOCH`` counts core resets. No reset clears it: through both resets, joint,
+overlapping or alone, it keeps its value and advances by one at the end of every
+core reset. Its value after power-on is undefined, and any value serves: at
+power-on every engine of the package is in reset, so no peer holds a tag of this
+chiplet.
 
 Control reset. ``ctl_rst_n`` returns every register of the AXI4-Lite block to its
 reset value and restarts the timebase. The chiplet id, the core domain, the
@@ -428,18 +437,19 @@ domain is in reset.
 
 No port accepts a transfer while the logic behind it is in reset: the cluster
 ports (``in_tready`` low, ``in_room`` zero), the D2D ports (``up`` low, no
-credits) during a core reset, and the AXI4-Lite port (no ready) during a control
-reset.
+credits) during a core reset, and the AXI4-Lite port (no ready, and no ``rvalid``
+or ``bvalid``) during a control reset.
 
 Every flip-flop has a synchronous reset, so a reset takes effect through its
-synchronizer. The control domain is in reset from the second rising edge of
-``clk_ctl`` after ``ctl_rst_n`` falls until the second rising edge of ``clk_ctl``
-after it rises. An AXI4-Lite access accepted before the control reset takes effect
-is lost with it and gets no response, so the master starts no access in the two
-control cycles after it asserts ``ctl_rst_n``. The core domain is in reset at the
-partitions from the fourth rising edge of ``clk`` after ``rst_n`` falls (two
-synchronizer and two distribution flip-flops); the D2D and cluster ports follow
-it by one more edge.
+synchronizer. ``ctl_rst_n`` is held low for at least two cycles of ``clk_ctl``.
+The control domain is in reset from the second rising edge of ``clk_ctl`` after
+``ctl_rst_n`` falls until the second rising edge of ``clk_ctl`` after it rises. An
+AXI4-Lite access accepted before the control reset takes effect is lost with it
+and gets no response, so the master starts no access in the two control cycles
+after it asserts ``ctl_rst_n``. The core domain is in reset at the partitions
+from the fourth rising edge of ``clk`` after ``rst_n`` falls (two synchronizer and
+two distribution flip-flops), and leaves it on the same edges after ``rst_n``
+rises; the D2D and cluster ports follow it by one more edge.
 
 Clocks and phase
 ----------------
@@ -635,7 +645,7 @@ legal 2 to 8):
    * - ``sync_epoch``
      - in
      - 10
-     - SYNC tag (core domain, from the top)
+     - ``SYNC_EPOCH`` (core domain, from the top)
    * - ``tick``
      - in
      - 1
