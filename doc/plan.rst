@@ -108,7 +108,7 @@ Latency budgets
 Budgets count clock edges from the ingress pins to the egress pins with no
 contention. The stations of the top add one edge in each direction.
 
-.. list-table:: Transit, D2D ingress pins to another port's egress pins (limit 11)
+.. list-table:: Transit of a data flit, D2D ingress pins to another port's egress pins (limit 11)
    :header-rows: 1
 
    * - Edge
@@ -118,14 +118,12 @@ contention. The stations of the top add one edge in each direction.
    * - 2
      - router input register
    * - 3
-     - route and bypass
+     - route and bypass into the head register
    * - 4
-     - allocation
+     - allocation into the grant registers, beside the traversal register
    * - 5
-     - crossbar output register
+     - crossbar output register, the router's output
    * - 6
-     - router output register
-   * - 7
      - top egress station
 
 .. list-table:: Ack return, ack at D2D ingress pins to the window reopening (limit 9)
@@ -145,17 +143,17 @@ contention. The stations of the top add one edge in each direction.
      - engine ack input register
    * - 6
      - ack check and window update
-   * - 7
-     - window open to the injection pick
 
-The reopening is seen at the pins as the first held-back flit of that destination
-at the egress pins. The depth from the injection pick to the egress pins is fixed
-at 7 edges with all other traffic idle: two stamp stages and the engine's output
-register, the router's engine-input buffer, traversal and output register, and the
-top's egress station. A beat taken at an idle engine's cluster input is picked two
-edges later, so it reaches the egress pins 9 edges after it was taken. The bench
-measures the ack return as the edges from the ack at the ingress pins to the first
-held-back flit at the egress pins, less these 7.
+The window is open to the injection pick in the cycle after edge 6, and the
+reopening is seen at the pins as the first held-back flit of that destination at
+the egress pins. The depth from the injection pick to the egress pins is fixed at
+7 edges with all other traffic idle, the pick's own edge included: two stamp
+stages and the engine's output register, the router's engine-input buffer,
+traversal and output register, and the top's egress station. A beat taken at an
+idle engine's cluster input is picked two edges later, so it reaches the egress
+pins 9 edges after it was taken. The bench measures the ack return as the edges
+from the ack at the ingress pins to the first held-back flit at the egress pins,
+less these 7.
 
 Memories
 --------
