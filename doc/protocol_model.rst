@@ -290,7 +290,8 @@ shown. The RTL and the testbench must follow the same choice or state another.
    * - Ack-class flits that a receiver must send while the ack lane has no
        credit
      - one pending ACK, NAK and SYNC-ACK flag per source, merged, sent when
-       the lane has room; ack intake never stops
+       the lane has room; ack intake never stops. A NAK not-ready owed after a
+       NAK to the same source replaces it.
    * - number carried by a pending ACK or NAK
      - ``expected - 1`` or ``expected`` when it is sent
    * - acks taken while waiting for a SYNC-ACK
