@@ -206,14 +206,14 @@ Each run used 4 threads, with the C code compiled by ``cc -O2 -mcx16``.
      - Time
    * - ``transport_faults``
      - pass
-     - 303,318
-     - 1,373,792
-     - 4 s
+     - 197,032
+     - 773,368
+     - 3 s
    * - ``transport_resets``
      - pass
-     - 6,500,672
-     - 31,308,342
-     - 75 s
+     - 4,972,230
+     - 21,982,196
+     - 65 s
    * - ``ack_pipeline``
      - pass
      - 71,400
@@ -295,7 +295,8 @@ shown. The RTL and the testbench must follow the same choice or state another.
    * - number carried by a pending ACK or NAK
      - ``expected - 1`` or ``expected`` when it is sent
    * - acks taken while waiting for a SYNC-ACK
-     - processed by the normal rules (``base = next``, so they change nothing)
+     - taken by the range rules (``base = next``, so they change nothing); they
+       set no back-off and neither restart nor stop the timer
    * - a NAK during back-off
      - ends the back-off and replays at once
    * - the retransmit timer during back-off

@@ -341,7 +341,8 @@ begin
         s.base := flit.seq;
         s.replaying := false;
         undefine s.replay_seq;
-        s.backing_off := true;
+        -- while e waits for a SYNC-ACK no back-off is set
+        s.backing_off := !s.sync_waiting;
       else
         ignore_message();
       end;
@@ -430,9 +431,11 @@ ruleset e: engine_t do
     end;
   end;
 
+  -- held while a replay of its destination runs
   rule "retransmit timer"
     !engine[e].send.sync_waiting
     & !engine[e].send.backing_off
+    & !engine[e].send.replaying
     & outstanding(engine[e].send) > 0
   ==>
   begin
