@@ -48,6 +48,10 @@ value.
    * - replay SRAM slot
      - ``seq[4:0]``
      - ``seq mod W``
+   * - SYNC tag
+     - ``SYNC_EPOCH``, bit 9 inverted while the session bit is set
+     - ``SYNC_EPOCH`` (0 to the number of core resets), moved above every epoch
+       while the session bit is set
 
 With M = 4 W and an offset of M / 2, a flit of the window that was open before a
 SYNC lands at a delta of W to 3 W - 1 after it, which is out of window, exactly
@@ -57,20 +61,21 @@ Transport model
 ---------------
 
 The transport model has two engines, A and B, each the only destination of the
-other. Each engine has its SYNC_EPOCH, a sender (``base``, ``next``, the replay
-window, the replay pointer, back-off and the SYNC wait) and a receiver
-(``expected``, the gap, copy-run and not-ready flags, the pending ACK, NAK and
-SYNC-ACK, and the tag of the last SYNC taken). Each direction has a data lane
-and an ack lane. Each lane keeps its own order, and the ack lane can overtake
-the data lane. A's cluster offers payloads, numbered so that delivery can be
-checked. B sends no data, but its direction is resynchronised like A's, so every
-SYNC, SYNC-ACK and reset flag of both directions is present.
+other. Each engine has its SYNC_EPOCH and session bit, a sender (``base``,
+``next``, the replay window, the replay pointer, back-off and the SYNC wait) and
+a receiver (``expected``, the gap, copy-run and not-ready flags, the pending ACK,
+NAK and SYNC-ACK, and the tag of the last SYNC taken). Each direction has a data
+lane and an ack lane. Each lane keeps its own order, and the ack lane can
+overtake the data lane. A's cluster offers payloads, numbered so that delivery
+can be checked. B sends no data, but its direction is resynchronised like A's, so
+every SYNC, SYNC-ACK and reset flag of both directions is present.
 
 Events that the model chooses freely:
 
 * a flit of either lane is corrupted and dropped, or an in-order flit finds the
   output FIFO full (each counted as a fault);
-* a core reset of either engine at any time, at most one for each;
+* a core reset of either engine at any time, at most one for each, alone or
+  joined by a control reset;
 * the retransmit timer, the end of a back-off, the repeat of a SYNC and the
   sending of a pending ACK (ACK_COUNT or ACK_DELAY), each whenever the
   specification allows it, which covers every timer setting;
@@ -87,6 +92,9 @@ Properties:
      - assertion at delivery
    * - a payload is skipped only when a window that held it was dropped
      - assertion at delivery
+   * - a payload leaves the sender's window by an ACK, NAK or NAK not-ready only
+       after it has been delivered
+     - assertion at ack processing
    * - no flit is ignored, dropped as out of window or counted in BAD_ACKS
        unless an engine has been reset
      - assertion
@@ -95,16 +103,17 @@ Properties:
    * - without resets, the receiver's expected number lies in the sender's window
      - invariant
    * - from every reachable state, once faults stop, a state is reachable in
-       which every payload has been sent and acknowledged and no engine waits
-       for a SYNC-ACK
+       which every payload has been sent and acknowledged, no engine waits for
+       a SYNC-ACK and each engine has taken a SYNC from the other since its own
+       core reset
      - liveness
 
 Deadlock detection is off, because the state where everything is done has no
 enabled rule. The liveness property covers deadlock and livelock, for example
 SYNC answered by SYNC for ever.
 
-The model runs in two configurations, because faults and resets together take
-the run past five minutes.
+The model runs in three configurations, because faults of every kind and core
+resets together take the run past five minutes.
 
 .. list-table:: Transport model configurations
    :header-rows: 1
@@ -127,6 +136,12 @@ the run past five minutes.
      - one for each engine
      - 2
      - 2
+   * - ``transport_ack_loss``
+     - 2
+     - one lost ack-class flit
+     - one for each engine
+     - 2
+     - 2
 
 What the transport model leaves out:
 
@@ -135,7 +150,8 @@ What the transport model leaves out:
 * more than one destination per engine, queue sharing and the round-robin pick;
 * data from B to A (the rules are the same with the names exchanged, but data
   in both directions at once is not checked);
-* losses together with core resets, and a second core reset of one engine;
+* lost data flits, full output FIFOs and more than one lost ack-class flit
+  together with core resets, and a second core reset of one engine;
 * a SYNC repeated while the engine's previous SYNC is still on the ack lane (the
   model takes RETX_TIME to be longer than the transit of an ack lane);
 * the flit lifetime itself: a core reset of either engine removes every flit on
@@ -143,8 +159,8 @@ What the transport model leaves out:
 * the pipeline timing of the engine (that is the ack pipeline model);
 * ACK_COUNT as a number, replaced by an ACK that may be sent at any time after a
   delivery;
-* SYNC_EPOCH reuse after a power-on of one chiplet alone, or after its counter
-  wraps.
+* SYNC_EPOCH reuse after a power-on of one chiplet alone, and a tag that
+  repeats after 512 or more core resets of its sender.
 
 Ack pipeline model
 ------------------
@@ -211,17 +227,24 @@ Each run used 4 threads, with the C code compiled by ``cc -O2 -mcx16``.
      - 3 s
    * - ``transport_resets``
      - pass
-     - 4,972,230
-     - 21,982,196
-     - 65 s
+     - 4,945,570
+     - 22,487,817
+     - 76 s
+   * - ``transport_ack_loss``
+     - pass
+     - 10,922,200
+     - 53,635,117
+     - 197 s
    * - ``ack_pipeline``
      - pass
      - 71,400
      - 7,282,800
-     - 3 s
+     - 4 s
 
-The times include the liveness check. A run with one fault and core resets
-together did not finish within five minutes and is the reason for the two
+The times include the liveness check. A run with one fault of any kind and core
+resets together (``transport_ack_loss`` without its restriction to ack-class
+flits) passed outside ``make model`` with 31,603,526 states in 522 s, past the
+five minutes that each check has, and is the reason for the three
 configurations.
 
 ``make model-break`` widens the ACK range of the transport model by one
@@ -269,18 +292,32 @@ numbers are at full size: the model's 4 stands for 512.
    slot 0 in the following cycle, which holds an older flit or nothing. The
    same happens for a NAK whose replay reaches a flit that is still in the
    stamp or CRC stage.
-
-One more counterexample was seen while rule change 3 was not yet made: with the
-delivered-since clause, a repeated SYNC taken as new also makes the engine drop
-its window, and a SYNC-ACK of the earlier session then matches the new one
-because the tag counts core resets. It needs no rule change of its own: with
-rule change 3 the model passes with the tag as specified.
+6. SYNC of a window drop with a tag already taken (``drop_sync_reuses_tag``).
+   Both engines are reset. A's SYNC (tag T) reaches B, which sets its expected
+   number to 0 + 512 and answers SYNC-ACK(T, 512); B waits for its own SYNC-ACK,
+   so it drops nothing. A takes the answer and sends flit 0 at seq 512. Only then
+   does B's SYNC with the reset flag reach A, late or repeated after a loss. A
+   has taken no SYNC from B, so it drops its window and waits for a SYNC-ACK
+   again, with the same tag T. B has taken T, so it answers A's SYNC, the repeat
+   of the first or the one that the drop sends, as a repeat with
+   SYNC-ACK(T, 512), and A sends flit 1 at seq 512 as well. B delivers flit 0,
+   and its ACK(512) takes flit 1 out of A's window: flit 1 is acknowledged and
+   never delivered.
+7. SYNC_EPOCH set back by a joint reset (``epoch_cleared_by_joint_reset``). A's
+   core reset is joined by a control reset, which sets A's SYNC_EPOCH back to
+   its value after power-on, the tag that B has held since the start. B takes
+   A's SYNC with the reset flag as a repeat: it answers it but neither drops its
+   window nor sends a SYNC. A takes the SYNC-ACK and sends, but it has taken no
+   SYNC from B since its reset, so it drops every data flit from B for ever (the
+   liveness property fails). The check runs with one payload, since the
+   failure needs none and the liveness check comes after the whole state space.
 
 What the models had to decide
 -----------------------------
 
-The specification is silent on these points, and the models take the choice
-shown. The RTL and the testbench must follow the same choice or state another.
+On these points the models take the choice shown, and the interface manual
+states the same where it covers the point. The RTL and the testbench must follow
+the same choice or state another.
 
 .. list-table:: Decisions
    :header-rows: 1
@@ -307,7 +344,8 @@ shown. The RTL and the testbench must follow the same choice or state another.
    * - tag of the last SYNC after a core reset
      - forgotten, so the first SYNC from each source is new
    * - start of the run
-     - both engines linked, as after a completed SYNC exchange with tag 0
+     - both engines linked, as after a completed SYNC exchange with SYNC_EPOCH 0
+       and the session bits clear
    * - flits still in the stamp stages when a SYNC drops the window
      - sent with their old numbers, and dropped by the receiver
 
@@ -315,9 +353,9 @@ Rule changes
 ------------
 
 The models pass with the following changes to the interface manual, section
-"Reset of one domain alone" unless stated. Each is the smallest change found
-that removes its counterexample, and each has a constant in the model that
-``make model-counterexamples`` turns back to the rule as written.
+"Reset of one domain alone" unless stated. Each removes its counterexample, and
+each has a constant in the model that ``make model-counterexamples`` turns back
+to the rule as written.
 
 .. list-table:: Rule changes
    :header-rows: 1
@@ -350,12 +388,27 @@ that removes its counterexample, and each has a constant in the model that
        or the retransmit timer stops the injection pick at once and reads the
        SRAM only when the stamp and CRC stages are empty, at most two cycles
        later.
+   * - 6
+     - Each engine keeps a session bit for each destination d, cleared by a core
+       reset and inverted at every drop of its window towards d. Every SYNC to d
+       carries ``SYNC_EPOCH`` with bit 9 inverted while the bit is set, and a
+       SYNC-ACK from d is taken only with that tag. Within one life of a
+       receiver and one epoch of the sender, the receiver can hold only the
+       session current when its life began and the one after it, since a
+       further drop needs a new SYNC with the reset flag, which only the
+       receiver's next core reset sends; consecutive sessions differ in bit 9,
+       and ``SYNC_EPOCH + 1`` after a core reset of the sender differs from
+       both.
+   * - 7
+     - ``SYNC_EPOCH`` is cleared by no reset: it keeps its value through both
+       resets, joint, overlapping or alone, and advances by one at the end of
+       every core reset.
 
 Bench tests
 -----------
 
-Each counterexample is a directed test of the top-level testbench. The partner
-engine is the bench's peer model, which must follow the changed rules.
+Counterexamples 1 to 5 are each a directed test of the top-level testbench. The
+partner engine is the bench's peer model, which must follow the changed rules.
 
 .. list-table:: Bench tests from the models
    :header-rows: 1

@@ -7,12 +7,15 @@ const
   ACK_SLOTS: 2;
   FAULTS: 0;
   RESETS: 1;
+  ACK_LOSS_ONLY: false;
 
   -- rule changes against the interface manual, each undone by make model-counterexamples
   DELIVERED_CLAUSE: false;
   FLUSH_ON_RESET: true;
   HOLD_UNTIL_SYNC: true;
   PROPOSED_START: true;
+  SESSION_BIT: true;
+  EPOCH_ONLY_ADVANCES: true;
 
 type
   engine_t: 0..1;
@@ -20,7 +23,9 @@ type
   slot_t: 0..W-1;
   payload_t: 0..PAYLOADS-1;
   count_t: 0..PAYLOADS;
-  tag_t: 0..RESETS;
+  epoch_t: 0..RESETS;
+  -- SYNC_EPOCH, moved above every epoch while the session bit is set (bit 9 inverted at full size)
+  tag_t: 0..2*RESETS+1;
   kind_t: enum { ACK, NAK, NAK_NOT_READY, SYNC, SYNC_ACK };
 
   data_flit: record
@@ -76,7 +81,9 @@ type
   engine_rec: record
     send: sender_t;
     receive: receiver_t;
-    epoch: tag_t;
+    epoch: epoch_t;
+    session: boolean;
+    resets: 0..RESETS;
   end;
 
 var
@@ -98,6 +105,16 @@ end;
 function outstanding(s: sender_t): 0..M-1;
 begin
   return (s.next + M - s.base) % M;
+end;
+
+-- the tag of every SYNC that e sends, and of the SYNC-ACK that it takes
+function sync_tag(e: engine_t): tag_t;
+begin
+  if SESSION_BIT & engine[e].session then
+    return engine[e].epoch + RESETS + 1;
+  else
+    return engine[e].epoch;
+  end;
 end;
 
 -- lane handling
@@ -193,9 +210,17 @@ begin
   end;
 end;
 
-procedure core_reset(e: engine_t);
+-- a joint reset is a core reset with a control reset over it, in any order or overlap
+procedure core_reset(e: engine_t; joint: boolean);
 begin
-  engine[e].epoch := engine[e].epoch + 1;
+  if joint & !EPOCH_ONLY_ADVANCES then
+    -- back to the value after power-on, which the peer holds from the start
+    engine[e].epoch := 0;
+  else
+    engine[e].epoch := engine[e].epoch + 1;
+  end;
+  engine[e].session := false;
+  engine[e].resets := engine[e].resets + 1;
   alias s: engine[e].send do
     drop_window(e);
     s.base := 0;
@@ -308,12 +333,25 @@ begin
   alias s: engine[e].send do
     if fresh & reset_flag & !s.sync_waiting then
       drop_window(e);
+      engine[e].session := !engine[e].session;
       start_sync(e, false);
     end;
   end;
 end;
 
 -- ack processing
+
+-- the flits of the window below `upto` leave it
+procedure check_delivered(e: engine_t; upto: seq_t);
+begin
+  alias s: engine[e].send do
+    for k := 0 to W-1 do
+      if k < (upto + M - s.base) % M & k < outstanding(s) then
+        assert s.window[(s.base + k) % W] <= delivered[e] "payload acknowledged before it was delivered";
+      end;
+    end;
+  end;
+end;
 
 procedure take_ack(e: engine_t; flit: ack_flit);
 var
@@ -324,12 +362,14 @@ begin
     switch flit.kind
     case ACK:
       if (flit.seq + 1 + M - s.base) % M <= span then
+        check_delivered(e, (flit.seq + 1) % M);
         s.base := (flit.seq + 1) % M;
       else
         ignore_message();
       end;
     case NAK:
       if (flit.seq + M - s.base) % M <= span then
+        check_delivered(e, flit.seq);
         s.base := flit.seq;
         s.backing_off := false;
         start_replay(e, flit.seq);
@@ -338,6 +378,7 @@ begin
       end;
     case NAK_NOT_READY:
       if (flit.seq + M - s.base) % M <= span then
+        check_delivered(e, flit.seq);
         s.base := flit.seq;
         s.replaying := false;
         undefine s.replay_seq;
@@ -349,7 +390,7 @@ begin
     case SYNC:
       take_sync(e, flit.tag, flit.reset_flag, flit.seq);
     case SYNC_ACK:
-      if s.sync_waiting & flit.tag = engine[e].epoch then
+      if s.sync_waiting & flit.tag = sync_tag(e) then
         s.base := flit.seq;
         s.next := flit.seq;
         s.sync_waiting := false;
@@ -380,6 +421,8 @@ startstate "linked"
       r.delivered_since_sync := false;
     end;
     engine[e].epoch := 0;
+    engine[e].session := false;
+    engine[e].resets := 0;
     undefine data[e];
     data[e].count := 0;
     undefine acks[e];
@@ -457,7 +500,7 @@ ruleset e: engine_t do
     & !exists i: 0..ACK_SLOTS-1 do i < acks[e].count & acks[e].slot[i].kind = SYNC end
   ==>
   begin
-    push_ack(e, SYNC, engine[e].send.next, engine[e].epoch, engine[e].send.sync_reset_flag);
+    push_ack(e, SYNC, engine[e].send.next, sync_tag(e), engine[e].send.sync_reset_flag);
   end;
 
   -- receiver outputs
@@ -521,7 +564,7 @@ ruleset e: engine_t do
   -- faults, none once calm
 
   rule "data arrives at a full output FIFO"
-    !calm & faults < FAULTS
+    !calm & faults < FAULTS & !ACK_LOSS_ONLY
     & data[peer(e)].count > 0
     & data[peer(e)].slot[0].seq = engine[e].receive.expected
   ==>
@@ -531,7 +574,7 @@ ruleset e: engine_t do
   end;
 
   rule "data flit corrupted"
-    !calm & faults < FAULTS
+    !calm & faults < FAULTS & !ACK_LOSS_ONLY
     & data[e].count > 0
   ==>
   begin
@@ -549,10 +592,17 @@ ruleset e: engine_t do
   end;
 
   rule "core reset"
-    !calm & engine[e].epoch < RESETS
+    !calm & engine[e].resets < RESETS
   ==>
   begin
-    core_reset(e);
+    core_reset(e, false);
+  end;
+
+  rule "core reset joined by a control reset"
+    !calm & engine[e].resets < RESETS
+  ==>
+  begin
+    core_reset(e, true);
   end;
 
 end;
@@ -576,10 +626,11 @@ invariant "expected number inside the sender's window"
       <= outstanding(engine[e].send)
     end;
 
-liveness "all payloads sent and acknowledged once faults stop"
+liveness "all payloads sent and acknowledged and both engines linked once faults stop"
   calm
   & forall e: engine_t do
       (e = 1 | offered[e] = PAYLOADS)
       & outstanding(engine[e].send) = 0
       & !engine[e].send.sync_waiting
+      & engine[e].receive.tag_known
     end;
