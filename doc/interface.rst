@@ -367,8 +367,8 @@ Retransmit timer. While destination d has flits outstanding, a timer counts tick
 since the window last advanced, since the last replay of d ended, or since a flit
 was sent into an empty window. While a replay of d runs, from the cycle it starts
 until it has read its last flit or is stopped by a back-off or a SYNC wait of d,
-the timer of d is held at zero and raises no replay request. When the timer reaches RETX_TIME the engine
-replays all outstanding flits of d from base.
+the timer of d is held at zero and raises no replay request. When the timer
+reaches RETX_TIME the engine replays all outstanding flits of d from base.
 
 Timers. All timers count ticks of the timebase, and a tick counts only in a core
 cycle in which ``ctl_phase`` is high.
