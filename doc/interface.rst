@@ -440,8 +440,8 @@ ports (``in_tready`` low, ``in_room`` zero), the D2D ports (``up`` low, no
 credits) during a core reset, and the AXI4-Lite port (no ready, and no ``rvalid``
 or ``bvalid``) during a control reset.
 
-Every flip-flop has a synchronous reset, so a reset takes effect through its
-synchronizer. ``ctl_rst_n`` is held low for at least two cycles of ``clk_ctl``.
+Every flip-flop that a reset clears takes it synchronously, so a reset takes
+effect through its synchronizer. ``ctl_rst_n`` is held low for at least two cycles of ``clk_ctl``.
 The control domain is in reset from the second rising edge of ``clk_ctl`` after
 ``ctl_rst_n`` falls until the second rising edge of ``clk_ctl`` after it rises. An
 AXI4-Lite access accepted before the control reset takes effect is lost with it
