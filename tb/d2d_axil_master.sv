@@ -102,12 +102,14 @@ module d2d_axil_master (
 
   // only edges that end a ctl_phase cycle are edges of the control clock
   always @(posedge clk) begin
-    if (checks_on && ctl_phase === 1'b1) begin
-      control_edge++;
-      // the control domain is in reset from the second control edge after ctl_rst_n falls
-      // to the second after it rises; its outputs show it from the edge after that
+    // the control domain is in reset from the second control edge after ctl_rst_n falls to
+    // the second after it rises. An edge samples what the edge before it left, so every
+    // output is sampled low from the third edge after the fall to the second after the rise.
+    // This holds from the power-on assertion, before the other checks start.
+    if (ctl_phase === 1'b1) begin
       reset_edges = control_reset_pin ? reset_edges + 1 : 0;
       release_edges = control_reset_pin ? 0 : release_edges + 1;
+      axil_reset_edges = reset_edges;
       if (reset_edges >= 2)
         reset_taken = 1;
       in_reset = reset_edges >= 3 || (!control_reset_pin && reset_taken && release_edges <= 2);
@@ -115,7 +117,11 @@ module d2d_axil_master (
         reset_taken = 0;
       if (in_reset && (awready === 1'b1 || wready === 1'b1 || arready === 1'b1 ||
                        bvalid === 1'b1 || rvalid === 1'b1))
-        fail("the AXI4-Lite port responds during a control reset");
+        fail($sformatf("the AXI4-Lite port responds during a control reset (control edge %0d after the fall, %0d after the rise): awready %b wready %b arready %b bvalid %b rvalid %b",
+                       reset_edges, release_edges, awready, wready, arready, bvalid, rvalid));
+    end
+    if (checks_on && ctl_phase === 1'b1) begin
+      control_edge++;
 
       // handshakes on this edge
       if (awvalid && awready === 1'b1) begin
@@ -146,7 +152,9 @@ module d2d_axil_master (
       if (trace && (awvalid || wvalid || arvalid || bvalid === 1'b1 || rvalid === 1'b1))
         $display("%0d axil aw %b/%b w %b/%b ar %b/%b b %b r %b %h", cycle, awvalid, awready,
                  wvalid, wready, arvalid, arready, bvalid, rvalid, rdata);
-      if (bvalid === 1'b1) begin
+      axil_read_waiting = rvalid === 1'b1 && !rready;
+      axil_write_waiting = bvalid === 1'b1 && !bready;
+      if (bvalid === 1'b1 && bready) begin
         axil_response_t response;
         if (!write_busy || !address_done || !data_done)
           fail("write response without a complete write");
@@ -159,7 +167,7 @@ module d2d_axil_master (
         axil_responses.push_back(response);
         write_busy = 0;
       end
-      if (rvalid === 1'b1) begin
+      if (rvalid === 1'b1 && rready) begin
         axil_response_t response;
         if (!read_busy || read_accept_edge < 0)
           fail("read response without a read");
@@ -221,6 +229,8 @@ module d2d_axil_master (
     wvalid <= next_wvalid;
     araddr <= next_araddr;
     arvalid <= next_arvalid;
+    rready <= axil_read_ready;
+    bready <= axil_write_ready;
   end
 
 endmodule

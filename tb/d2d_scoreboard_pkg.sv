@@ -91,6 +91,14 @@ package d2d_scoreboard_pkg;
   axil_request_t axil_requests[$];
   axil_response_t axil_responses[$];
 
+  // the master's rready and bready, which a test may hold low; the master shows a response
+  // that waits on a low ready, and the control edges since ctl_rst_n fell
+  bit axil_read_ready;
+  bit axil_write_ready;
+  bit axil_read_waiting;
+  bit axil_write_waiting;
+  int axil_reset_edges;
+
   // link and adapter settings
   int latency_to_block_data[NUM_PORTS];
   int latency_to_block_ack[NUM_PORTS];
@@ -146,11 +154,16 @@ package d2d_scoreboard_pkg;
     trace = 0;
     checks_on = 0;
     transit_max_cycles = 0;
-    core_reset_pin = 1;
-    control_reset_pin = 1;
+    core_reset_pin = 0;
+    control_reset_pin = 0;
     faults.delete();
     axil_requests.delete();
     axil_responses.delete();
+    axil_read_ready = 1;
+    axil_write_ready = 1;
+    axil_read_waiting = 0;
+    axil_write_waiting = 0;
+    axil_reset_edges = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       inject_data[p].delete();
       inject_ack[p].delete();

@@ -223,8 +223,6 @@ module d2d_sequencer (
       fail("crc functions of the model fail their check values");
     build_model();
     default_register_model();
-    core_reset_pin = 1;
-    control_reset_pin = 1;
     epoch = 1;
     block_state_lost();
     // the divider takes its phase from the first assertion of ctl_rst_n, after three cycles
@@ -233,6 +231,8 @@ module d2d_sequencer (
     #0.1;
     rst_n = 0;
     ctl_rst_n = 0;
+    core_reset_pin = 1;
+    control_reset_pin = 1;
     repeat (8) @(posedge clk);
     checks_on = 1;
     #0.2;
@@ -1798,6 +1798,66 @@ module d2d_sequencer (
         fail($sformatf("%s: replays across a control reset", mirrors[d][k].label()));
   endtask
 
+  // a response that waits on the master's low ready when ctl_rst_n falls: the master keeps
+  // the ready low over two control edges and raises it for the third. The control domain is
+  // in reset from the second edge, so the response is gone from then on (the master checks
+  // every output from that edge) and the access is lost without an answer.
+  task automatic response_held_in_control_reset(bit write);
+    axil_request_t request;
+    int waited = 0;
+    int answered = axil_responses.size();
+    string kind = write ? "write" : "read";
+    if (write)
+      axil_write_ready = 0;
+    else
+      axil_read_ready = 0;
+    request.write = write;
+    request.address = REG_SCRATCH;
+    request.data = 32'hC0DE0007;
+    request.strobe = 4'hF;
+    request.order = ORDER_TOGETHER;
+    request.together = 0;
+    axil_requests.push_back(request);
+    while (!(write ? axil_write_waiting : axil_read_waiting)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("the %s response never waited on a low ready", kind));
+        break;
+      end
+    end
+    // ctl_rst_n falls in a cycle that ends on a control edge, which keeps the divider's phase
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (ctl_phase !== 1'b1);
+    #0.12;
+    ctl_rst_n = 0;
+    control_reset_pin = 1;
+    while (axil_reset_edges < 2) begin
+      @(posedge clk);
+      #0.05;
+    end
+    if (write)
+      axil_write_ready = 1;
+    else
+      axil_read_ready = 1;
+    repeat (20) @(posedge clk);
+    #0.23;
+    ctl_rst_n = 1;
+    control_reset_pin = 0;
+    default_register_model();
+    repeat (20) @(posedge clk);
+    if (axil_responses.size() != answered + 1)
+      fail($sformatf("a %s held through a control reset gives %0d answers, not one loss", kind,
+                     axil_responses.size() - answered));
+    else if (axil_responses[answered].resp !== 2'd3)
+      fail($sformatf("a %s held through a control reset is answered %0d, not lost", kind,
+                     axil_responses[answered].resp));
+    axil_responses.delete();
+    expect_register(REG_SCRATCH, 0);
+  endtask
+
   // the register map, before the control reset run
   task automatic test_registers();
     bit [11:0] unmapped[$] = '{12'h00C, 12'h02C, 12'h0FC, 12'h124, 12'h13C, 12'h210, 12'h300,
@@ -2112,6 +2172,9 @@ module d2d_sequencer (
       "control_reset": begin
         test_registers();
         test_control_reset();
+        wait_quiet(4000);
+        response_held_in_control_reset(0);
+        response_held_in_control_reset(1);
       end
       "sync_faults": test_sync_faults();
       default: fail($sformatf("unknown test %s", test));

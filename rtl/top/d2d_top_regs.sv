@@ -62,6 +62,7 @@ module d2d_top_regs
   logic        write_response_error;
   logic        write_address_ready;
   logic        write_data_ready;
+  logic        write_response_valid;
   logic [31:0] write_mask;
 
   logic [11:0] read_address;
@@ -77,6 +78,7 @@ module d2d_top_regs
   logic [1:0]  read_engine;
   logic        read_response_error;
   logic        read_address_ready;
+  logic        read_response_valid;
 
   logic [31:0] scratch;
   logic [31:0] scratch_merged;
@@ -99,10 +101,13 @@ module d2d_top_regs
     end
   end
 
-  // readys are low in every cycle of reset and high in the first cycle after it
+  // readys and response valids are low in every cycle of reset; the readys are high in the
+  // first cycle after it
   assign s_axil_awready = write_address_ready & rst_n;
   assign s_axil_wready = write_data_ready & rst_n;
   assign s_axil_arready = read_address_ready & rst_n;
+  assign s_axil_bvalid = write_response_valid & rst_n;
+  assign s_axil_rvalid = read_response_valid & rst_n;
 
   // a write commits on the edge after both halves are held and a read samples on the
   // edge after its address, so a read and a write accepted together return the value
@@ -110,7 +115,7 @@ module d2d_top_regs
   assign write_commit = write_address_held & write_data_held;
   assign write_address_held_next = ~write_commit & (write_address_held | (s_axil_awvalid & s_axil_awready));
   assign write_data_held_next = ~write_commit & (write_data_held | (s_axil_wvalid & s_axil_wready));
-  assign write_response_next = write_commit | (s_axil_bvalid & ~s_axil_bready);
+  assign write_response_next = write_commit | (write_response_valid & ~s_axil_bready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,13 +123,13 @@ module d2d_top_regs
       write_data_held <= 1'b0;
       write_address_ready <= 1'b1;
       write_data_ready <= 1'b1;
-      s_axil_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       write_address_ready <= ~write_address_held_next & ~write_response_next;
       write_data_ready <= ~write_data_held_next & ~write_response_next;
-      s_axil_bvalid <= write_response_next;
+      write_response_valid <= write_response_next;
     end
   end
 
@@ -192,19 +197,19 @@ module d2d_top_regs
 
   // a read takes its values on the edge after its address, as the status relays
   // take their words, and answers one control cycle later
-  assign read_response_next = read_word_held | (s_axil_rvalid & ~s_axil_rready);
+  assign read_response_next = read_word_held | (read_response_valid & ~s_axil_rready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_address_held <= 1'b0;
       read_word_held <= 1'b0;
       read_address_ready <= 1'b1;
-      s_axil_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
     end else begin
       read_address_held <= s_axil_arvalid & s_axil_arready;
       read_word_held <= read_address_held;
       read_address_ready <= ~(s_axil_arvalid & s_axil_arready) & ~read_address_held & ~read_response_next;
-      s_axil_rvalid <= read_response_next;
+      read_response_valid <= read_response_next;
     end
   end
 

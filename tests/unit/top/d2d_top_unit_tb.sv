@@ -290,14 +290,14 @@ module d2d_top_unit_tb;
     reset_history = {reset_history[0], dut.rst_core_n};
   end
 
-  // no ready in any cycle of control reset
+  // no ready and no response in any cycle of control reset
   int ready_errors = 0;
   int reset_cycles = 0;
 
   always @(posedge clk) begin
     if (monitor_on && !dut.rst_ctl_n) begin
       reset_cycles++;
-      if (awready || wready || arready) begin
+      if (awready || wready || arready || bvalid || rvalid) begin
         ready_errors++;
       end
     end
@@ -912,6 +912,71 @@ module d2d_top_unit_tb;
     @(negedge clk);
   endtask
 
+  // a write and a read whose responses wait on low readies when ctl_rst_n falls, alone or
+  // together with rst_n as at power-on: the readies stay low over two clk_ctl edges and rise
+  // for the third. The control domain is in reset from the second edge, so both responses are
+  // gone from then on and neither is taken.
+  task automatic test_response_in_reset(input bit with_core);
+    string name;
+    string outputs;
+    bit held;
+    bit gone;
+    bit taken;
+    name = with_core ? "both resets" : "a control reset";
+    next_ctl_cycle();
+    awaddr = ADDRESS_SCRATCH;
+    awvalid = 1'b1;
+    wdata = 32'h7777_0007;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    araddr = ADDRESS_ID;
+    arvalid = 1'b1;
+    ctl_edge();
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    repeat (3) begin
+      ctl_edge();
+    end
+    held = bvalid && rvalid;
+    ctl_rst_n = 1'b0;
+    if (with_core) begin
+      rst_n = 1'b0;
+    end
+    @(posedge dut.clk_ctl);
+    @(posedge dut.clk_ctl);
+    @(negedge clk);
+    gone = !dut.rst_ctl_n && !bvalid && !rvalid;
+    outputs = $sformatf("after the second edge rst_ctl_n %b bvalid %b rvalid %b", dut.rst_ctl_n, bvalid, rvalid);
+    bready = 1'b1;
+    rready = 1'b1;
+    @(posedge dut.clk_ctl);
+    @(negedge clk);
+    gone &= !bvalid && !rvalid;
+    outputs = $sformatf("%s, after the third bvalid %b rvalid %b", outputs, bvalid, rvalid);
+    check($sformatf("responses waiting on low readies when %s begins", name), held, "no response held");
+    check($sformatf("held responses are gone from the second clk_ctl edge of %s", name), gone, outputs);
+    wait_cycles(20);
+    if (with_core) begin
+      epoch_expected = epoch_expected + 10'd1;
+      rst_n = 1'b1;
+    end
+    ctl_rst_n = 1'b1;
+    wait_cycles(6);
+    wait_control_ready();
+    taken = 1'b0;
+    repeat (6) begin
+      ctl_edge();
+      taken |= bvalid || rvalid;
+    end
+    @(negedge clk);
+    bready = 1'b0;
+    rready = 1'b0;
+    check($sformatf("accesses held through %s get no response", name), !taken, "a response after the reset");
+    expect_read($sformatf("SCRATCH reads 0 after %s", name), ADDRESS_SCRATCH, 32'h0, OKAY);
+  endtask
+
   // ticks as an engine counts them: tick high in a phase cycle
   task automatic measure_ticks(input int window, output int count, output int shortest, output int longest);
     int last;
@@ -1368,6 +1433,7 @@ module d2d_top_unit_tb;
     test_errors();
     test_same_edge();
     test_backpressure();
+    test_response_in_reset(1'b0);
     test_timebase();
     test_stations();
     test_scan();
@@ -1382,7 +1448,7 @@ module d2d_top_unit_tb;
           high_errors == 0 && low_errors == 0 && long_lows >= 1 && long_lows <= control_assertions,
           $sformatf("%0d long highs, %0d overlong lows, %0d lows of two for %0d assertions", high_errors, low_errors, long_lows, control_assertions));
     check("every partition and station gets reset, and every partition phase, through exactly two core flip-flops", feed_errors == 0, $sformatf("%0d cycles differ", feed_errors));
-    check("no ready in any cycle of control reset", ready_errors == 0 && reset_cycles > 50, $sformatf("%0d of %0d cycles", ready_errors, reset_cycles));
+    check("no ready and no response in any cycle of control reset", ready_errors == 0 && reset_cycles > 50, $sformatf("%0d of %0d cycles", ready_errors, reset_cycles));
     check("the register block takes status from control registers that capture the partitions' outputs",
           status_relay_errors == 0 && status_samples > 1000, $sformatf("%0d errors in %0d control cycles", status_relay_errors, status_samples));
     check("status at the register block holds for a whole control cycle", status_hold_errors == 0, $sformatf("%0d cycles changed", status_hold_errors));
