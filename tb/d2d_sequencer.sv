@@ -219,12 +219,11 @@ module d2d_sequencer (
   endtask
 
   task automatic power_on();
+    bit [31:0] start;
     if (!crc_self_test())
       fail("crc functions of the model fail their check values");
     build_model();
     default_register_model();
-    epoch = 1;
-    block_state_lost();
     // the divider takes its phase from the first assertion of ctl_rst_n, after three cycles
     // of clk with ctl_rst_n high
     repeat (4) @(posedge clk);
@@ -238,6 +237,12 @@ module d2d_sequencer (
     #0.2;
     ctl_rst_n = 1;
     control_reset_pin = 0;
+    // SYNC_EPOCH has no reset, so it starts at any value; read while the core is still in
+    // reset, the end of that reset advances it by one
+    reg_read(REG_SYNC_EPOCH, start);
+    epoch = 10'(start + 1);
+    $display("SYNC_EPOCH reads %0d at power-on", start);
+    block_state_lost();
     repeat (3) @(posedge clk);
     #0.3;
     rst_n = 1;
@@ -333,6 +338,7 @@ module d2d_sequencer (
                        BLOCK_DATA_CREDITS, BLOCK_ACK_CREDITS));
     end
     check_counters();
+    expect_register(REG_SYNC_EPOCH, 32'(epoch), 32'h3FF);
   endtask
 
   task automatic check_counters();
@@ -1624,14 +1630,10 @@ module d2d_sequencer (
       fail("SCRATCH lost in a core reset");
   endtask
 
-  // DR-07: core reset alone in mid-traffic
-  task automatic test_core_reset();
+  // every pair carries traffic in both directions after a reset, with the peers running
+  task automatic traffic_after_reset(string name);
     int arrived_to_block[NUM_DESTINATIONS][NUM_ENGINES];
     int arrived_from_block[NUM_DESTINATIONS][NUM_ENGINES];
-    int lost_peer = 0, lost_to_block = 0, lost_from_block = 0;
-    start_all_traffic(1 << 30);
-    repeat (900) @(posedge clk);
-    core_reset(CORE_RESET_CYCLES);
     foreach (peers[d, k]) begin
       arrived_to_block[d][k] = peers[d][k].to_block.arrived;
       arrived_from_block[d][k] = peers[d][k].from_block.arrived;
@@ -1640,10 +1642,140 @@ module d2d_sequencer (
     repeat (600) @(posedge clk);
     foreach (peers[d, k]) begin
       if (peers[d][k].to_block.arrived == arrived_to_block[d][k])
-        fail($sformatf("%s: no delivery after the core reset", peers[d][k].to_block.name));
+        fail($sformatf("%s: no delivery after %s", peers[d][k].to_block.name, name));
       if (peers[d][k].from_block.arrived == arrived_from_block[d][k])
-        fail($sformatf("%s: no delivery after the core reset", peers[d][k].from_block.name));
+        fail($sformatf("%s: no delivery after %s", peers[d][k].from_block.name, name));
     end
+  endtask
+
+  // both resets in mid-traffic. rst_n falls; `lead` cycles later ctl_rst_n falls (with rst_n
+  // when lead is 0) and rises after `control_cycles` clk_ctl cycles; rst_n rises `tail` cycles
+  // after that (with ctl_rst_n when tail is 0). SYNC_EPOCH advances by one, as for a core reset
+  // alone. With `hold` a write and a read response wait on low readies when the resets fall,
+  // the readies rise for the third control edge, and both accesses are lost without an answer.
+  task automatic both_resets(int lead, int control_cycles, int tail, bit hold);
+    axil_request_t request;
+    int waited = 0;
+    int answered;
+    string name = lead == 0 && tail == 0 ? "joint resets" : "overlapping resets";
+    if (hold) begin
+      axil_read_ready = 0;
+      axil_write_ready = 0;
+      request.write = 1;
+      request.address = REG_SCRATCH;
+      request.data = 32'hC0DE0002;
+      request.strobe = 4'hF;
+      request.order = ORDER_TOGETHER;
+      request.together = 1;
+      axil_requests.push_back(request);
+      request.write = 0;
+      request.address = REG_ID;
+      request.together = 0;
+      axil_requests.push_back(request);
+      while (!(axil_read_waiting && axil_write_waiting)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 400) begin
+          fail("the write and read responses never waited on low readies");
+          break;
+        end
+      end
+    end
+    answered = axil_responses.size();
+    // each reset pin falls in a cycle that ends on a control edge, which keeps the divider's
+    // phase
+    align_to_control_edge();
+    rst_n = 0;
+    core_reset_pin = 1;
+    if (lead == 0) begin
+      ctl_rst_n = 0;
+      control_reset_pin = 1;
+      if (hold)
+        raise_readies_for_third_edge();
+    end
+    waited = 0;
+    while (up !== 4'h0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 8) begin
+        fail($sformatf("up still %b %0d cycles into %s", up, waited, name));
+        break;
+      end
+    end
+    epoch = epoch + 1;
+    block_state_lost();
+    if (lead > 0) begin
+      repeat (lead - waited - 1) @(posedge clk);
+      align_to_control_edge();
+      ctl_rst_n = 0;
+      control_reset_pin = 1;
+      if (hold)
+        raise_readies_for_third_edge();
+    end
+    while (axil_reset_edges < control_cycles)
+      @(posedge clk);
+    #0.23;
+    ctl_rst_n = 1;
+    control_reset_pin = 0;
+    default_register_model();
+    if (tail == 0) begin
+      rst_n = 1;
+      core_reset_pin = 0;
+    end else begin
+      repeat (tail) @(posedge clk);
+      #0.21;
+      rst_n = 1;
+      core_reset_pin = 0;
+    end
+    wait_up(40);
+    repeat (20) @(posedge clk);
+    if (axil_responses.size() != answered + (hold ? 2 : 0))
+      fail($sformatf("%0d AXI4-Lite answers during %s, %0d losses expected",
+                     axil_responses.size() - answered, name, hold ? 2 : 0));
+    else if (hold && (axil_responses[answered].resp !== 2'd3 ||
+                      axil_responses[answered + 1].resp !== 2'd3))
+      fail($sformatf("a write and a read held through %s are answered %0d and %0d, not lost",
+                     name, axil_responses[answered].resp, axil_responses[answered + 1].resp));
+    axil_responses.delete();
+    expect_register(REG_SYNC_EPOCH, 32'(epoch), 32'h3FF);
+    expect_register(REG_SCRATCH, 0);
+  endtask
+
+  // rready and bready rise after the second control edge since ctl_rst_n fell, so that they
+  // are high on the third
+  task automatic raise_readies_for_third_edge();
+    fork
+      begin
+        while (axil_reset_edges < 2) begin
+          @(posedge clk);
+          #0.05;
+        end
+        axil_read_ready = 1;
+        axil_write_ready = 1;
+      end
+    join_none
+  endtask
+
+  task automatic align_to_control_edge();
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (ctl_phase !== 1'b1);
+    #0.12;
+  endtask
+
+  // DR-07: in mid-traffic with the peers running, both resets overlapping while the peers
+  // hold the tag of power-on, then both together as at power-on, then the core reset alone
+  task automatic test_core_reset();
+    int lost_peer = 0, lost_to_block = 0, lost_from_block = 0;
+    start_all_traffic(1 << 30);
+    repeat (900) @(posedge clk);
+    both_resets(1000, 20, 3300, 0);
+    traffic_after_reset("overlapping resets");
+    both_resets(0, CORE_RESET_CYCLES / 2, 0, 1);
+    traffic_after_reset("joint resets");
+    core_reset(CORE_RESET_CYCLES);
+    traffic_after_reset("the core reset");
     stop_all_traffic();
     wait_quiet(6000);
     foreach (peers[d, k]) begin
@@ -1827,21 +1959,10 @@ module d2d_sequencer (
       end
     end
     // ctl_rst_n falls in a cycle that ends on a control edge, which keeps the divider's phase
-    do begin
-      @(posedge clk);
-      #0.05;
-    end while (ctl_phase !== 1'b1);
-    #0.12;
+    align_to_control_edge();
     ctl_rst_n = 0;
     control_reset_pin = 1;
-    while (axil_reset_edges < 2) begin
-      @(posedge clk);
-      #0.05;
-    end
-    if (write)
-      axil_write_ready = 1;
-    else
-      axil_read_ready = 1;
+    raise_readies_for_third_edge();
     repeat (20) @(posedge clk);
     #0.23;
     ctl_rst_n = 1;

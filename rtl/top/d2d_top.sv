@@ -141,7 +141,6 @@ module d2d_top (
   localparam int WEST = 3;
 
   logic                    clk_ctl;
-  logic                    ctl_rst_core_n;
   logic                    rst_core_n;
   logic                    rst_ctl_n;
   logic [3:0]              engine_rst_sync_n;
@@ -203,8 +202,7 @@ module d2d_top (
     .ctl_rst_n      (ctl_rst_n),
     .scan_mode      (scan_mode),
     .clk_ctl        (clk_ctl),
-    .ctl_phase      (ctl_phase),
-    .ctl_rst_core_n (ctl_rst_core_n)
+    .ctl_phase      (ctl_phase)
   );
 
   // resets
@@ -261,10 +259,9 @@ module d2d_top (
 
   // sync epoch
   d2d_top_epoch u_epoch (
-    .clk            (clk),
-    .rst_core_n     (rst_core_n),
-    .ctl_rst_core_n (ctl_rst_core_n),
-    .sync_epoch     (sync_epoch)
+    .clk        (clk),
+    .rst_core_n (rst_core_n),
+    .sync_epoch (sync_epoch)
   );
 
   // timebase

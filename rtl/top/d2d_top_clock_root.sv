@@ -3,10 +3,10 @@ module d2d_top_clock_root (
   input  logic ctl_rst_n,
   input  logic scan_mode,
   output logic clk_ctl,
-  output logic ctl_phase,
-  output logic ctl_rst_core_n
+  output logic ctl_phase
 );
 
+  logic ctl_rst_core_n;
   logic ctl_rst_previous_n;
   logic ctl_rst_asserted;
   logic divider_clear;

@@ -696,7 +696,7 @@ module d2d_top_unit_tb;
     expect_read("ACK_DELAY resets to 16", ADDRESS_ACK_DELAY, 32'd16, OKAY);
     expect_read("RETX_TIME resets to 128", ADDRESS_RETX_TIME, 32'd128, OKAY);
     expect_read("BACK_OFF resets to 64", ADDRESS_BACK_OFF, 32'd64, OKAY);
-    expect_read("SYNC_EPOCH is 1 after power-on", ADDRESS_SYNC_EPOCH, 32'd1, OKAY);
+    expect_read("SYNC_EPOCH after power-on is its start value plus one", ADDRESS_SYNC_EPOCH, 32'(epoch_expected), OKAY);
     expect_read("LINK_UP shows all four ports up", ADDRESS_LINK_UP, 32'hF, OKAY);
     check("engines see the reset configuration", engines_configured(5'd4, 8'd16, 12'd128, 12'd64), "cfg ports differ");
     check("engines have their index and the strap",
@@ -1324,36 +1324,46 @@ module d2d_top_unit_tb;
     wait_cycles(20);
     ctl_rst_n = 1'b1;
     wait_cycles(10);
-    epoch_expected = 10'd1;
+    epoch_expected = epoch_expected + 10'd1;
     rst_n = 1'b1;
     wait_cycles(10);
     wait_control_ready();
-    expect_read("SYNC_EPOCH restarts at 1 after both resets overlap", ADDRESS_SYNC_EPOCH, 32'd1, OKAY);
+    expect_read("SYNC_EPOCH advances by one when both resets overlap, the core reset first", ADDRESS_SYNC_EPOCH, 32'(epoch_expected), OKAY);
     rst_n = 1'b0;
     wait_cycles(10);
-    epoch_expected = 10'd2;
+    epoch_expected = epoch_expected + 10'd1;
     rst_n = 1'b1;
     wait_cycles(10);
-    expect_read("SYNC_EPOCH counts a second core reset", ADDRESS_SYNC_EPOCH, 32'd2, OKAY);
+    expect_read("SYNC_EPOCH counts a second core reset", ADDRESS_SYNC_EPOCH, 32'(epoch_expected), OKAY);
     // control reset first, core reset released while the control reset holds
     ctl_rst_n = 1'b0;
     wait_cycles(10);
     rst_n = 1'b0;
     wait_cycles(20);
-    epoch_expected = 10'd1;
+    epoch_expected = epoch_expected + 10'd1;
     rst_n = 1'b1;
     wait_cycles(20);
     ctl_rst_n = 1'b1;
     wait_cycles(6);
     wait_control_ready();
-    expect_read("SYNC_EPOCH is cleared whenever both resets are asserted", ADDRESS_SYNC_EPOCH, 32'd1, OKAY);
+    expect_read("SYNC_EPOCH advances by one when both resets overlap, the control reset first", ADDRESS_SYNC_EPOCH, 32'(epoch_expected), OKAY);
+    // both together and released together, as at power-on
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    wait_cycles(20);
+    epoch_expected = epoch_expected + 10'd1;
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    wait_cycles(6);
+    wait_control_ready();
+    expect_read("SYNC_EPOCH advances by one when both resets are asserted and released together", ADDRESS_SYNC_EPOCH, 32'(epoch_expected), OKAY);
     ctl_rst_n = 1'b0;
     wait_cycles(20);
     ctl_rst_n = 1'b1;
     wait_cycles(6);
     wait_control_ready();
-    expect_read("SYNC_EPOCH keeps its value through a control reset", ADDRESS_SYNC_EPOCH, 32'd1, OKAY);
-    check("the engines see SYNC_EPOCH", dut.u_eng0.sync_epoch == 10'd1 && dut.u_eng3.sync_epoch == 10'd1, "sync_epoch port differs");
+    expect_read("SYNC_EPOCH keeps its value through a control reset", ADDRESS_SYNC_EPOCH, 32'(epoch_expected), OKAY);
+    check("the engines see SYNC_EPOCH", dut.u_eng0.sync_epoch == epoch_expected && dut.u_eng3.sync_epoch == epoch_expected, "sync_epoch port differs");
   endtask
 
   task automatic test_scan_mode();
@@ -1374,7 +1384,7 @@ module d2d_top_unit_tb;
     #1;
     follows = !dut.rst_core_n && !dut.rst_ctl_n;
     @(negedge clk);
-    epoch_expected = 10'd1;
+    epoch_expected = epoch_expected + 10'd1;
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
     #1;
@@ -1411,14 +1421,20 @@ module d2d_top_unit_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    epoch_expected = 10'd1;
 
     // power-on: both resets together. the divider is cleared by the assertion edge of
     // ctl_rst_n, so a four-state run needs the pin high for three cycles before it.
+    // SYNC_EPOCH is cleared by no reset and may start at any value; it starts here near the
+    // wrap, in the power-on reset, and the end of that reset advances it by one.
     wait_cycles(4);
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    wait_cycles(20);
+    wait_cycles(10);
+    force dut.u_epoch.sync_epoch = 10'h3FE;
+    @(negedge clk);
+    release dut.u_epoch.sync_epoch;
+    epoch_expected = 10'h3FF;
+    wait_cycles(9);
     monitor_on = 1'b1;
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
@@ -1434,6 +1450,7 @@ module d2d_top_unit_tb;
     test_same_edge();
     test_backpressure();
     test_response_in_reset(1'b0);
+    test_response_in_reset(1'b1);
     test_timebase();
     test_stations();
     test_scan();
@@ -1457,7 +1474,7 @@ module d2d_top_unit_tb;
           $sformatf("%0d errors, %0d changes, %0d ticks", config_relay_errors, config_changes, relayed_ticks));
     check("the configuration at the engines holds between control edges", config_hold_errors == 0, $sformatf("%0d cycles changed", config_hold_errors));
     check("the relays were seen through control resets", relay_reset_edges > 20, $sformatf("%0d reset edges", relay_reset_edges));
-    check("SYNC_EPOCH is steady while the engines run and new when they leave reset", epoch_errors == 0 && epoch_releases == 5,
+    check("SYNC_EPOCH is steady while the engines run and new when they leave reset", epoch_errors == 0 && epoch_releases == 7,
           $sformatf("%0d errors over %0d releases", epoch_errors, epoch_releases));
 
     monitor_on = 1'b0;
