@@ -595,13 +595,14 @@ proc clock_hub_of {x y} {
   return [expr {$x < $chip_width / 2 ? "west" : "east"}]
 }
 
-# the registers on the divider's early clock: the clock root's, but ctl_phase and both
-# stages of the control reset synchronizer. its first stage samples the ctl_rst_n pin,
-# and a register on a port path must be clocked within 5% of the period of the mean
-# arrival (on the early clock it came 475 ps before it); its second stage takes the same
-# clock, so that it samples the first a whole period later. the path from the second
-# stage to the divider's clearing flops on the early clock is timed as it stands
-set clock_root_tree_registers {u_clock_root.ctl_phase* u_clock_root.u_ctl_reset_sync.capture* u_clock_root.u_ctl_reset_sync.q*}
+# the registers on the divider's early clock: the clock root's, but ctl_phase. both
+# stages of the control reset synchronizer take that clock with the divider and its
+# clearing flops, so that its second stage samples the first a whole period later and
+# the path from it to the clearing flops is timed on one clock point (on the tree's
+# clock, some 620 ps later at SS, the second stage missed those flops by 93 ps). the
+# first stage's D is the asynchronous ctl_rst_n pin, bounded by a maximum delay; the
+# sign-off configuration lists it as a register clocked apart from the port registers
+set clock_root_tree_registers {u_clock_root.ctl_phase*}
 proc clock_root_early_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -1193,8 +1194,6 @@ set scan_strip_height 2.16
 set scan_chain_end_exclude {*_sync*capture*}
 # the divider and its clearing flops are clocked from the trunk's root
 set scan_lead_regions {clock_root}
-# the control reset synchronizer's stages stand in that region on the tree's clock
-set scan_lead_exclude {u_clock_root.u_ctl_reset_sync.capture* u_clock_root.u_ctl_reset_sync.q*}
 set scan_lead_delay_cell BUFx2_ASAP7_75t_R
 set scan_lead_delay_count 24
 
