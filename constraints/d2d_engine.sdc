@@ -118,21 +118,28 @@ set cluster_out [get_ports -filter "direction == output" clu_*]
 # top's mean at FF than at SS: route 15 of the top missed setup by 11.0 ps at SS on the
 # east engines' and hold by 2.9 ps at FF on the west engines' input bit 0, whose engine
 # paths met by 9.3 and 19.9 ps, and its flow read -9.8 ps on outputs whose engine
-# paths met by 52.6 ps. the layout stages keep setup margins both ways and a hold margin
-# at the inputs (LAYOUT_CLUSTER_SETUP_MARGIN, LAYOUT_CLUSTER_HOLD_MARGIN, set by
-# flow/flow.mk for the layout stages only); sign-off and the views read the budget as
-# it stands
+# paths met by 52.6 ps. the top's wires from the engine's output pins to its own ports
+# (the cluster outputs, and scan_out with 71 ps outside the top) take up to 400 ps, so
+# an engine that uses its whole output budget leaves the top short by up to 90 ps.
+# the layout stages keep setup margins at the inputs and a larger one at
+# the outputs, and a hold margin at the inputs (LAYOUT_CLUSTER_SETUP_MARGIN,
+# LAYOUT_CLUSTER_OUTPUT_MARGIN, LAYOUT_CLUSTER_HOLD_MARGIN, set by flow/flow.mk for the
+# layout stages only); sign-off and the views read the budget as it stands
 set cluster_setup_margin 0
+set cluster_output_margin 0
 set cluster_hold_margin 0
 if {[info exists ::env(LAYOUT_CLUSTER_SETUP_MARGIN)]} {
     set cluster_setup_margin $::env(LAYOUT_CLUSTER_SETUP_MARGIN)
+}
+if {[info exists ::env(LAYOUT_CLUSTER_OUTPUT_MARGIN)]} {
+    set cluster_output_margin $::env(LAYOUT_CLUSTER_OUTPUT_MARGIN)
 }
 if {[info exists ::env(LAYOUT_CLUSTER_HOLD_MARGIN)]} {
     set cluster_hold_margin $::env(LAYOUT_CLUSTER_HOLD_MARGIN)
 }
 set_input_delay {*}$core -max [expr {350 + $cluster_setup_margin}] $cluster_in
 set_input_delay {*}$core -min [expr {-$cluster_hold_margin}] $cluster_in
-set_output_delay {*}$core -max [expr {350 + $cluster_setup_margin}] $cluster_out
+set_output_delay {*}$core -max [expr {350 + $cluster_output_margin}] $cluster_out
 set_output_delay {*}$core -min 0 $cluster_out
 
 # reset, phase, epoch and scan
@@ -140,7 +147,7 @@ set_input_delay {*}$core -max 200 [get_ports {rst_sync_n ctl_phase}]
 set_input_delay {*}$core -min 0 [get_ports {rst_sync_n ctl_phase}]
 set_input_delay {*}$core -max 350 [get_ports {sync_epoch* scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {sync_epoch* scan_in*}]
-set_output_delay {*}$core -max 350 [get_ports scan_out*]
+set_output_delay {*}$core -max [expr {350 + $cluster_output_margin}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # control ports

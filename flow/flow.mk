@@ -33,6 +33,8 @@ LAYOUT_CROSS_HOLD_MARGIN_d2d_top ?= 20
 # and the engine's at its cluster inputs, which the top reads through both levels' clock
 # derates (see the engine's constraints)
 LAYOUT_CLUSTER_SETUP_MARGIN_d2d_engine ?= 25
+# and a larger one at its cluster and scan outputs, whose wires in the top are long
+LAYOUT_CLUSTER_OUTPUT_MARGIN_d2d_engine ?= 90
 LAYOUT_CLUSTER_HOLD_MARGIN_d2d_engine ?= 21
 LAYOUT_CLUSTER_SETUP_MARGIN_d2d_top ?= 10
 
@@ -45,6 +47,7 @@ build/$(1)/layout/$(2).odb: $(3) flow/$(2).tcl flow/setup.tcl flow/corners.tcl f
 	$(call layout_env,$(1)) $(if $(LAYOUT_AXIL_HOLD_MARGIN_$(1)),LAYOUT_AXIL_HOLD_MARGIN=$(LAYOUT_AXIL_HOLD_MARGIN_$(1))) \
 	  $(if $(LAYOUT_CROSS_HOLD_MARGIN_$(1)),LAYOUT_CROSS_HOLD_MARGIN=$(LAYOUT_CROSS_HOLD_MARGIN_$(1))) \
 	  $(if $(LAYOUT_CLUSTER_SETUP_MARGIN_$(1)),LAYOUT_CLUSTER_SETUP_MARGIN=$(LAYOUT_CLUSTER_SETUP_MARGIN_$(1))) \
+	  $(if $(LAYOUT_CLUSTER_OUTPUT_MARGIN_$(1)),LAYOUT_CLUSTER_OUTPUT_MARGIN=$(LAYOUT_CLUSTER_OUTPUT_MARGIN_$(1))) \
 	  $(if $(LAYOUT_CLUSTER_HOLD_MARGIN_$(1)),LAYOUT_CLUSTER_HOLD_MARGIN=$(LAYOUT_CLUSTER_HOLD_MARGIN_$(1))) \
 	  $(if $(LAYOUT_D2D_HOLD_MARGIN_$(1)),LAYOUT_D2D_HOLD_MARGIN=$(LAYOUT_D2D_HOLD_MARGIN_$(1))) $(PNR_EXE) -exit flow/$(2).tcl > build/$(1)/layout/logs/$(2).log 2>&1 \
 	  || (tail -40 build/$(1)/layout/logs/$(2).log; exit 1)
