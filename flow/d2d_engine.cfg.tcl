@@ -193,6 +193,12 @@ set port_output_buffers {clu_out_* BUFx4_ASAP7_75t_SL}
 set place_setup_margin 0
 set route_layer_adjustments {M2-M3 0.3 M4-M6 0.2}
 
+# the scan enable's tree, held at 0 in the flow's constraints, is repaired for slew at
+# global route with a margin for the extracted wires and the later moves (without it,
+# sign-off read 16 enable buffers at up to 0.326 ns against the 0.32 ns limit at SS)
+set held_slew_ports {scan_en}
+set held_slew_margin 25
+
 # scan
 set scan_chain_count 8
 set scan_port_offset 0
