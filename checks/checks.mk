@@ -367,6 +367,14 @@ check-route-$(1): build/$(1)/layout/final.odb
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call route_check,$(level))))
 
+# the control reset synchronizer on clk: both stages and the divider's registers, which
+# its output clears, on one clock net of the routed top
+CLOCK_POINT_INSTANCES := u_clock_root.u_ctl_reset_sync.* u_clock_root.divider*
+.PHONY: check-clock-point
+check-clock-point:
+	python3 -B checks/clock_point.py --def build/d2d_top/layout/final.def \
+	  --instances $(foreach pattern,$(CLOCK_POINT_INSTANCES),'$(pattern)') --result $(CHECKS)/clock_point.txt
+
 # static IR drop of the top's grid, each partition's current spread evenly along its
 # supply pins (sign-off draws it at each pin's middle; see the pending list). Each
 # partition copy counts with the power of its own sign-off run, which must be of its
@@ -396,7 +404,7 @@ checks-fail-demo-ir:
 # the project's own checks
 checks: check-fourstate-rtl check-fourstate-netlist $(addprefix check-scan-,$(CHECK_LEVELS)) \
   $(addprefix check-floorplan-,$(CHECK_LEVELS)) check-slvt-share check-flat-timing check-clock-levels \
-  check-idle-power check-top-ir check-bump-sources check-route
+  check-idle-power check-top-ir check-bump-sources check-route check-clock-point
 
 # each check on a bad input must fail
 # The timing and power cases run on the synthesized netlists of every level.
@@ -438,6 +446,10 @@ checks-fail-demo: $(CHECK_CELLS) checks-fail-demo-timing checks-fail-demo-scan
 	  routed layout whose setup miss is worse than its pending row lists)
 	grep -q "setup slack -12.5 ps is worse than the -10.0 ps that the pending row route_setup_slack_d2d_case lists" $(CASES)/route_listed.txt
 	grep -q "hold slack -2.0 ps is within the -3.0 ps" $(CASES)/route_listed.txt
+	@$(call expect_failure,python3 -B checks/clock_point.py --def $(CHECK_CASES)/clock_point_split.def \
+	  --instances $(foreach pattern,$(CLOCK_POINT_INSTANCES),'$(pattern)') --result $(CASES)/clock_point_split.txt \
+	  >/dev/null,synchronizer whose first stage takes another clock net than its second)
+	grep -q "the clock pins lie on 2 nets" $(CASES)/clock_point_split.txt
 	printf '%s\n' $(fourstate_netlist_files) > $(CASES)/fourstate_netlist.f
 	$(call fourstate_run,$(CASES)/fourstate_netlist.f,$(CASES)/fourstate_activity.log,\
 	  --activity $(CASES)/fourstate.saif --activity-scope fourstate_tb.dut --activity-from 0)
