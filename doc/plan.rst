@@ -209,8 +209,9 @@ Clocks
      - every scan flip-flop
 
 The divider runs through both resets. It is cleared only by a one-cycle pulse
-when ``ctl_rst_n`` is asserted, made by its own synchronizer on ``clk_core``.
-``ctl_phase`` is registered beside the divider and is high in the core cycle that
+when ``ctl_rst_n`` is asserted, made by its own synchronizer on ``clk_core``, whose
+two stages take the divider's clock with the divider and its clearing flip-flops.
+``ctl_phase`` is registered from the divider and is high in the core cycle that
 ends on a ``clk_ctl`` rising edge. It is an output of the block for the AXI4-Lite
 master and reaches each partition through two flip-flops, like the reset.
 Partitions have one clock port and time their configuration and status ports
@@ -221,8 +222,8 @@ The top's clock tree takes each clock gate on the control clock from the point u
 its branch that brings the gate's registers to the control registers' mean
 arrival, since the tree builder counts a gate as a sink due at that arrival and
 its own tree comes on top. The first phase flip-flop of each partition feed waits
-one buffer behind the tree, since the phase crosses the die from the clock root
-to it. The partitions' clock pins are held back until their registers come about
+one buffer behind the tree, since the phase runs up to 250 um to it from its
+register at the west hub. The partitions' clock pins are held back until their registers come about
 10 ps after the top's mean: their cluster inputs have the least room of their
 ports, and their outputs and hold paths the most.
 
@@ -307,8 +308,11 @@ a trunk of buffers along the north strip and down each vertical channel to a hub
 each crossing with the channel between the engines, and a third hub for the north
 strip; each hub's tree takes the sinks on its side of the die. The control clock's
 divider and multiplexer stand in the north strip beside the pin, clocked from the
-root buffer ahead of the trunk. The control-clock registers sit in banks beside each
-partition's configuration and status pins.
+root buffer ahead of the trunk, with the two stages of the control reset's
+synchronizer on ``clk``. The ``ctl_phase`` register stands at the west hub, on the
+tree, between its output pin in the middle of the west edge and the partitions'
+feeds. The control-clock registers sit in banks beside each partition's
+configuration and status pins.
 
 The hubs are balanced by waiting buffers at their inputs twice: on estimated wires
 when the trees are built, and again at the final stage on the wires extracted after

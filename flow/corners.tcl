@@ -182,3 +182,42 @@ proc remove_surplus_hold_buffers {margin} {
   }
   puts [format "surplus hold buffers: %d taken out on %d ends that miss setup" [dict size $chosen] [llength $ends]]
 }
+
+# the last hold misses by ECO on the routed database: every register input whose hold
+# slack at the fast corner, on the stage's extracted wires, is under the margin gets one
+# delay cell beside it on its own net. sign-off's extraction reads some hold paths a few
+# ps worse than the flow's. returns the number of cells put in; stops when more than
+# the limit would be, which would mean a repair gone wrong rather than a last miss.
+proc pad_hold_endpoints {margin cell limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  read_tree_constraints fast
+  set ends [find_timing_paths -scenes fast -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]
+  set pins {}
+  foreach end $ends {
+    set pin [get_full_name [$end pin]]
+    if {[lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] > $limit} {
+    error "pad_hold_endpoints: [llength $pins] ends under $margin ps of hold, over the limit of $limit"
+  }
+  set count 0
+  foreach pin $pins {
+    set term [get_pins $pin]
+    if {[get_property $term direction] ne "input" || [get_property [get_cells -of_objects $term] is_hierarchical]} {
+      error "pad_hold_endpoints: $pin is not the input pin of a cell"
+    }
+    puts [format "hold pad at %s: slack %.2f ps" $pin [get_property $term slack_min]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $term]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins $term \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_pad -net_name hold_pad
+    incr count
+  }
+  read_tree_constraints
+  return $count
+}

@@ -298,7 +298,7 @@ proc place_level_regions {} {
   place_reset_synchronizer
 }
 
-# core reset synchronizer
+# core reset synchronizer and the phase register
 # the core reset's synchronizer and its shift-mode bypass stand at the west hub of the
 # clock trunk, where the west channel crosses the channel between the west engines and
 # the reset pin's row meets the west channel. left to its wires, the synchronizer's
@@ -307,6 +307,11 @@ proc place_level_regions {} {
 # missed setup by 39.5 ps (route 13). from the hub, every reset stage lies within about
 # 590 um of wire. the region takes the channel's west half, since the router's relay
 # banks take its east half there.
+# the clock root's ctl_phase register stands there too: its loads are the ctl_phase
+# pin in the middle of the west edge and the first phase stage of each partition's
+# feed, beside the partitions' pins at the channel crossings. left to its wires it
+# stood in the north strip beside the divider, clocked 95 ps after the core registers'
+# mean, and its 440 um to the pin missed the output budget by 16.3 ps at SS.
 set reset_region_height 10.0
 proc place_reset_synchronizer {} {
   global reset_region_height west_x engine_width
@@ -329,7 +334,13 @@ proc place_reset_synchronizer {} {
   if {$count == 0} {
     error "no cell of the core reset's synchronizer found"
   }
-  puts [format "core reset synchronizer (%d cells) at the west hub, %.2f %.2f um" $count $hub_x $hub_y]
+  set phase [$block findInst {u_clock_root.ctl_phase$_DFF_P_}]
+  if {$phase eq "NULL"} {
+    error "no ctl_phase register in the clock root"
+  }
+  $region addInst $phase
+  puts [format "core reset synchronizer (%d cells) and the ctl_phase register at the west hub, %.2f %.2f um" \
+    $count $hub_x $hub_y]
 }
 
 # clock root
@@ -340,7 +351,7 @@ proc place_reset_synchronizer {} {
 # meet the core registers (in the west channel crossing, behind the trunk, they came
 # 790 ps after them). the registers that clear the divider after the control reset
 # take the divider's early clock with it. ctl_phase, which the core clock's tree
-# clocks, stays out of the region, free to stand near its output pin and its loads.
+# clocks, stays out of the region and stands at the west hub (place_reset_synchronizer).
 set clock_root_width 20.0
 proc place_clock_root {} {
   global chip_width chip_height strip_north_south clock_root_width
@@ -854,10 +865,11 @@ proc time_clock_divider {} {
 }
 
 # the phase's first stage in each partition feed
-# ctl_phase leaves the clock root's register in the north strip and crosses the die to
-# the first stage of each partition's feed, beside the partition's pins, through about
-# ten buffers; the two clocks share only the trunk's root, so the derates take their
-# whole latency, and route 16's trial read -8.8 ps at SS into the east engines' feed.
+# ctl_phase leaves the clock root's register at the west hub and runs to the first
+# stage of each partition's feed, beside the partition's pins, up to 250 um away; the
+# two clocks share only part of the trunk, so the derates take most of their latency
+# (with the register in the north strip, route 16's trial read -8.8 ps at SS into the
+# east engines' feed).
 # the first stages wait one balance buffer; the second stage, one cell away, keeps the
 # tree's clock.
 proc delay_phase_stages {} {
@@ -1165,6 +1177,12 @@ set final_repair_rounds 2
 # hold buffers of earlier stages stood on the cluster outputs (three, 98 ps at SS, on
 # clu3_out_tdata[320]) whose hold at FF met by 86 ps on the routed top of route 15
 set final_surplus_hold_margin 5
+# with no hold margin, sign-off's extraction read a scan input of the north station
+# (QN to SI, one cell apart) 0.6 ps short at FF where the flow read +0.6 ps: after the
+# rounds, each register input under 3 ps of hold at FF gets one delay cell by ECO
+set final_hold_pad_margin 3
+set final_hold_pad_cell BUFx2_ASAP7_75t_R
+set final_hold_pad_limit 50
 # the cluster inputs miss setup at global route until the final stage sets the
 # partitions' clock levels, and the repair stopped at them: route 16's trial left the
 # ctl_phase output 67.8 ps short there and 47.5 ps at the end

@@ -66,6 +66,23 @@ if {[info exists final_surplus_hold_margin]} {
   report_extracted_timing final_surplus
 }
 
+# the last hold misses by ECO: a level that sets final_hold_pad_margin (ps) pads every
+# register input under that hold slack at the fast corner, and the new cells are routed
+if {[info exists final_hold_pad_margin]} {
+  global_route -start_incremental
+  set padded [pad_hold_endpoints $final_hold_pad_margin $final_hold_pad_cell $final_hold_pad_limit]
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  puts "hold pads: $padded"
+  if {$padded > 0} {
+    detailed_route {*}$route_options
+    mend_routing_markers $route_options
+    read_extracted_parasitics final_padded
+    report_extracted_timing final_padded
+  }
+}
+
 # fillers, decaps first, and their supplies
 filler_placement $filler_cells
 global_connect
