@@ -353,6 +353,74 @@ the area over capacity in global routing, or its estimate where marked.
      - 0 (drc passes)
      - 239,803
      - Sixteenth route of the top
+   * - route 17 (engine 1)
+     - cda3429
+     - d2d_engine
+     - routed, GDS; not judged whole (sign-off's electrical item read 16 scan enable
+       buffers over the slew limit)
+     - +0.1 (flow)
+     - 0 (flow)
+     - +4.5 (flow)
+     - 33 tracks over the adjusted capacity
+     - 0 (flow)
+     - 26,741
+     - Seventeenth route: the design fault mends
+   * - route 17
+     - 8dbef82
+     - d2d_engine
+     - routed, GDS, whole sign-off (SIGNOFF PASS), 24 December 03:16 to 03:55 UTC
+     - +7.8
+     - 0
+     - +3.4
+     - 33 tracks over the adjusted capacity
+     - 0 (drc passes)
+     - 26,741
+     - Seventeenth route: the design fault mends
+   * - route 17
+     - 2c4ca35 (flow and RTL as at 923bbb0)
+     - d2d_router
+     - routed, GDS, whole sign-off (@@ROUTER_RESULT@@), 24 December from 03:03 UTC
+     - +14.1
+     - 0
+     - +5.0
+     - 3,667 tracks over the adjusted capacity, none short of free tracks
+     - 0 (drc passes)
+     - 76,059
+     - Seventeenth route: the design fault mends
+   * - route 17 (top B)
+     - 8dbef82, before 2c4ca35
+     - d2d_top
+     - routed, GDS; flow only
+     - -16.3 (flow, ctl_phase)
+     - not read
+     - +0.0 (flow)
+     - not read
+     - 0 (flow)
+     - 239,803
+     - Seventeenth route: the design fault mends
+   * - route 17 (top C)
+     - 2c4ca35 without the hold pads
+     - d2d_top
+     - routed, GDS; ``--only slack``
+     - +0.4
+     - 0
+     - -0.6 (FF, one scan input)
+     - not read
+     - 0 (flow)
+     - 239,803
+     - Seventeenth route: the design fault mends
+   * - route 17
+     - 2c4ca35
+     - d2d_top
+     - routed, GDS, whole sign-off (@@TOP_RESULT@@)
+     - @@TOP_WNS@@
+     - 0
+     - @@TOP_HOLD@@
+     - 366 tracks over the adjusted capacity on 366 gcell edges, 328 of them short of
+       free tracks; no routing marker after detailed routing
+     - 0 (flow)
+     - 239,803
+     - Seventeenth route: the design fault mends
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 
