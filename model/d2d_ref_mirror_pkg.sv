@@ -38,6 +38,13 @@ package d2d_ref_mirror_pkg;
     int last_sync_cycle = 0;
     bit replay_active = 0;
     bit [9:0] replay_next = 0;
+    // a replay that a NAK or NAK not-ready stopped while it ran: the flits that it read before
+    // the check of that ack still leave, up to NAK_STOP_EDGES after the ack at the pins
+    bit replay_stopped = 0;
+    ack_t stop_ack = '0;
+    int stop_cycle = 0;
+    int stopped_flits = 0;
+    int stopped_latest = 0;
     bit nak_valid = 0;
     bit nak_optional = 0;
     bit [9:0] nak_start = 0;
@@ -129,6 +136,7 @@ package d2d_ref_mirror_pkg;
       recent_progress.delete();
       recent_times.delete();
       replay_active = 0;
+      replay_stopped = 0;
       nak_valid = 0;
       no_new_until = 0;
       waiting_sync_ack = 1;
@@ -180,6 +188,7 @@ package d2d_ref_mirror_pkg;
         sent[seq[4:0]] = flit;
         next = seq_add(next, 1);
         new_flits++;
+        replay_stopped = 0;
         if (delivery != null)
           delivery.push(flit);
         return "";
@@ -189,6 +198,22 @@ package d2d_ref_mirror_pkg;
                          seq_add(next, -1));
       if (sent[seq[4:0]] != flit)
         return $sformatf("%s: replay of seq %0d differs from the flit first sent", label(), seq);
+      // the next flit of a stopped replay: read before the ack that stopped it was checked, it
+      // leaves in order within NAK_STOP_EDGES; later, it shows that the replay went on
+      if (replay_stopped && !replay_active && seq == replay_next &&
+          !(nak_valid && seq == nak_start)) begin
+        replay_next = seq_add(seq, 1);
+        last_progress = cycle;
+        if (cycle <= stop_cycle + NAK_STOP_EDGES) begin
+          stopped_flits++;
+          stopped_latest = cycle - stop_cycle;
+          return "";
+        end
+        replay_stopped = 0;
+        replay_active = replay_next != next;
+        return $sformatf("%s: the replay goes on with seq %0d, %0d cycles after %s at the ingress pins stopped it",
+                         label(), seq, cycle - stop_cycle, ack_text(stop_ack));
+      end
       if (!(replay_active && seq == replay_next)) begin
         if (nak_valid && seq == nak_start && !(nak_optional && cycle > nak_latest)) begin
           if (cycle < nak_earliest)
@@ -214,6 +239,7 @@ package d2d_ref_mirror_pkg;
                             label(), seq, base);
         replays++;
       end
+      replay_stopped = 0;
       // the retransmit timer is held while a replay runs and counts again from its last flit
       last_progress = cycle;
       replay_next = seq_add(seq, 1);
@@ -393,6 +419,13 @@ package d2d_ref_mirror_pkg;
               no_new_from = cycle + 16;
               no_new_until = nak_earliest;
             end
+            // a NAK restarts a running replay from its number, and a NAK not-ready stops it for
+            // the back-off
+            if (replay_active) begin
+              replay_stopped = 1;
+              stop_ack = ack;
+              stop_cycle = cycle;
+            end
             replay_active = 0;
           end else
             bad_acks++;
@@ -427,6 +460,7 @@ package d2d_ref_mirror_pkg;
             lost_flits += seq_distance(next, base);
             base = next;
             replay_active = 0;
+            replay_stopped = 0;
             nak_valid = 0;
             waiting_sync_ack = 1;
             session = !session;

@@ -25,6 +25,12 @@ package d2d_ref_pkg;
 
   localparam bit [1:0] ACK_CLASS = 2'd3;
 
+  // a NAK at the ingress pins is checked within the ack return limit of 9 edges, and a flit
+  // that a replay reads in the cycle of that check reaches the egress pins 7 edges later
+  // (Dolomite-D2D plan, section "Latency budgets"); a replay that the NAK stops sends no flit
+  // after that
+  localparam int NAK_STOP_EDGES = 9 + 7;
+
   // engine counter indexes
   localparam int COUNTER_CRC_ERRORS = 0;
   localparam int COUNTER_ACK_CRC_ERRORS = 1;

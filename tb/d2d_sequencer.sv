@@ -807,6 +807,7 @@ module d2d_sequencer (
         fail($sformatf("%s: NAK(%0d) with 32 flits outstanding starts %0d replays, replay %s",
                        mirror.label(), mirror.base, mirror.replays - replays_before,
                        mirror.replay_active ? "unfinished" : "finished"));
+      nak_during_replay(port, engine, index);
       peer.hold_acks = 0;
       wait_quiet(3000);
     end
@@ -839,6 +840,45 @@ module d2d_sequencer (
     $display("FIGURE ack_return_cycles %0d", largest);
     if (largest > 9)
       fail($sformatf("ack return %0d cycles exceeds 9", largest));
+  endtask
+
+  // a NAK that arrives while its destination replays restarts that replay from the NAK's number
+  // (Dolomite-D2D interface, section "Requests that meet"). With the window full and the acks
+  // held, a NAK of base replays the whole window; once its first flit is at the egress pins, a
+  // NAK of base + 2 reaches the ingress pins. Of the first replay only the flits read before
+  // that NAK was checked may still leave (the mirror holds them to NAK_STOP_EDGES), then the
+  // replay starts again from base + 2 and runs to the end of the window.
+  task automatic nak_during_replay(int port, int engine, int index);
+    d2d_ref_mirror mirror = mirrors[index][engine];
+    d2d_ref_peer peer = peers[index][engine];
+    bit [9:0] start = mirror.base;
+    bit [9:0] restart = seq_add(mirror.base, 2);
+    int replays_before = mirror.replays;
+    int stopped_before = mirror.stopped_flits;
+    int waited = 0;
+    int first_at, nak_at;
+    peer.send_ack_now(TYPE_NAK, start);
+    while (!mirror.replay_active) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: no replay %0d cycles after NAK(%0d)", mirror.label(), waited, start));
+        return;
+      end
+    end
+    first_at = cycle;
+    @(negedge clk);
+    inject_ack[port].push_back(make_ack(own_id, destination_id(own_id, index), 2'(engine),
+                                        TYPE_NAK, restart));
+    repeat (120) @(posedge clk);
+    nak_at = probe_ack_in_cycle[port];
+    $display("nak during replay: %s: replay from %0d at the egress pins at cycle %0d, NAK(%0d) at the ingress pins %0d cycles later; %0d flits of the stopped replay left, the last %0d cycles after the NAK (limit %0d)",
+             mirror.label(), start, first_at, restart, nak_at - first_at,
+             mirror.stopped_flits - stopped_before, mirror.stopped_latest, NAK_STOP_EDGES);
+    if (mirror.replays != replays_before + 2 || mirror.replay_active)
+      fail($sformatf("%s: NAK(%0d) during the replay from %0d: %0d replays, not 2, replay %s",
+                     mirror.label(), restart, start, mirror.replays - replays_before,
+                     mirror.replay_active ? "unfinished" : "finished"));
   endtask
 
   // lost acks: crc errors, lost acks and naks, bad acks and bad beats
@@ -2132,6 +2172,7 @@ module d2d_sequencer (
       fail("a planned SYNC or SYNC-ACK loss never happened");
     sync_overtaken_by_data();
     stale_sync_after_reset();
+    sync_ack_tag_mismatch();
   endtask
 
   // a peer's reset on every engine with 16 to 31 flits outstanding towards it: the block drops
@@ -2253,6 +2294,67 @@ module d2d_sequencer (
     wait_quiet(3000);
     if (peer.to_block.arrived != arrived_before + 4)
       fail($sformatf("%s: traffic did not resume after the reset", peer.to_block.name));
+  endtask
+
+  // an engine that waits for a SYNC-ACK takes only one whose tag equals the tag of its SYNC
+  // (Dolomite-D2D interface, section "Core reset"). A peer's reset makes the engine drop its
+  // window and send SYNC, which reaches the peer 240 cycles late; meanwhile two SYNC-ACKs
+  // reach the block, one with the tag of the engine's previous session and one that differs
+  // in bit 0, both with a number that no SYNC-ACK of the peer carries, while the cluster
+  // offers beats. Each is ignored and counted in BAD_ACKS, no data flit leaves before the
+  // peer's own SYNC-ACK, and the beats are numbered from that one.
+  task automatic sync_ack_tag_mismatch();
+    int port = PORT_S;
+    int engine = 2;
+    int index = dest_behind(port);
+    bit [3:0] id = destination_id(own_id, index);
+    d2d_ref_peer peer = peers[index][engine];
+    d2d_ref_mirror mirror = mirrors[index][engine];
+    int arrived_before = peer.from_block.arrived;
+    int bad_acks_before;
+    int waited = 0;
+    bit [9:0] tags[2];
+    bit [9:0] wrong_seq;
+    bit [31:0] counter_before, counter_after;
+    reg_read(counter_address(engine, COUNTER_BAD_ACKS), counter_before);
+    latency_from_block_ack[port] = 240;
+    peer.reset(10'(peer.epoch + 1));
+    while (!mirror.waiting_sync_ack) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: no window drop %0d cycles after the peer's reset", mirror.label(),
+                       waited));
+        break;
+      end
+    end
+    // the engine's own wait starts a few edges after the peer's SYNC at the pins
+    repeat (20) @(posedge clk);
+    bad_acks_before = mirror.bad_acks;
+    send_beats(engine, index, 4);
+    tags[0] = mirror.own_tag() ^ 10'h200;
+    tags[1] = mirror.own_tag() ^ 10'h001;
+    wrong_seq = seq_add(mirror.next, 300);
+    foreach (tags[i])
+      inject_ack[port].push_back(make_ack(own_id, id, 2'(engine), TYPE_SYNC_ACK, wrong_seq, 0,
+                                          tags[i]));
+    repeat (60) @(posedge clk);
+    reg_read(counter_address(engine, COUNTER_BAD_ACKS), counter_after);
+    if (!mirror.waiting_sync_ack || mirror.bad_acks != bad_acks_before + 2)
+      fail($sformatf("%s: bench error: the SYNC-ACKs with other tags did not all arrive during the wait",
+                     mirror.label()));
+    $display("sync-ack tag mismatch: %s waits with tag %0d; SYNC-ACKs with tags %0d and %0d: BAD_ACKS from %0d to %0d",
+             mirror.label(), mirror.own_tag(), tags[0], tags[1], counter_before[15:0],
+             counter_after[15:0]);
+    if (16'(counter_after - counter_before) != 16'd2)
+      fail($sformatf("engine %0d: BAD_ACKS goes from %0d to %0d for two SYNC-ACKs whose tags are not the tag of its SYNC",
+                     engine, counter_before[15:0], counter_after[15:0]));
+    wait_synced(2000);
+    clear_link_latency();
+    wait_quiet(3000);
+    if (peer.from_block.arrived != arrived_before + 4)
+      fail($sformatf("%s: %0d of 4 flits delivered after the SYNC exchange", peer.from_block.name,
+                     peer.from_block.arrived - arrived_before));
   endtask
 
   // watchdog
