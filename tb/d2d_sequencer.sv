@@ -2297,64 +2297,85 @@ module d2d_sequencer (
   endtask
 
   // an engine that waits for a SYNC-ACK takes only one whose tag equals the tag of its SYNC
-  // (Dolomite-D2D interface, section "Core reset"). A peer's reset makes the engine drop its
-  // window and send SYNC, which reaches the peer 240 cycles late; meanwhile two SYNC-ACKs
-  // reach the block, one with the tag of the engine's previous session and one that differs
-  // in bit 0, both with a number that no SYNC-ACK of the peer carries, while the cluster
-  // offers beats. Each is ignored and counted in BAD_ACKS, no data flit leaves before the
-  // peer's own SYNC-ACK, and the beats are numbered from that one.
+  // (Dolomite-D2D interface, section "Core reset"). The engine keeps this compare for each of
+  // its eight destinations, so the check runs on all eight destinations of engine 2.
+  // Destination index d numbers the other valid chiplet ids in ascending order, skipping the
+  // own id (section "Package and chiplet ids"); for own id 5, d = 0..7 are the chiplets 0, 1,
+  // 2, 4, 6, 8, 9 and 10, behind the ports W, W, W, S, N, E, E and E.
+  // The eight peers reset together, which makes the engine drop its window towards each of
+  // them and send SYNC, which reaches each peer 320 cycles late. Meanwhile the cluster offers
+  // one beat for each destination, and for each destination in turn two SYNC-ACKs reach the
+  // block, one with the tag of the engine's previous session towards it and one that differs
+  // in bit 0, both with a number that no SYNC-ACK of the peer carries. Each is ignored and
+  // counted in BAD_ACKS, which is read after the two SYNC-ACKs of each destination. No data
+  // flit leaves before the peer's own SYNC-ACK, and the beats are numbered from that one.
   task automatic sync_ack_tag_mismatch();
-    int port = PORT_S;
     int engine = 2;
-    int index = dest_behind(port);
-    bit [3:0] id = destination_id(own_id, index);
-    d2d_ref_peer peer = peers[index][engine];
-    d2d_ref_mirror mirror = mirrors[index][engine];
-    int arrived_before = peer.from_block.arrived;
-    int bad_acks_before;
+    int arrived_before[NUM_DESTINATIONS];
     int waited = 0;
-    bit [9:0] tags[2];
-    bit [9:0] wrong_seq;
+    bit waiting = 0;
     bit [31:0] counter_before, counter_after;
-    reg_read(counter_address(engine, COUNTER_BAD_ACKS), counter_before);
-    latency_from_block_ack[port] = 240;
-    peer.reset(10'(peer.epoch + 1));
-    while (!mirror.waiting_sync_ack) begin
+    for (int p = 0; p < NUM_PORTS; p++)
+      latency_from_block_ack[p] = 320;
+    for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+      d2d_ref_peer peer = peers[d][engine];
+      arrived_before[d] = peer.from_block.arrived;
+      peer.reset(10'(peer.epoch + 1));
+    end
+    while (!waiting) begin
       @(posedge clk);
       waited++;
+      waiting = 1;
+      for (int d = 0; d < NUM_DESTINATIONS; d++)
+        if (!mirrors[d][engine].waiting_sync_ack)
+          waiting = 0;
       if (waited > 200) begin
-        fail($sformatf("%s: no window drop %0d cycles after the peer's reset", mirror.label(),
-                       waited));
+        fail($sformatf("engine %0d: no window drop towards all eight peers %0d cycles after their reset",
+                       engine, waited));
         break;
       end
     end
     // the engine's own wait starts a few edges after the peer's SYNC at the pins
     repeat (20) @(posedge clk);
-    bad_acks_before = mirror.bad_acks;
-    send_beats(engine, index, 4);
-    tags[0] = mirror.own_tag() ^ 10'h200;
-    tags[1] = mirror.own_tag() ^ 10'h001;
-    wrong_seq = seq_add(mirror.next, 300);
-    foreach (tags[i])
-      inject_ack[port].push_back(make_ack(own_id, id, 2'(engine), TYPE_SYNC_ACK, wrong_seq, 0,
-                                          tags[i]));
-    repeat (60) @(posedge clk);
-    reg_read(counter_address(engine, COUNTER_BAD_ACKS), counter_after);
-    if (!mirror.waiting_sync_ack || mirror.bad_acks != bad_acks_before + 2)
-      fail($sformatf("%s: bench error: the SYNC-ACKs with other tags did not all arrive during the wait",
-                     mirror.label()));
-    $display("sync-ack tag mismatch: %s waits with tag %0d; SYNC-ACKs with tags %0d and %0d: BAD_ACKS from %0d to %0d",
-             mirror.label(), mirror.own_tag(), tags[0], tags[1], counter_before[15:0],
-             counter_after[15:0]);
-    if (16'(counter_after - counter_before) != 16'd2)
-      fail($sformatf("engine %0d: BAD_ACKS goes from %0d to %0d for two SYNC-ACKs whose tags are not the tag of its SYNC",
-                     engine, counter_before[15:0], counter_after[15:0]));
+    for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+      send_beats(engine, d, 1);
+      wait_beats_sent(engine, 40);
+    end
+    reg_read(counter_address(engine, COUNTER_BAD_ACKS), counter_before);
+    for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+      d2d_ref_mirror mirror = mirrors[d][engine];
+      int port = peer_port(d);
+      int bad_acks_before = mirror.bad_acks;
+      bit [9:0] tags[2];
+      bit [9:0] wrong_seq;
+      tags[0] = mirror.own_tag() ^ 10'h200;
+      tags[1] = mirror.own_tag() ^ 10'h001;
+      wrong_seq = seq_add(mirror.next, 300);
+      foreach (tags[i])
+        inject_ack[port].push_back(make_ack(own_id, destination_id(own_id, d), 2'(engine),
+                                            TYPE_SYNC_ACK, wrong_seq, 0, tags[i]));
+      repeat (12) @(posedge clk);
+      reg_read(counter_address(engine, COUNTER_BAD_ACKS), counter_after);
+      if (!mirror.waiting_sync_ack || mirror.bad_acks != bad_acks_before + 2)
+        fail($sformatf("%s: bench error: the SYNC-ACKs with other tags did not all arrive during the wait",
+                       mirror.label()));
+      $display("sync-ack tag mismatch: %s (destination %0d) waits with tag %0d; SYNC-ACKs with tags %0d and %0d: BAD_ACKS from %0d to %0d",
+               mirror.label(), d, mirror.own_tag(), tags[0], tags[1], counter_before[15:0],
+               counter_after[15:0]);
+      if (16'(counter_after - counter_before) != 16'd2)
+        fail($sformatf("%s: BAD_ACKS goes from %0d to %0d for two SYNC-ACKs whose tags are not the tag of its SYNC",
+                       mirror.label(), counter_before[15:0], counter_after[15:0]));
+      counter_before = counter_after;
+    end
     wait_synced(2000);
     clear_link_latency();
     wait_quiet(3000);
-    if (peer.from_block.arrived != arrived_before + 4)
-      fail($sformatf("%s: %0d of 4 flits delivered after the SYNC exchange", peer.from_block.name,
-                     peer.from_block.arrived - arrived_before));
+    for (int d = 0; d < NUM_DESTINATIONS; d++) begin
+      d2d_ref_peer peer = peers[d][engine];
+      if (peer.from_block.arrived != arrived_before[d] + 1)
+        fail($sformatf("%s: %0d of 1 flit delivered after the SYNC exchange", peer.from_block.name,
+                       peer.from_block.arrived - arrived_before[d]));
+    end
   endtask
 
   // watchdog
