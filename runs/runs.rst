@@ -379,8 +379,9 @@ the area over capacity in global routing, or its estimate where marked.
    * - route 17
      - 2c4ca35 (flow and RTL as at 923bbb0)
      - d2d_router
-     - routed, GDS, whole sign-off (@@ROUTER_RESULT@@), 24 December from 03:03 UTC
-     - +14.1
+     - routed, GDS, whole sign-off (SIGNOFF FAIL: clocks; ir open), 24 December 03:03 to
+       05:45 UTC
+     - +6.1
      - 0
      - +5.0
      - 3,667 tracks over the adjusted capacity, none short of free tracks
@@ -412,10 +413,11 @@ the area over capacity in global routing, or its estimate where marked.
    * - route 17
      - 2c4ca35
      - d2d_top
-     - routed, GDS, whole sign-off (@@TOP_RESULT@@)
-     - @@TOP_WNS@@
+     - routed, GDS, whole sign-off (SIGNOFF OPEN: ir, levels), 24 December 05:47 to
+       08:14 UTC
+     - +0.1
      - 0
-     - @@TOP_HOLD@@
+     - +1.5
      - 366 tracks over the adjusted capacity on 366 gcell edges, 328 of them short of
        free tracks; no routing marker after detailed routing
      - 0 (flow)
@@ -469,5 +471,23 @@ Function runs of the sign-off command (``--only lock,design,bench,mutants``):
      - 26 of 30
      - 19 of 20
      - First mutant runs
+   * - 8dbef82 (whole run)
+     - d2d_engine
+     - 12 of 12
+     - 28 of 30
+     - 14 of 20
+     - Seventeenth route: the design fault mends
+   * - 8e8b40c
+     - d2d_engine
+     - 12 of 12
+     - 28 of 30 (21 survives)
+     - 15 of 20 (96 caught)
+     - Seventeenth route: the design fault mends
+   * - 9c00c82
+     - d2d_engine
+     - 12 of 12
+     - 29 of 30
+     - 15 of 20
+     - Seventeenth route: the design fault mends
 
 The records are in runs/records/, one file each.

@@ -44,21 +44,21 @@ d2d_router,wire_length_um,2.38444e+06
 d2d_top,bench_ack_return_cycles,6
 d2d_top,bench_beat_to_egress_cycles,9
 d2d_top,bench_flits_per_kcycle,1000
-d2d_top,bench_idle_end_ns,1891.26
-d2d_top,bench_idle_start_ns,1147.52
-d2d_top,bench_load_end_ns,1073.07
-d2d_top,bench_load_start_ns,364.071
+d2d_top,bench_idle_end_ns,1899.77
+d2d_top,bench_idle_start_ns,1156.02
+d2d_top,bench_load_end_ns,1081.58
+d2d_top,bench_load_start_ns,372.579
 d2d_top,bench_transit_cycles,6
-d2d_top,cell_area_um2,5589.87
+d2d_top,cell_area_um2,6011.1
 d2d_top,core_area_um2,239803
 d2d_top,die_area_um2,241932
-d2d_top,excepted_endpoints,2148
+d2d_top,excepted_endpoints,2152
 d2d_top,exceptions,7
-d2d_top,hold_slack_ns,0.004878
+d2d_top,hold_slack_ns,0.001487
 d2d_top,max_delays_ns,6.827
 d2d_top,period_ns,0.709
-d2d_top,power_mw,634.941
-d2d_top,setup_slack_ns,0.004938
-d2d_top,synth_cells,12596
+d2d_top,power_mw,633.804
+d2d_top,setup_slack_ns,0.000144
+d2d_top,synth_cells,12590
 d2d_top,timed_endpoints,50422
-d2d_top,wire_length_um,512291
+d2d_top,wire_length_um,517091

@@ -96,8 +96,15 @@ Sign-off
 * Top: the whole run from 04:04 UTC was stopped by the out-of-memory guard at
   about 04:18 UTC, while the protocol model ran beside it and the router's run
   stood; the run from 04:45 UTC was stopped the same way at about 05:00 UTC, with
-  the router's run (16.6 GB) beside it. The run from 05:47 UTC stood alone but for
-  the engine's function run below.
+  the router's run (16.6 GB) beside it. The run from 05:47 to 08:14 UTC, beside
+  the engine's function run, the clock-level check and two function runs that the
+  project's memory guard stopped, ends SIGNOFF OPEN (runs/excerpts/signoff_d2d_top.txt):
+  27 items pass, among them slack (setup +0.144 ps, hold +1.487 ps), clocks,
+  electrical, the constraint audit, bench, coverage (99.7% of lines, 98.8% of
+  branches), gatesim, power (633.8 mW), the mutants (survivors 27 and 103), lvs and
+  drc (486 windows, 06:26 to 08:13 UTC at ``-j 4``); ir reads 4.96% on VDD and
+  5.09% on VSS at the router's middle (pending row ``d2d_top:ir``), and levels
+  fails on the router's run (pending row ``d2d_top:levels``).
 
 Flat timing and other checks
 ----------------------------
@@ -141,3 +148,11 @@ index from 0 to 7 the bench fails (index 0: "engine 2 / chiplet 0: data flit seq
 816 sent before the SYNC-ACK"; index 5: "engine 2 / chiplet 8: BAD_ACKS goes from
 10 to 11 for two SYNC-ACKs whose tags are not the tag of its SYNC"). The whole runs
 ran on the bench before these commits.
+
+* ``make check-clock-levels`` at 07:26 UTC passes at SS, TT and FF
+  (runs/excerpts/clock_levels.txt).
+* ``make check-idle-power`` at 08:26 UTC fails: its four-state workload run on the
+  RTL stops at cycle 39, where the first SYNC of every engine leaves with a bad
+  CRC, since ``SYNC_EPOCH``, which no reset clears since commit ``cde103d``, starts
+  at X. ``make check-top-ir``, which takes that run's activity, was not run, nor was
+  the scan flush of the top's chains.
