@@ -69,7 +69,7 @@ The top
   ``route_setup_slack_d2d_top``. ``signoff run --only slack`` at 03:45 UTC: setup
   +0.144 ps, hold +1.487 ps.
 
-Issue item 8 on the routed top: both stages of ``u_clock_root.u_ctl_reset_sync``,
+The control reset synchronizer on the routed top: both stages of ``u_clock_root.u_ctl_reset_sync``,
 ``divider``, ``divider_clear`` and ``ctl_rst_previous_n`` have their clock pins on
 one net, ``clock_divider_wait13094`` (``make check-clock-point``, which fails on
 the case ``tests/cases/checks/clock_point_split.def``).
