@@ -381,8 +381,8 @@ stations. The control domain keeps its registers. After a core reset every engin
 sets ``base = next = 0`` and ``expected = 0`` for all peers, clears its session
 bits, holds data to every destination, and sends SYNC with the reset flag set, its
 tag and its ``next`` (0) as sequence number to each destination. SYNC is sent
-again every RETX_TIME ticks, counted from the start of the wait, until it is
-answered. Until it has taken a SYNC from source s, an engine that left a core
+again every RETX_TIME ticks (RETX_TIME + 1 at TIMEBASE_DIV 0), counted from the
+start of the wait, until it is answered. Until it has taken a SYNC from source s, an engine that left a core
 reset drops every data flit from s and counts it in SEQ_DROPS.
 
 Tag. An engine keeps a session bit for each destination d, cleared by a core reset
