@@ -9,6 +9,8 @@ source $flow_dir/corners.tcl
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_macro_buffer BUFx4_ASAP7_75t_SL
+# the first buffer of each macro chain drives the wire from the tree to the macro
+set cts_macro_start_buffer BUFx12f_ASAP7_75t_SL
 # the wire from a tree buffer to an SRAM clock pin (25 fF) and one buffer took up to
 # 160 ps at the router's SRAMs, so the macro chains start at least 180 ps early
 set cts_macro_lead 180
@@ -22,8 +24,13 @@ load_corner_stage place
 # the tree builder would give the SRAMs a tree of their own, clocked well before the
 # registers. their clock pins leave the clock net while the tree is built. each then
 # hangs on the nearest inner buffer of its branch of the tree that is far enough
-# ahead of the registers' mean arrival, behind a chain of buffers beside the pin that
-# brings it to that mean. the registers' own leaf buffers may lie over 100 um away.
+# ahead of the registers' mean arrival, behind a chain of buffers that brings it to
+# that mean. the registers' own leaf buffers may lie over 100 um away. the chain's
+# first two buffers stand beside the inner buffer, so that the tree's net takes one
+# small pin and no long wire: with that wire on the inner buffers' nets, the router's
+# north and south SRAMs made the registers below those buffers 50 to 80 ps late
+# (route 17), and the engine's SRAMs made its whole tree 53 ps later. the rest of the
+# chain stands beside the pin.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -86,6 +93,7 @@ proc hang_macro_clock_pins {pins buffer_cell} {
   set target [mean_clock_arrival clk_core slow]
   set arrivals {}
   set names {}
+  set starts {}
   foreach pin $pins {
     lassign $pin iterm net_name
     lassign [$iterm getAvgXY] ok x y
@@ -108,17 +116,28 @@ proc hang_macro_clock_pins {pins buffer_cell} {
     $iterm connect [output_net $best]
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     dict set names $name [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lassign [$best getLocation] bx by
+    dict set starts $name [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
   }
 
-  # a buffer at a time before each pin, until it is within 10 ps of the mean
+  # each chain starts beside the inner buffer with a small buffer, whose input is the
+  # only load that the tree's net takes, and a strong one that drives the wire to a
+  # buffer beside the macro's pin (a pin driven over 150 um of wire read up to 256 ps
+  # on that wire alone). then a buffer at a time goes in beside the pin, until the pin
+  # is within 10 ps of the mean. each new buffer goes between the pin and the last one.
   set pending [dict keys $names]
   set count 0
   while {[llength $pending] && $count < 16} {
     foreach name $pending {
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
-        -location [dict get $names $name] -buffer_name macro_clkbuf -net_name macro_clknet
+      set location [dict get [expr {$count < 2 ? $starts : $names}] $name]
+      set cell [expr {$count == 1 ? $::cts_macro_start_buffer : $buffer_cell}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -location $location -buffer_name macro_clkbuf -net_name macro_clknet
     }
     incr count
+    if {$count < 3} {
+      continue
+    }
     estimate_parasitics -placement
     set early {}
     foreach name $pending {
