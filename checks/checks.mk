@@ -52,13 +52,14 @@ netlist_stage = $(if $(filter $(words $(CHECK_LEVELS)),$(words $(placed_levels))
 stage_netlists = $($(netlist_stage)_netlists)
 make_stage_netlists = $(if $(filter place,$(netlist_stage)),$(foreach level,$(CHECK_LEVELS),$(call place_netlist,$(level));),true)
 
-# four-state reset: name, files
+# four-state reset: name, files, result, plusargs (+sent_flits: the flits and acks
+# that leave are checked as well as the control outputs)
 define fourstate_check
 .PHONY: check-$(subst _,-,$(1))
 check-$(subst _,-,$(1)): $(filter $(CHECK_CELLS),$(2))
 	mkdir -p $(CHECKS)/fourstate
 	printf '%s\n' $(2) > $(CHECKS)/fourstate/$(1).f
-	$$(call fourstate_run,$(CHECKS)/fourstate/$(1).f,$(CHECKS)/fourstate/$(1).log)
+	$$(call fourstate_run,$(CHECKS)/fourstate/$(1).f,$(CHECKS)/fourstate/$(1).log,$(4))
 	python3 -B checks/fourstate/verdict.py $(CHECKS)/fourstate/$(1).log $(3)
 endef
 
@@ -66,10 +67,13 @@ fourstate_rtl_files = $(wildcard model/cells/*.v) $(CHECK_MACRO_MODELS) $(check_
 fourstate_netlist_files = $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(synth_netlists) checks/fourstate/fourstate_tb.sv
 fourstate_bad_files = $(filter-out rtl/top/d2d_top_station_lane.sv,$(fourstate_rtl_files)) \
   $(CHECK_CASES)/fourstate_unreset_valid.sv
+fourstate_epoch_files = $(filter-out rtl/top/d2d_top_epoch.sv,$(fourstate_rtl_files)) \
+  $(CHECK_CASES)/fourstate_epoch_unknown.sv
 
-$(eval $(call fourstate_check,fourstate_rtl,$(fourstate_rtl_files),$(CHECKS)/fourstate_rtl.txt))
+$(eval $(call fourstate_check,fourstate_rtl,$(fourstate_rtl_files),$(CHECKS)/fourstate_rtl.txt,+sent_flits))
 $(eval $(call fourstate_check,fourstate_netlist,$(fourstate_netlist_files),$(CHECKS)/fourstate_netlist.txt))
 $(eval $(call fourstate_check,fourstate_unreset_valid,$(fourstate_bad_files),$(CASES)/fourstate_unreset_valid.txt))
+$(eval $(call fourstate_check,fourstate_epoch_unknown,$(fourstate_epoch_files),$(CASES)/fourstate_epoch_unknown.txt,+sent_flits))
 
 # scan shift through every chain of a level, on the final netlists that the routed
 # layouts wrote (check-scan-LEVEL) or on the placed ones (check-scan-LEVEL-place):
@@ -338,8 +342,8 @@ check-idle-power: $(CHECK_CELLS)
 	windows=$$(python3 -B checks/power/windows.py $(POWER_RUN)/workload.log $(POWER_RUN)/workload.saif 2>&1) \
 	  || $(call power_stop,$$windows); \
 	set -- $$windows; \
-	$(call workload_activity,$(POWER_RUN)/netlist.f,$(POWER_RUN)/idle.log,$(POWER_RUN)/idle.saif,$$1,$$2); \
-	$(call workload_activity,$(POWER_RUN)/netlist.f,$(POWER_RUN)/load.log,$(POWER_RUN)/load.saif,$$3,$$4); \
+	$(call workload_activity,$(POWER_RUN)/netlist.f,$(POWER_RUN)/idle.log,$(POWER_RUN)/idle.saif,$$1,$$2,$(netlist_activity_options)); \
+	$(call workload_activity,$(POWER_RUN)/netlist.f,$(POWER_RUN)/load.log,$(POWER_RUN)/load.saif,$$3,$$4,$(netlist_activity_options)); \
 	for window in idle load; do \
 	  same=$$(python3 -B checks/power/windows.py --same $(POWER_RUN)/workload.log $(POWER_RUN)/$$window.log $$window 2>&1) \
 	    || $(call power_stop,$$same); \
@@ -426,6 +430,9 @@ checks-fail-demo: $(CHECK_CELLS) checks-fail-demo-timing checks-fail-demo-scan
 	@$(call expect_failure,$(MAKE) --no-print-directory check-fourstate-unreset-valid >/dev/null,\
 	  four-state run with an unreset valid)
 	grep -q "^UNKNOWN d2d_n_tx_valid" $(CASES)/fourstate_unreset_valid.txt
+	@$(call expect_failure,$(MAKE) --no-print-directory check-fourstate-epoch-unknown >/dev/null,\
+	  four-state run with an epoch register that has no start value)
+	grep -Eq "^UNKNOWN d2d_[nesw]_tx_(flit|ack) " $(CASES)/fourstate_epoch_unknown.txt
 	@$(call expect_failure,python3 -B checks/floorplan/floorplan_check.py --level d2d_engine \
 	  --config $(CHECK_CASES)/floorplan_bad_engine.cfg.tcl --floorplan-def $(CHECK_CASES)/floorplan_bad_engine.def \
 	  --placed-def $(CHECK_CASES)/floorplan_bad_engine.def $(addprefix --lef ,$(kit_lefs) $(macro_lefs_d2d_engine)) \

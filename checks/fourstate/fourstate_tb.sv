@@ -30,9 +30,26 @@
   d2d_``p``_rx_flit = '0; \
   d2d_``p``_rx_valid = 1'b0; \
   d2d_``p``_rx_ack = '0; \
-  d2d_``p``_rx_ack_valid = 1'b0; \
-  d2d_``p``_tx_credit = 1'b0; \
-  d2d_``p``_tx_ack_credit = 1'b0;
+  d2d_``p``_rx_ack_valid = 1'b0;
+
+// the adapter of a port, as the interface manual's link session states it: at every
+// rise of up it grants one data and one ack credit a cycle for eight free places of
+// each of its receive buffers, and it sends nothing
+`define D2D_ADAPTER(p) \
+  bit d2d_``p``_up_previous; \
+  int d2d_``p``_grants; \
+  always @(posedge clk) begin \
+    d2d_``p``_up_previous <= d2d_``p``_up === 1'b1; \
+    if (d2d_``p``_up === 1'b1 && !d2d_``p``_up_previous) begin \
+      d2d_``p``_grants <= 8; \
+    end else if (d2d_``p``_up !== 1'b1) begin \
+      d2d_``p``_grants <= 0; \
+    end else if (d2d_``p``_grants > 0) begin \
+      d2d_``p``_grants <= d2d_``p``_grants - 1; \
+    end \
+  end \
+  assign d2d_``p``_tx_credit = d2d_``p``_grants > 0; \
+  assign d2d_``p``_tx_ack_credit = d2d_``p``_grants > 0;
 
 `define CLUSTER_IDLE(k) \
   clu``k``_in_tdata = '0; \
@@ -49,6 +66,18 @@
   `KNOWN(d2d_``p``_tx_valid) \
   `KNOWN(d2d_``p``_tx_ack_valid) \
   `KNOWN(d2d_``p``_up)
+
+// a flit or ack that leaves with its valid high is known in every bit: each SYNC
+// carries the epoch in its tag and CRC
+`define D2D_SENT_KNOWN(p) \
+  if (d2d_``p``_tx_valid === 1'b1) begin \
+    sent_flits++; \
+    if ($isunknown(d2d_``p``_tx_flit)) note_unknown(`"d2d_``p``_tx_flit`"); \
+  end \
+  if (d2d_``p``_tx_ack_valid === 1'b1) begin \
+    sent_flits++; \
+    if ($isunknown(d2d_``p``_tx_ack)) note_unknown(`"d2d_``p``_tx_ack`"); \
+  end
 
 `define CLUSTER_KNOWN(k) \
   `KNOWN(clu``k``_in_tready) \
@@ -97,11 +126,21 @@ module fourstate_tb;
 
   d2d_top dut (.*);
 
+  `D2D_ADAPTER(n)
+  `D2D_ADAPTER(e)
+  `D2D_ADAPTER(s)
+  `D2D_ADAPTER(w)
+
   int cycle;
   bit checking;
   int checked_cycles;
   int unknown_cycles;
   int unknown_reports;
+  // +sent_flits: the flits and acks that leave are checked too (the RTL run; a
+  // netlist starts its registers without a reset unknown, as silicon starts them
+  // with any value)
+  bit check_sent;
+  int sent_flits;
   string phase_name;
   int unknown_count[string];
   int first_cycle[string];
@@ -145,6 +184,12 @@ module fourstate_tb;
       `KNOWN(s_axil_rvalid)
       `KNOWN(s_axil_rresp)
       `KNOWN(scan_out)
+      if (check_sent) begin
+        `D2D_SENT_KNOWN(n)
+        `D2D_SENT_KNOWN(e)
+        `D2D_SENT_KNOWN(s)
+        `D2D_SENT_KNOWN(w)
+      end
       checked_cycles++;
       if (unknown_reports > reports_before) unknown_cycles++;
     end
@@ -173,6 +218,7 @@ module fourstate_tb;
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    check_sent = $test$plusargs("sent_flits");
 
     // idle inputs, functional mode
     chiplet_id = 4'd5;
@@ -228,10 +274,15 @@ module fourstate_tb;
     end
     $display("FIGURE checked_cycles %0d", checked_cycles);
     $display("FIGURE unknown_cycles %0d", unknown_cycles);
+    if (check_sent) begin
+      $display("FIGURE sent_flits %0d", sent_flits);
+    end
     if (checked_cycles == 0) begin
       $error("FOURSTATE FAIL: no cycle was checked");
+    end else if (check_sent && sent_flits == 0) begin
+      $error("FOURSTATE FAIL: no flit or ack left to be checked");
     end else if (unknown_reports > 0) begin
-      $error("FOURSTATE FAIL: control outputs unknown in %0d cycles", unknown_cycles);
+      $error("FOURSTATE FAIL: control outputs or sent flits unknown in %0d cycles", unknown_cycles);
     end else begin
       $display("FOURSTATE PASS");
     end

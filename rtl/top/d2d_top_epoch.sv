@@ -1,7 +1,10 @@
 module d2d_top_epoch (
   input  logic       clk,
   input  logic       rst_core_n,
-  output logic [9:0] sync_epoch
+  // the start value serves simulation alone: synthesis builds none, so silicon powers
+  // up with any value, as the interface manual states. without it a four-state
+  // simulation starts the epoch unknown, and an unknown epoch plus one stays unknown
+  output logic [9:0] sync_epoch = 10'd0
 );
 
   logic rst_core_previous_n;
