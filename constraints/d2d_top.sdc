@@ -37,6 +37,15 @@ set_case_analysis $shifting [get_ports scan_mode]
 # the enable's tree across the die
 if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
     set_case_analysis $shifting [get_ports scan_en]
+} elseif {!$shifting} {
+    # with scan_en free, the flow's functional mode also times the shift paths into the
+    # scan flops' SI pins at the core period. a flop takes SI only while scan_en is
+    # high, which functional mode excludes (sign-off holds scan_en low there), and the
+    # chains shift at clk_shift's 5,000 ps, which sign-off's shift mode times. so these
+    # paths' setup is left to the shift mode; their hold stays timed, so that the flow
+    # repairs it. each chain's head flop, on the core tree, feeds the clock root's
+    # flops, which may be clocked over 600 ps ahead of it.
+    set_false_path -setup -to [get_pins -quiet */SI]
 }
 
 # variation

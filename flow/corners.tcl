@@ -211,8 +211,14 @@ proc pad_hold_endpoints {margin cell limit} {
       error "pad_hold_endpoints: $pin is not the input pin of a cell"
     }
     puts [format "hold pad at %s: slack %.2f ps" $pin [get_property $term slack_min]]
+    # the pad stands at the pin, which on a hardened partition lies far from the
+    # instance's origin
     set inst [$block findInst [get_full_name [get_cells -of_objects $term]]]
-    lassign [$inst getLocation] x y
+    set iterm [$inst findITerm [get_property $term lib_pin_name]]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      error "pad_hold_endpoints: $pin has no shape to place a pad at"
+    }
     insert_buffer -buffer_cell $cell -load_pins $term \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name hold_pad -net_name hold_pad
