@@ -188,7 +188,7 @@ proc remove_surplus_hold_buffers {margin} {
 # delay cell beside it on its own net. sign-off's extraction reads some hold paths a few
 # ps worse than the flow's. returns the number of cells put in; stops when more than
 # the limit would be, which would mean a repair gone wrong rather than a last miss.
-proc pad_hold_endpoints {margin cell limit} {
+proc pad_hold_endpoints {margin cell limit setup_reserve} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   read_tree_constraints fast
@@ -204,13 +204,26 @@ proc pad_hold_endpoints {margin cell limit} {
   if {[llength $pins] > $limit} {
     error "pad_hold_endpoints: [llength $pins] ends under $margin ps of hold, over the limit of $limit"
   }
+  # a pad costs its delay at SS too: an end with less setup slack than the reserve
+  # keeps its hold slack and is named
+  set hold_slacks {}
+  foreach pin $pins {
+    dict set hold_slacks $pin [get_property [get_pins $pin] slack_min]
+  }
+  read_tree_constraints
   set count 0
   foreach pin $pins {
     set term [get_pins $pin]
     if {[get_property $term direction] ne "input" || [get_property [get_cells -of_objects $term] is_hierarchical]} {
       error "pad_hold_endpoints: $pin is not the input pin of a cell"
     }
-    puts [format "hold pad at %s: slack %.2f ps" $pin [get_property $term slack_min]]
+    set setup [get_property $term slack_max]
+    if {$setup < $setup_reserve} {
+      puts [format "hold pad left out at %s: hold slack %.2f ps, setup slack %.2f ps" $pin \
+        [dict get $hold_slacks $pin] $setup]
+      continue
+    }
+    puts [format "hold pad at %s: slack %.2f ps" $pin [dict get $hold_slacks $pin]]
     # the pad stands at the pin, which on a hardened partition lies far from the
     # instance's origin
     set inst [$block findInst [get_full_name [get_cells -of_objects $term]]]

@@ -1183,6 +1183,10 @@ set final_surplus_hold_margin 5
 set final_hold_pad_margin 3
 set final_hold_pad_cell BUFx2_ASAP7_75t_R
 set final_hold_pad_limit 50
+# a pad takes about 36 ps at SS: on the partitions of route 18, pads on six cluster
+# input bits left them 20.7 ps short of setup. an end with less setup slack than this
+# is left without one
+set final_hold_pad_setup_reserve 45
 # the cluster inputs miss setup at global route until the final stage sets the
 # partitions' clock levels, and the repair stopped at them: route 16's trial left the
 # ctl_phase output 67.8 ps short there and 47.5 ps at the end

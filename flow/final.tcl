@@ -70,7 +70,8 @@ if {[info exists final_surplus_hold_margin]} {
 # register input under that hold slack at the fast corner, and the new cells are routed
 if {[info exists final_hold_pad_margin]} {
   global_route -start_incremental
-  set padded [pad_hold_endpoints $final_hold_pad_margin $final_hold_pad_cell $final_hold_pad_limit]
+  set padded [pad_hold_endpoints $final_hold_pad_margin $final_hold_pad_cell $final_hold_pad_limit \
+    $final_hold_pad_setup_reserve]
   detailed_placement
   check_placement
   global_route -end_incremental
