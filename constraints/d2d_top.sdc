@@ -37,15 +37,20 @@ set_case_analysis $shifting [get_ports scan_mode]
 # the enable's tree across the die
 if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
     set_case_analysis $shifting [get_ports scan_en]
-} elseif {!$shifting} {
-    # with scan_en free, the flow's functional mode also times the shift paths into the
-    # scan flops' SI pins at the core period. a flop takes SI only while scan_en is
-    # high, which functional mode excludes (sign-off holds scan_en low there), and the
-    # chains shift at clk_shift's 5,000 ps, which sign-off's shift mode times. so these
-    # paths' setup is left to the shift mode; their hold stays timed, so that the flow
-    # repairs it. each chain's head flop, on the core tree, feeds the clock root's
-    # flops, which may be clocked over 600 ps ahead of it.
-    set_false_path -setup -to [get_pins -quiet */SI]
+}
+# the clock root's flops on the divider's early clock (the divider, its clearing
+# flops and both stages of the control reset synchronizer) lead their scan chains
+# behind a flop of the core tree, which is clocked up to 630 ps later. in functional
+# mode scan_en is held at 0, and a scan flop's next state is SE ? SI : D, so these
+# flops take D and never read SI: the paths into their SI pins have no setup
+# requirement in that mode. the shift mode times them at clk_shift's 5,000 ps, and
+# their hold stays timed in both modes. the netlists before scan insertion have no
+# SI pins.
+set clock_root_scan_inputs [get_pins -quiet {u_clock_root.divider$_DFF_P_/SI
+    u_clock_root.divider_clear$_SDFF_PP0_/SI u_clock_root.ctl_rst_previous_n$_DFF_P_/SI
+    u_clock_root.u_ctl_reset_sync.capture$_DFF_P_/SI u_clock_root.u_ctl_reset_sync.q$_DFF_P_/SI}]
+if {!$shifting && [llength $clock_root_scan_inputs]} {
+    set_false_path -setup -to $clock_root_scan_inputs
 }
 
 # variation
