@@ -50,6 +50,7 @@ set clock_root_scan_inputs [get_pins -quiet {u_clock_root.divider$_DFF_P_/SI
     u_clock_root.divider_clear$_SDFF_PP0_/SI u_clock_root.ctl_rst_previous_n$_DFF_P_/SI
     u_clock_root.u_ctl_reset_sync.capture$_DFF_P_/SI u_clock_root.u_ctl_reset_sync.q$_DFF_P_/SI}]
 if {!$shifting && [llength $clock_root_scan_inputs]} {
+    # SI of the early clock root flops is not read while scan_en is 0 (see above)
     set_false_path -setup -to $clock_root_scan_inputs
 }
 

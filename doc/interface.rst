@@ -428,7 +428,9 @@ under this rule, not the rule itself.
 overlapping or alone, it keeps its value and advances by one at the end of every
 core reset. Its value after power-on is undefined, and any value serves: at
 power-on every engine of the package is in reset, so no peer holds a tag of this
-chiplet.
+chiplet. A simulation of the RTL starts it at 0, so that a four-state simulation
+sends known tags; the netlists have no start value, and a simulation of them starts
+the register as it starts any register without a reset.
 
 Control reset. ``ctl_rst_n`` returns every register of the AXI4-Lite block to its
 reset value and restarts the timebase. The chiplet id, the core domain, the
