@@ -100,13 +100,17 @@ proc report_extracted_timing {stage} {
   read_spef $::layout_dir/$stage.spef
 }
 
-# hold buffers that earlier stages put on paths that now miss setup come out where the
-# hold slack through them, less the margin, covers their delay. only buffers that drive
-# one load are taken, so that the slack at a buffer's output covers every path through it
-proc remove_surplus_hold_buffers {margin} {
+# hold buffers that earlier stages put on paths that now miss setup, or come within
+# setup_margin of it, come out where the hold slack through them, less the margin,
+# covers their delay. sign-off's extraction read up to 3.4 ps less setup than the flow's
+# on the top's north D2D inputs (route 18), whose hold buffers had 67 ps of hold to
+# spare. only buffers that drive one load are taken, so that the slack at a buffer's
+# output covers every path through it
+proc remove_surplus_hold_buffers {margin {setup_margin 0}} {
   set block [ord::get_db_block]
   set chosen [dict create]
-  set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
   foreach end $ends {
     set spare ""
     foreach pin [[$end path] pins] {
@@ -180,7 +184,8 @@ proc remove_surplus_hold_buffers {margin} {
       odb::dbWire_destroy $wire
     }
   }
-  puts [format "surplus hold buffers: %d taken out on %d ends that miss setup" [dict size $chosen] [llength $ends]]
+  puts [format "surplus hold buffers: %d taken out on %d ends under %.1f ps of setup" [dict size $chosen] \
+    [llength $ends] $setup_margin]
 }
 
 # the last hold misses by ECO on the routed database: every register input whose hold

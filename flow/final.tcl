@@ -36,7 +36,7 @@ if {$final_repair eq "routed"} {
     # a level may take out surplus hold buffers and set its clock levels on the
     # extracted wires first
     if {$round == 1 && [info exists final_surplus_hold_margin]} {
-      remove_surplus_hold_buffers $final_surplus_hold_margin
+      remove_surplus_hold_buffers $final_surplus_hold_margin $final_setup_margin
     }
     if {$round == 1 && [llength [info procs balance_level_clocks]]} {
       balance_level_clocks
@@ -55,10 +55,11 @@ if {$final_repair eq "routed"} {
 }
 
 # the round's hold repair, timed before the changed nets had wires, can put hold
-# buffers back on paths that miss setup; on the extracted wires they come out again
+# buffers back on paths that miss setup; on the extracted wires they come out again,
+# on every path within the final setup margin
 if {[info exists final_surplus_hold_margin]} {
   global_route -start_incremental
-  remove_surplus_hold_buffers $final_surplus_hold_margin
+  remove_surplus_hold_buffers $final_surplus_hold_margin $final_setup_margin
   global_route -end_incremental
   detailed_route {*}$route_options
   mend_routing_markers $route_options
