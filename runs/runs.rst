@@ -423,6 +423,61 @@ the area over capacity in global routing, or its estimate where marked.
      - 0 (flow)
      - 239,803
      - Seventeenth route: the design fault mends
+   * - route 18
+     - 6c744b4
+     - d2d_engine
+     - routed, GDS, whole sign-off (SIGNOFF PASS), 24 December 14:14 to 15:15 UTC
+     - +9.7
+     - 0
+     - +8.2
+     - not read
+     - 0 (drc passes)
+     - 26,741
+     - Eighteenth route: the macro clock chains and the epoch's start
+   * - route 18
+     - 6c744b4
+     - d2d_router
+     - routed, GDS; whole sign-off run from 14:14 UTC, not ended when recorded
+     - -8.5 (flow)
+     - not read
+     - +7.4 (flow)
+     - not read
+     - 0 (flow)
+     - 76,059
+     - Eighteenth route: the macro clock chains and the epoch's start
+   * - route 18 (top C)
+     - af4408d
+     - d2d_top
+     - routed, GDS; ``--only slack``
+     - -78.6 (SI of the divider)
+     - -148.0
+     - +0.8
+     - not read
+     - 0 (flow)
+     - 239,803
+     - Eighteenth route: the macro clock chains and the epoch's start
+   * - route 18 (top D)
+     - a56f2fd
+     - d2d_top
+     - routed, GDS; ``--only slack``
+     - -3.3
+     - -10.4
+     - +0.5
+     - not read
+     - 0 (flow)
+     - 239,803
+     - Eighteenth route: the macro clock chains and the epoch's start
+   * - route 18
+     - f951c99
+     - d2d_top
+     - routed, GDS; ``--only slack`` (SIGNOFF FAIL: slack), 15:53 to 15:58 UTC
+     - -1.6
+     - -2.6
+     - -1.1 (FF, one scan path)
+     - not read
+     - 0 (flow)
+     - 239,803
+     - Eighteenth route: the macro clock chains and the epoch's start
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 
