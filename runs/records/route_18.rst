@@ -108,6 +108,18 @@ The top
   layout and of sign-off, the five clock root flops on the divider's early clock get
   no setup check at SI (with ``scan_en`` held at 0 a scan flop's next state is D).
 
+* Top E (commit ``f951c99``: surplus hold buffers out on every end within the
+  final setup margin of 5 ps): 9 and then 2,398 buffers taken out (410 and 1,217
+  ends), 32 pads; flow setup -11.1 ps at SS on ``clu3_in_tdata[421]`` (with the
+  layout stages' 10 ps cluster margin), hold +3.1 ps at FF; final netlist
+  ``8fae9742``, stream ``1eb113f0``. ``signoff run --only slack`` (15:53 to 15:58
+  UTC): setup -1.6 ps at SS on ``clu3_in_tdata[421]`` into engine 3 (three ends,
+  2.6 ps in all), hold -1.1 ps at FF in both modes on
+  ``u_status_relay_eng2.status_held[94]`` QN to ``status_held[78]`` SI. The
+  setup path is the port, one BUFx3 and the engine's pin (26.5 ps of cells and
+  wire); the engine's view gives that pin a 43.3 ps setup arc, so the rest lies
+  inside the engine (bits 273, 421 and 492 lead the list in engines 1 and 3 alike).
+
 Checks on route 18
 ------------------
 
