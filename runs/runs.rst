@@ -437,10 +437,11 @@ the area over capacity in global routing, or its estimate where marked.
    * - route 18
      - 6c744b4
      - d2d_router
-     - routed, GDS; whole sign-off run from 14:14 UTC, not ended when recorded
-     - -8.5 (flow)
-     - not read
-     - +7.4 (flow)
+     - routed, GDS, whole sign-off (SIGNOFF FAIL on a stale pending row alone; ir
+       open), 24 December 14:14 to 16:41 UTC
+     - +2.4
+     - 0
+     - +6.6
      - not read
      - 0 (flow)
      - 76,059

@@ -28,19 +28,19 @@ d2d_router,bench_idle_start_ns,1156.02
 d2d_router,bench_load_end_ns,1081.58
 d2d_router,bench_load_start_ns,372.579
 d2d_router,bench_transit_cycles,6
-d2d_router,cell_area_um2,22113.5
+d2d_router,cell_area_um2,22000.5
 d2d_router,core_area_um2,76058.8
 d2d_router,die_area_um2,77351.5
 d2d_router,excepted_endpoints,4416
 d2d_router,exceptions,4
-d2d_router,hold_slack_ns,0.004958
+d2d_router,hold_slack_ns,0.006558
 d2d_router,max_delays_ns,0.709
 d2d_router,period_ns,0.709
-d2d_router,power_mw,387.656
-d2d_router,setup_slack_ns,0.006102
+d2d_router,power_mw,389.071
+d2d_router,setup_slack_ns,0.002426
 d2d_router,synth_cells,76313
 d2d_router,timed_endpoints,138736
-d2d_router,wire_length_um,2.38444e+06
+d2d_router,wire_length_um,2.3883e+06
 d2d_top,bench_ack_return_cycles,6
 d2d_top,bench_beat_to_egress_cycles,9
 d2d_top,bench_flits_per_kcycle,1000

@@ -120,6 +120,19 @@ The top
   wire); the engine's view gives that pin a 43.3 ps setup arc, so the rest lies
   inside the engine (bits 273, 421 and 492 lead the list in engines 1 and 3 alike).
 
+Whole runs
+----------
+
+* Engine, 14:14 to 15:15 UTC (``-j 3``): SIGNOFF PASS; setup +9.7 ps at SS, hold
+  +8.2 ps at FF, port skew 10.9 ps, drop 0.527% (VDD) and 0.464% (VSS), 55.5 mW,
+  mutants 29 of 30 and 15 of 20.
+* Router, 14:14 to 16:41 UTC (``-j 4``): every item passes but ir (0.770% on VDD,
+  0.838% on VSS, open on its row) and clocks, which passes port skew (20.8 ps at SS,
+  19.6 at TT, 20.4 at FF against 35.45 ps) and fails only the pending row of route
+  17's port skew, under which nothing failed; SIGNOFF FAIL. Setup +2.4 ps, hold
+  +6.6 ps, 389.1 mW, mutants 26 of 30 and 19 of 20, coverage 100% of lines and
+  branches.
+
 Checks on route 18
 ------------------
 
