@@ -145,3 +145,14 @@ Checks on route 18
   ``check-fourstate-epoch-unknown`` fails on the epoch module without its start
   value (``UNKNOWN d2d_w_tx_ack in 16 cycles``); ``check-fourstate-netlist``
   passes.
+* ``make bench`` (12 of 12), ``make unit`` and ``make lint`` pass on the RTL of
+  ``48af900``.
+* ``make check-idle-power`` (15:58 to 16:15 UTC): 5.74%; the netlist runs start
+  every register at 0. ``make check-top-ir`` (16:43 to 16:47 UTC): 1.786% on VDD,
+  1.900% on VSS.
+* ``make check-scan-d2d_top``: the top's 48 chains (89,633 flops) shift.
+* ``make check-flat-timing`` (16:48 to 17:11 UTC): setup -3.8 ps at SS on the
+  cluster buses into all four engines (TNS -21.4 ps), hold +2.8 ps at FF, shift
+  mode passes. ``make check-clock-levels`` (17:05 to 17:23 UTC): the top's
+  registers at 615.5 ps mean at SS, the engines' at 617.7 to 619.2 ps, the
+  router's at 614.6 ps.
