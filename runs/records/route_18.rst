@@ -139,8 +139,10 @@ Checks on route 18
 * ``make eqcheck-engine``, ``eqcheck-router`` and ``eqcheck-top``: equivalent.
 * ``make check-scan-d2d_engine`` (8 chains, 13,215 flops) and
   ``check-scan-d2d_router`` (8 chains, 30,968 flops): every chain shifts.
-* ``make check-route``: the engine and the router pass (the router's -8.5 ps within
-  its pending row); the top's +0.8 ps asks for its row to go.
+* ``make check-route``: on the top of ``af4408d`` the top's +0.8 ps asked for its
+  row to go; on the final layouts of route 18 (17:25 UTC) every level passes, the
+  router's -8.5 ps and the top's -11.1 ps within their rows. ``make
+  check-clock-point`` passes.
 * ``make check-fourstate-rtl`` passes with the flits that leave checked (16 acks);
   ``check-fourstate-epoch-unknown`` fails on the epoch module without its start
   value (``UNKNOWN d2d_w_tx_ack in 16 cycles``); ``check-fourstate-netlist``
