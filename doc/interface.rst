@@ -466,10 +466,12 @@ keeps running through both resets.
 Resets are active low, asserted asynchronously and released through two-flop
 synchronizers. Power-on asserts both together.
 
-The divider takes a defined phase from the first assertion of ``ctl_rst_n`` that
-``clk`` sees, through a one-cycle clear pulse. In silicon any starting state of
-the divider serves, but a simulation from an unknown state must run ``clk`` for at
-least three cycles with ``ctl_rst_n`` high before power-on asserts the resets.
+The divider is cleared by a one-cycle pulse at every assertion of ``ctl_rst_n``
+that ``clk`` sees, so it takes a defined phase from the first, and a later
+assertion can stretch one ``clk_ctl`` cycle by one ``clk`` cycle. In silicon any
+starting state of the divider serves, but a simulation from an unknown state must
+run ``clk`` for at least three cycles with ``ctl_rst_n`` high before power-on
+asserts the resets.
 
 ``clk_ctl`` is made by a flip-flop, so in a simulation without delays its edge
 comes after the core flip-flops have taken the same ``clk`` edge. A control
