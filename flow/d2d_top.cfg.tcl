@@ -1177,12 +1177,13 @@ set final_repair_rounds 2
 # hold buffers of earlier stages stood on the cluster outputs (three, 98 ps at SS, on
 # clu3_out_tdata[320]) whose hold at FF met by 86 ps on the routed top of route 15
 set final_surplus_hold_margin 5
-# with no hold margin, sign-off's extraction read a scan input of the north station
-# (QN to SI, one cell apart) 0.6 ps short at FF where the flow read +0.6 ps: after the
-# rounds, each register input under 3 ps of hold at FF gets one delay cell by ECO
-set final_hold_pad_margin 3
+# sign-off's extraction reads hold at FF up to 4.2 ps below the flow's on register
+# inputs whose launch and capture clocks part five buffers before the registers (a
+# status relay's scan path, QN to SI): after the rounds, each register
+# input under 7 ps of hold at FF gets one delay cell by ECO
+set final_hold_pad_margin 7
 set final_hold_pad_cell BUFx2_ASAP7_75t_R
-set final_hold_pad_limit 50
+set final_hold_pad_limit 300
 # a pad takes about 36 ps at SS: on the partitions of route 18, pads on six cluster
 # input bits left them 20.7 ps short of setup. an end with less setup slack than this
 # is left without one

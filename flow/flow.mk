@@ -31,8 +31,9 @@ LAYOUT_D2D_HOLD_MARGIN_d2d_top ?= 5
 # and between its core and control clocks, whose scan paths shift mode times on clk alone
 LAYOUT_CROSS_HOLD_MARGIN_d2d_top ?= 20
 # and the engine's at its cluster inputs, which the top reads through both levels' clock
-# derates (see the engine's constraints)
-LAYOUT_CLUSTER_SETUP_MARGIN_d2d_engine ?= 25
+# derates (see the engine's constraints): the top's sign-off reads these paths about
+# 33 ps worse than the engine's flow does, so the margin keeps 40 ps
+LAYOUT_CLUSTER_SETUP_MARGIN_d2d_engine ?= 40
 # and a larger one at its cluster and scan outputs, whose wires in the top are long
 LAYOUT_CLUSTER_OUTPUT_MARGIN_d2d_engine ?= 90
 LAYOUT_CLUSTER_HOLD_MARGIN_d2d_engine ?= 21
