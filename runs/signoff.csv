@@ -7,19 +7,19 @@ d2d_engine,bench_idle_start_ns,1156.02
 d2d_engine,bench_load_end_ns,1081.58
 d2d_engine,bench_load_start_ns,372.579
 d2d_engine,bench_transit_cycles,6
-d2d_engine,cell_area_um2,9302.04
+d2d_engine,cell_area_um2,9173.94
 d2d_engine,core_area_um2,26741.4
 d2d_engine,die_area_um2,27465.9
 d2d_engine,excepted_endpoints,252
 d2d_engine,exceptions,4
-d2d_engine,hold_slack_ns,0.008224
+d2d_engine,hold_slack_ns,0.006127
 d2d_engine,max_delays_ns,0.709
 d2d_engine,period_ns,0.709
-d2d_engine,power_mw,55.5111
-d2d_engine,setup_slack_ns,0.009737
+d2d_engine,power_mw,55.2875
+d2d_engine,setup_slack_ns,0.007824
 d2d_engine,synth_cells,40305
 d2d_engine,timed_endpoints,57812
-d2d_engine,wire_length_um,534804
+d2d_engine,wire_length_um,537248
 d2d_router,bench_ack_return_cycles,6
 d2d_router,bench_beat_to_egress_cycles,9
 d2d_router,bench_flits_per_kcycle,1000
