@@ -61,7 +61,8 @@ Checks on route 19
 * ``make check-scan-d2d_engine`` (8 chains, 13,215 flops) and
   ``check-scan-d2d_router`` (8 chains, 30,968 flops): every chain shifts. The
   top's flush, first started beside the router's whole run, was stopped by the
-  project's memory guard at 20:46 UTC.
+  project's memory guard at 20:46 UTC; run again (21:40 to 22:00 UTC), its 48
+  chains (89,633 flops) shift (runs/excerpts/scan_final.txt).
 * ``make check-flat-timing`` (20:50 to 21:12 UTC), on every level's flow
   extraction (the sign-off runs of the engine and the router had not written
   theirs yet): passes; setup +14.2 ps at SS and hold +27.1 ps in the functional
