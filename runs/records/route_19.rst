@@ -74,3 +74,5 @@ Checks on route 19
   and east hubs, where route 18's had five each; the cause was not probed.
 * The bus plan (document "Bus plan") and the hand-off views of every level
   (``make views``) were written from these layouts.
+* ``make check-idle-power`` (22:00 to 22:15 UTC): 5.76% (24.8 mW idle, 431.2 mW
+  at full load; runs/excerpts/idle_power.txt).
