@@ -35,7 +35,8 @@ function:
 
 # the project's own checks that CI holds the placed and routed design to; the scan shift
 # simulation of the whole top takes about an hour to build, so it runs under checks
-checks-ci: $(addprefix check-floorplan-,$(LEVELS)) check-fourstate-rtl check-route check-clock-point
+checks-ci: $(addprefix check-floorplan-,$(LEVELS)) check-fourstate-rtl check-route check-clock-point \
+  check-scan-enable-reach
 
 # every level from a clean checkout to its routed layout and stream, the whole sign-off
 # run of each level, and every project check; failures here are the next work

@@ -379,6 +379,18 @@ check-clock-point:
 	python3 -B checks/clock_point.py --def build/d2d_top/layout/final.def \
 	  --instances $(foreach pattern,$(CLOCK_POINT_INSTANCES),'$(pattern)') --result $(CHECKS)/clock_point.txt
 
+# the proof of the functional mode's false path into the scan inputs of the clock
+# root's early flip-flops (constraints/d2d_top.sdc): each is a scan flip-flop whose SE
+# comes from the scan_en port through buffers and inverters alone, not inverted, so
+# with scan_en at 0 it takes D and never reads SI
+SCAN_ENABLE_INSTANCES := u_clock_root.divider$$_DFF_P_ u_clock_root.divider_clear$$_SDFF_PP0_ \
+  u_clock_root.ctl_rst_previous_n$$_DFF_P_ u_clock_root.u_ctl_reset_sync.capture$$_DFF_P_ \
+  u_clock_root.u_ctl_reset_sync.q$$_DFF_P_
+.PHONY: check-scan-enable-reach
+check-scan-enable-reach: build/d2d_top/layout/final.odb
+	python3 -B checks/scan/scan_enable_reach.py --netlist build/d2d_top/layout/final.v --top d2d_top \
+	  --instances $(foreach pattern,$(SCAN_ENABLE_INSTANCES),'$(pattern)') --result $(CHECKS)/scan_enable_reach.txt
+
 # static IR drop of the top's grid, each partition's current spread evenly along its
 # supply pins (sign-off draws it at each pin's middle; see the pending list). Each
 # partition copy counts with the power of its own sign-off run, which must be of its
@@ -408,7 +420,7 @@ checks-fail-demo-ir:
 # the project's own checks
 checks: check-fourstate-rtl check-fourstate-netlist $(addprefix check-scan-,$(CHECK_LEVELS)) \
   $(addprefix check-floorplan-,$(CHECK_LEVELS)) check-slvt-share check-flat-timing check-clock-levels \
-  check-idle-power check-top-ir check-bump-sources check-route check-clock-point
+  check-idle-power check-top-ir check-bump-sources check-route check-clock-point check-scan-enable-reach
 
 # each check on a bad input must fail
 # The timing and power cases run on the synthesized netlists of every level.
@@ -457,6 +469,11 @@ checks-fail-demo: $(CHECK_CELLS) checks-fail-demo-timing checks-fail-demo-scan
 	  --instances $(foreach pattern,$(CLOCK_POINT_INSTANCES),'$(pattern)') --result $(CASES)/clock_point_split.txt \
 	  >/dev/null,synchronizer whose first stage takes another clock net than its second)
 	grep -q "the clock pins lie on 2 nets" $(CASES)/clock_point_split.txt
+	@$(call expect_failure,python3 -B checks/scan/scan_enable_reach.py --netlist $(CHECK_CASES)/scan_enable_inverted.v \
+	  --top d2d_top --instances $(foreach pattern,$(SCAN_ENABLE_INSTANCES),'$(pattern)') \
+	  --result $(CASES)/scan_enable_inverted.txt >/dev/null,clock root flops whose SE is not scan_en)
+	grep -q "SE is scan_en inverted" $(CASES)/scan_enable_inverted.txt
+	grep -q "SE comes from cell u_and" $(CASES)/scan_enable_inverted.txt
 	printf '%s\n' $(fourstate_netlist_files) > $(CASES)/fourstate_netlist.f
 	$(call fourstate_run,$(CASES)/fourstate_netlist.f,$(CASES)/fourstate_activity.log,\
 	  --activity $(CASES)/fourstate.saif --activity-scope fourstate_tb.dut --activity-from 0)
