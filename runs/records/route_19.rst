@@ -49,7 +49,8 @@ Layouts
   ps from the top's mean as predicted, top mean 508.6 ps.
 * ``signoff run --only slack`` of the top (20:20 to 20:24 UTC): every timing item
   passes, setup +19.6 ps, hold +5.6 ps; it failed only the pending row
-  ``d2d_top:slack``, under which nothing failed, and that row is gone.
+  ``d2d_top:slack``, under which nothing failed, and that row is gone
+  (runs/excerpts/signoff_d2d_top_slack_route19.txt).
 
 Checks on route 19
 ------------------
