@@ -41,11 +41,11 @@ if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
 # the clock root's flops on the divider's early clock (the divider, its clearing
 # flops and both stages of the control reset synchronizer) lead their scan chains
 # behind a flop of the core tree, which is clocked up to 630 ps later. in functional
-# mode scan_en is held at 0, and a scan flop's next state is SE ? SI : D, so these
-# flops take D and never read SI: the paths into their SI pins have no setup
-# requirement in that mode. the shift mode times them at clk_shift's 5,000 ps, and
-# their hold stays timed in both modes. the netlists before scan insertion have no
-# SI pins.
+# mode scan_en is held at 0, and a scan flop's next state is SE ? SI : D; each of
+# these takes SE from scan_en through buffers alone (make check-scan-enable-reach,
+# on the routed netlist), so they take D and never read SI: their SI paths have no
+# setup requirement in that mode. the shift mode times them at 5,000 ps, and their
+# hold stays timed in both modes. netlists before scan insertion have no SI pins.
 set clock_root_scan_inputs [get_pins -quiet {u_clock_root.divider$_DFF_P_/SI
     u_clock_root.divider_clear$_SDFF_PP0_/SI u_clock_root.ctl_rst_previous_n$_DFF_P_/SI
     u_clock_root.u_ctl_reset_sync.capture$_DFF_P_/SI u_clock_root.u_ctl_reset_sync.q$_DFF_P_/SI}]

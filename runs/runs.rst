@@ -479,6 +479,52 @@ the area over capacity in global routing, or its estimate where marked.
      - 0 (flow)
      - 239,803
      - Eighteenth route: the macro clock chains and the epoch's start
+   * - route 18 (run again)
+     - 6c744b4
+     - d2d_router
+     - routed, GDS, whole sign-off (SIGNOFF OPEN: ir), 24 December 19:57 to 22:32
+       UTC
+     - +2.4
+     - 0
+     - +6.6
+     - not read
+     - 0 (drc passes)
+     - 76,059
+     - Nineteenth route: the engine's cluster input margin and the top's hold pads
+   * - route 19
+     - 68851df
+     - d2d_engine
+     - routed, GDS, whole sign-off (SIGNOFF PASS), 24 December 20:08 to 21:05 UTC
+     - +7.8
+     - 0
+     - +6.1
+     - not read
+     - 0 (drc passes)
+     - 26,741
+     - Nineteenth route: the engine's cluster input margin and the top's hold pads
+   * - route 19
+     - 68851df
+     - d2d_top
+     - routed, GDS; ``--only slack`` (passes), 20:20 to 20:24 UTC
+     - +19.6
+     - 0
+     - +5.6
+     - not read
+     - 0 (flow)
+     - 239,803
+     - Nineteenth route: the engine's cluster input margin and the top's hold pads
+   * - route 19
+     - 68851df
+     - d2d_top
+     - routed, GDS, whole sign-off (SIGNOFF OPEN: ir, a tool row; levels), 24
+       December 22:33 UTC to 25 December 01:06 UTC
+     - +19.6
+     - 0
+     - +5.6
+     - not read
+     - 0 (drc passes)
+     - 239,803
+     - Nineteenth route: the engine's cluster input margin and the top's hold pads
 
 Function runs of the sign-off command (``--only lock,design,bench,mutants``):
 

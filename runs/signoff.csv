@@ -49,16 +49,16 @@ d2d_top,bench_idle_start_ns,1156.02
 d2d_top,bench_load_end_ns,1081.58
 d2d_top,bench_load_start_ns,372.579
 d2d_top,bench_transit_cycles,6
-d2d_top,cell_area_um2,6011.1
+d2d_top,cell_area_um2,5788.67
 d2d_top,core_area_um2,239803
 d2d_top,die_area_um2,241932
-d2d_top,excepted_endpoints,2152
-d2d_top,exceptions,7
-d2d_top,hold_slack_ns,0.001487
+d2d_top,excepted_endpoints,2157
+d2d_top,exceptions,8
+d2d_top,hold_slack_ns,0.005609
 d2d_top,max_delays_ns,6.827
 d2d_top,period_ns,0.709
-d2d_top,power_mw,633.804
-d2d_top,setup_slack_ns,0.000144
-d2d_top,synth_cells,12590
-d2d_top,timed_endpoints,50422
-d2d_top,wire_length_um,517091
+d2d_top,power_mw,633.489
+d2d_top,setup_slack_ns,0.019644
+d2d_top,synth_cells,12585
+d2d_top,timed_endpoints,50417
+d2d_top,wire_length_um,512782

@@ -55,8 +55,8 @@ Layouts
 Checks on route 19
 ------------------
 
-* ``make eqcheck-engine`` and ``eqcheck-top``: equivalent (the router's netlist is
-  route 18's, equivalent then).
+* ``make eqcheck-engine``, ``eqcheck-top`` and (01:11 UTC) ``eqcheck-router``:
+  equivalent.
 * ``make check-route`` and ``check-clock-point``: pass; the engine's flow +5.0 ps,
   the router's -8.5 ps within its row, the top's +5.5 ps.
 * ``make check-scan-d2d_engine`` (8 chains, 13,215 flops) and
@@ -77,3 +77,32 @@ Checks on route 19
   (``make views``) were written from these layouts.
 * ``make check-idle-power`` (22:00 to 22:15 UTC): 5.76% (24.8 mW idle, 431.2 mW
   at full load; runs/excerpts/idle_power.txt).
+* ``make check-top-ir`` (22:32 to 22:33 UTC), with the partitions' power from the
+  whole runs below: 1.957% on VDD and 2.057% on VSS (runs/excerpts/top_ir.txt).
+* ``make check-scan-enable-reach`` (new): the five clock root flip-flops whose SI
+  the functional mode does not time for setup each take SE from ``scan_en`` through
+  39 to 41 buffers and no inverter; it fails on
+  ``tests/cases/checks/scan_enable_inverted.v`` (an inverter and an AND gate on SE).
+
+Whole runs
+----------
+
+* Engine of route 19, 20:08 to 21:05 UTC (``-j 3``): SIGNOFF PASS; setup +7.8 ps
+  at SS, hold +6.1 ps, port skew 7.5 ps at SS, drop 0.507% (VDD) and 0.716% (VSS),
+  55.3 mW, coverage 99.5% of lines and 97.6% of branches, mutants 29 of 30 and 15
+  of 20 (runs/excerpts/signoff_d2d_engine.txt).
+* Router of route 18 again, 19:57 to 22:32 UTC (``-j 4``), on the RTL of
+  ``48af900``: every item passes but ir (0.770% on VDD, 0.838% on VSS, open on its
+  row); SIGNOFF OPEN. Setup +2.4 ps, hold +6.6 ps, port skew 20.8 ps at SS, 389.1
+  mW, coverage 100%, mutants 26 of 30 and 19 of 20
+  (runs/excerpts/signoff_d2d_router.txt).
+* Top of route 19, 22:33 to 01:06 UTC (``-j 4``, alone on the machine): every item
+  passes but ir (4.98% on VDD and 5.11% on VSS at the router's middle, the
+  analysis fault of row ``d2d_top:ir``) and levels (the router's ir); SIGNOFF
+  OPEN. Setup +19.6 ps at SS, hold +5.6 ps at FF, port skew 19.9 ps (core) and
+  28.9 ps (control) at SS, 633.5 mW, bench, gatesim and coverage (99.7% of lines,
+  98.8% of branches) on the RTL of ``48af900``, mutants 29 of 30 and 19 of 20
+  (survivors 27; 103), drc and lvs pass (runs/excerpts/signoff_d2d_top.txt). The
+  exceptions item names the functional mode's false path at
+  ``constraints/d2d_top.sdc`` line 54 as one that needs the project's proof; that
+  proof is ``check-scan-enable-reach``.
